@@ -1,0 +1,165 @@
+=========================
+LEDUC-MRX design review
+=========================
+
+The plan was reviewed before any design work by reading the requirements and the plan alone. Each
+finding below was shown with a concrete case worked through the plan step by step, and the plan was
+fixed before the RTL was written. A second review of the fixed plan found the cases in the second
+table, and the specification now carries their fixes. A name such as ``test=segments`` is a run
+of the testbench, and the run records say which of them pass.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 35 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 33-byte ULPDU makes a 40-byte FPDU but needs two 320-bit FIFO entries, which holds the
+       ingress to 20 bytes a cycle (88 ULPDU lengths from 23 to 160 bytes miss 32).
+     - serious
+     - FIFO of 8-byte granules, each macro addressed on its own, chunks of a descriptor and data
+       granules, rows published by Gray pointer. Worst demand is 5.0 granules a cycle against 5
+       written and 5.5 read.
+     - ``test=workload``, ``test=sweep``
+   * - R2
+     - A short segment followed by idle leaves its CRC bytes in the realigner, so the ULPDU never
+       completes and its entry stays pinned.
+     - serious
+     - The realigner flushes at every segment end.
+     - ``test=segments``, ``test=latency``
+   * - R3
+     - A ULPDU split across two segments of one connection with another connection between leaves
+       bytes in the aligner's carry with nowhere to keep them.
+     - serious
+     - Chunks close at every segment end, the next piece opens a chunk placed by its sequence
+       number, and a late verdict goes out as a descriptor-only chunk.
+     - ``test=segments``
+   * - R4
+     - A context write to a connection that streams back to back waits for ever for its entry to
+       unpin, or is overwritten by a stage's stale save or by a late write-back.
+     - serious
+     - The write travels down the pipeline as an operation beat, each stage writes its own fields
+       from it, and ``cfg_ack`` returns when it leaves. Lookups hit the victim register.
+     - ``test=context``, Murphi pipeline model
+   * - R5
+     - After power-up or a core reset the store holds stale contexts, so the parser frames at a
+       wrong offset and misframed ULPDUs reach the DDP port.
+     - serious
+     - A valid bit per context, a sweep of every row to zero after a core reset with ``in_tready``
+       low, and segments of invalid connections or with an unexpected sequence number dropped and
+       counted.
+     - ``test=errors``, ``test=reset_core``, four-state reset simulation
+   * - R6
+     - A reset in mid-ULPDU lets the rest of a ULPDU arrive as a whole one, or drops a beat held on
+       the DDP port.
+     - serious
+     - A presented beat is held until taken, a reset marker follows a reset, open ULPDUs are
+       aborted, and losses are counted (completed by S5 and S6 below).
+     - ``test=reset_core``, ``test=reset_fab``
+   * - R7
+     - Case analysis held ``scan_en`` constant in every mode, left the SE pins untimed, and did not
+       pass the controllers' synchronisers, so both clocks reached each controller's output.
+     - serious
+     - ``scan_en`` is free in shift and timed against scan_clk at every SE pin, and each
+       controller's select and gate are held on its own pins in shift and capture.
+     - ``signoff run --early``, timing in all three modes
+   * - R8
+     - A core-to-fabric false path in capture would match the Gray pointers and reset crossings and
+       remove their bounds.
+     - moderate
+     - Nothing more is removed in capture, since the bounds already carry no setup or hold check.
+       The reason is written beside them.
+     - signoff's constraint and exception checks in capture
+   * - R9
+     - The controller's pulse gate stayed open through shift, so PLL pulses passed as soon as the
+       mux switched, before the two counted pulses.
+     - moderate
+     - On the synchronised fall of ``scan_en`` the gate closes, the mux switches, and the gate opens
+       for exactly two PLL cycles. The reverse happens on its rise.
+     - Netlist simulation of both controllers at every mode change
+   * - R10
+     - The 12-cycle latency budget was fully used, and a marker or a ULPDU starting within a beat
+       added one or two cycles.
+     - serious
+     - The CRC checker runs beside the aligner, so the pipeline uses 11 stages.
+     - ``test=latency``
+   * - R11
+     - Synchroniser stage to stage fails 60 ps with RVT flops (75 to 85 ps clock to Q at SS) and with
+       scan flops (65 to 73 ps).
+     - serious
+     - A wrapper of two abutted SLVT ``DFFHQNx1`` (46 to 50 ps), off the chains, placed by script.
+     - Synchroniser-pair timing script at SS, signoff crossings check
+   * - R12
+     - RVT controllers at the south pins and a stock tree give about 404 ps of insertion against
+       350, and 13 scattered macro clock pins give about 165 ps of skew against 80.
+     - serious
+     - SLVT controllers at the tree root, clock pins near each domain's sink centre, a planned trunk
+       and tree (about 100 and 220 ps), macro clock pins on the register tree.
+     - Skew and insertion script per domain and mode
+   * - R13
+     - A miss whose victim is in the same bank cannot read and write the single-port bank in one
+       cycle, so one fill in four takes 4 cycles.
+     - moderate
+     - A 128-bit victim register, written in its bank's next free cycle and hit by lookups.
+     - ``test=context``, Murphi message model
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 31 24
+
+   * - id
+     - failing case
+     - severity
+     - fix in the specification
+     - covered by
+   * - S1
+     - A ULPDU_Length of 65528 gives an FPDU size of 65536, which a 16-bit sum wraps to 0. The
+       parser then finds the same header again for ever and blocks every connection. Lengths from
+       about 65500 wrap in the add from high lanes.
+     - serious
+     - FPDU size, adder and ``to_header`` are 17 bits wide.
+     - ``test=lengths``
+   * - S2
+     - A context write for one connection inserted in an idle cycle within another connection's
+       segment loads over that segment's live fields, which exist only in the stage registers, so
+       the segment is misframed.
+     - serious
+     - Operation beats are inserted only between segments, after an accepted ``in_tlast``.
+     - ``test=context`` (write during a segment's idle gap), Murphi pipeline model
+   * - S3
+     - When a 256-byte chunk closes, six rows become publishable at once and the Gray pointer jumps
+       from 0 to 6, changing two bits, so the reader can sample a row that is not written.
+     - serious
+     - The published pointer advances by at most one row per clk_core cycle.
+     - Assertion of one Gray bit per cycle in every run, ``test=fifo``
+   * - S4
+     - Back-to-back 34-byte ULPDUs need six writes in some cycles, and a chunk's descriptor and its
+       fifth data granule need the same macro at once, which gives about 18 bytes a cycle.
+     - serious
+     - A short write queue in front of each macro, S7 stalling only when a queue is full, and rows
+       published only when their queued writes are done.
+     - ``test=sweep`` (back-to-back 34-byte ULPDUs), ``test=workload``
+   * - S5
+     - A reset after the DDP layer has taken part of a multi-row chunk drops the rest of it, and the
+       layer is never told.
+     - serious
+     - A reset marker follows either reset. It can arrive inside a chunk, ends that chunk, voids its
+       descriptor and voids every open ULPDU.
+     - ``test=reset_core`` (a core reset after each row of a seven-row chunk), ``test=reset_fab``
+   * - S6
+     - Two fabric resets with an idle connection between restore a one-bit epoch, so the rest of a
+       ULPDU whose start was lost arrives unaborted with a good verdict.
+     - serious
+     - A fabric reset sets an abort bit in every context (cache, victim register and store) once the
+       pipeline has drained, in place of the epoch bit. The bit clears when a new ULPDU starts.
+     - ``test=reset_fab`` (two fabric resets with an idle connection between)

@@ -1,0 +1,651 @@
+=======================
+LEDUC-MRX specification
+=======================
+
+LEDUC-MRX is the MPA receive deframer of one port of a dual-port 200 GbE iWARP NIC. The TCP receive
+engine hands it the in-order payload of every connection as a 256-bit stream. The block removes the
+MPA markers, finds every FPDU, checks its CRC32c and writes each ULPDU, left-justified and with a
+descriptor, into a crossing FIFO that the DDP layer reads on its own clock. The framing is that of
+RFC 5044 (Marker PDU Aligned Framing for TCP Specification), and the CRC is the CRC32c of RFC 3720,
+section 12.1 (HeaderDigest and DataDigest).
+
+The block is one flat level, ``leduc_mrx``, of about 48,000 instances and 13 SRAM macros on ASAP7.
+It runs at 1.0 GHz and closes in three modes (functional, scan shift and at-speed capture) on one
+routed database. What it shows at its ports and registers is specified in the interface
+specification (doc/interface.rst). Here we describe how the design does it.
+
+
+How a beat flows
+================
+
+One beat of up to 32 bytes enters on the west edge every clk_core cycle. The ingress registers it,
+and on the first beat of a segment the context cache finds the connection's 128-bit context. The
+marker stripper then removes any marker bytes, and the realigner packs the remaining bytes back into
+full 32-byte beats. The length parser walks from header to header, one FPDU header per cycle, and
+cuts each beat into emissions that hold at most one header. The CRC checker and the aligner work side
+by side on each emission. The checker runs the CRC over the FPDU's bytes, and the aligner places the
+ULPDU bytes into granules of 8 bytes and builds chunks. The FIFO write side writes up to five granules
+a cycle into five SRAM macros and publishes whole rows to the fabric side, which presents one row per
+clk_fab cycle on the east edge.
+
+Take a 34-byte ULPDU of connection 5 as an example. Its FPDU is 40 bytes: 2 length bytes, 34 ULPDU
+bytes, no pad and 4 CRC bytes. It can arrive spread over two beats. The parser finds the header and
+knows from L = 34 that the next header lies 40 bytes on. The aligner opens a chunk, reserves one
+granule for its descriptor and fills five data granules, the last holding 2 bytes and 6 zero bytes.
+When the CRC field has passed, the checker gives the verdict, and the aligner writes the descriptor
+(count 34, first, last, crc_valid, crc_ok) into its reserved slot. The chunk takes six granules, and
+its rows are published once every granule in them is written.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 58
+
+   * - stage
+     - module
+     - work
+   * - S0
+     - ``leduc_mrx_ingress``
+     - Input register, skid queue, insertion of operation beats between segments.
+   * - S1
+     - ``leduc_mrx_context_cache`` with ``leduc_mrx_context_store`` and
+       ``leduc_mrx_victim_register``
+     - Lookup, fill in 3 cycles, LRU, pins, checks on each segment's first beat.
+   * - S2
+     - ``leduc_mrx_marker_stripper``
+     - Removes marker bytes and passes them on as a sideband.
+   * - S3, S4
+     - ``leduc_mrx_realigner``
+     - 64-byte accumulator, full 32-byte beats, flush at segment end.
+   * - S5, S6
+     - ``leduc_mrx_length_parser``
+     - One header per cycle, emissions of at most one header each.
+   * - S7, S8
+     - ``leduc_mrx_crc_checker`` beside ``leduc_mrx_aligner``
+     - CRC over two parts per emission (tail and head), chunks and descriptors.
+   * - S9, S10
+     - ``leduc_mrx_fifo_write``
+     - Per-macro write queues, row publishing, Gray write pointer.
+   * - fabric
+     - ``leduc_mrx_fifo_read``, ``leduc_mrx_ddp_port``
+     - Row read, chunk walk, beat hold.
+   * - cfg and core
+     - ``leduc_mrx_cfg_port``, ``leduc_mrx_register_file``
+     - Register handshake, registers, counters, context operations.
+
+Stages pass beats with valid and ready, and every ready comes straight from a flip-flop, using skid
+buffers where a stage can stall. No ready path spans more than one stage.
+
+Ingress
+-------
+
+The ingress captures every port beat in a register with no logic in front of it. A two-entry skid
+queue holds the beats that arrive while the stage behind it stalls, and ``in_tready`` falls early
+enough that the beats still in flight always find room. Context operations from the register file
+are inserted only at a segment boundary. The ``hold`` input (core sweep, fabric-reset drain) stops
+the port at the next segment boundary, so that a drain never leaves half a segment in the pipeline.
+
+Context cache and store
+-----------------------
+
+The store holds the 1,024 contexts in four banks of two ``fakeram_256x64``, 128 bits a word. The
+bank is ``conn[1:0]`` and the row ``conn[9:2]``, with bits 63:0 in the bank's low macro and 127:64 in
+its high one. In front of it sits a fully associative cache of ``CACHE_ENTRIES`` entries (8 planned, 4
+to 12 accepted) with least-recently-used replacement.
+
+The first beat of a segment, and every operation beat, looks its connection up. A hit gives the
+entry's index, which the later beats of the segment carry too. A miss stalls S0 and S1 for a fill of
+3 cycles (miss, store read, install). The victim moves into a 128-bit write-back register in the
+cycle in which the store reads the new word, and it is written in the first cycle in which its bank
+is free. Lookups also hit that register, so a fill and a victim in one bank cost no extra cycle.
+
+An entry is pinned from a segment's first beat at S1 until that segment's last emission leaves the
+aligner, which then releases it. Operation and abort beats pin their entry the same way. Only
+unpinned entries are evicted, and a lookup that finds every entry pinned stalls until one is
+released. S1 also checks each segment's first beat against ``valid`` and ``expected_seq``, drops a
+failing segment, and turns a sequence gap into an ABORT beat.
+
+Marker stripper
+---------------
+
+The stripper keeps no state. From the beat's raw sequence number, ``markers_on`` and
+``marker_base`` it finds the lanes of any marker bytes, removes them and packs the beat. At most one
+marker's bytes fall in a beat, since markers are 512 bytes apart, but a marker can be split across
+two beats or two segments. The removed bytes, their position and their raw sequence number go on as
+the hole sideband, for the CRC and the marker check.
+
+Realigner
+---------
+
+The realigner rotates each stripped beat into a 64-byte accumulator and sends out full 32-byte
+beats. At the end of a segment it flushes what is left as a short beat. Without that flush a short
+segment followed by idle would leave its CRC bytes in the accumulator and its entry pinned.
+
+Length parser
+-------------
+
+The parser holds ``to_header`` and finds the next ULPDU_Length in the beat. For every lane it
+precomputes the FPDU size S = 4 * ceil((L + 2) / 4) + 4 that a header at that lane would give, so the
+loop that must close in one cycle is a 32:1 select of S, a 17-bit add to the header offset and the
+compare with the beat end. All three are 17 bits wide, because L = 65528 gives S = 65536, which a
+16-bit value would wrap to 0 and send the parser round the same header for ever. A beat with several
+headers holds S5 for one cycle per header. Each emission carries at most a tail part, which
+continues the current FPDU, and a head part, which starts a new one.
+
+A length field split across beats takes its second byte from the next beat, and one split across
+segments is kept in ``len_split`` and ``len_byte``. The parser compares every L with MAX_ULPDU and
+every FPDUPTR with the marker's distance from ``header_seq``, byte by byte as the bytes come.
+
+CRC checker
+-----------
+
+The checker runs a byte-granular CRC32c over the two parts of each emission, folding back in the
+marker bytes that the hole sideband gives when the marker lies inside the FPDU. It starts from
+0xFFFFFFFF at every FPDU's first byte, so the stored register matters only within an FPDU. After the
+CRC field the register must hold the residue 0xB798B438, which gives the verdict without inverting or
+reordering the field. Two FPDUs can end in one emission, so the checker can give two verdicts in a
+cycle.
+
+Aligner
+-------
+
+The aligner rotates each ULPDU piece to a granule boundary and keeps a 32-byte carry. When a chunk
+opens, it reserves the chunk's descriptor granule. It fills data granules as bytes come and writes
+the descriptor into the reserved slot when the chunk closes, once count and verdict are known. It also
+writes the descriptor-only chunks (late verdicts, aborts and empty ULPDUs), releases cache entries,
+and reports to the register file when an operation beat leaves the pipeline.
+
+FIFO write side
+---------------
+
+The crossing FIFO is five ``fakeregfile_128x64`` macros of 128 rows. Granule g of row r lies in
+macro g at address r, and granules are allocated in order, index i = 5r + g, wrapping at 640. The write
+side rotates up to five consecutive granules to their macros each cycle, and a short write queue in
+front of every macro absorbs the cycles in which two granules need one macro. With back-to-back
+34-byte ULPDUs, for example, a chunk's descriptor and its fifth data granule are five slots apart and
+so fall in the same macro in the same cycle. S7 stalls only when a queue is full.
+
+A row is published when every granule in it is written and every chunk in it is closed. The
+published pointer is an 8-bit Gray count, bit 7 being the wrap bit of the 128-row ring, and it moves
+by at most one row per clk_core cycle, so exactly one bit changes at a time even when a long chunk
+closes and makes several rows publishable at once. When the write side is idle (no chunk open and
+nothing arriving for 2 cycles) with a row partly filled, it closes the row with a pad chunk whose
+count covers the rest of the row, so that a tail is published within a few cycles. The write side
+stalls when the next row would overwrite a row that the read side has not read.
+
+FIFO read side and DDP port
+---------------------------
+
+The read side synchronises the write pointer and reads one row per clk_fab cycle, all five macros at
+one address. It walks the chunk chain from descriptor to descriptor (each count gives the number of
+data granules to skip), which gives ``ddp_tdesc``, ``ddp_tlast`` and, through the pad flag,
+``ddp_tkeep``. The beat goes into the output register and is held until ``ddp_tready``. The read pointer
+goes back to the write side as an 8-bit Gray count.
+
+The FIFO holds 640 granules, 128 cycles of writing at the full rate of five a cycle. The pointer
+round trip (publishing, two synchroniser stages each way and the row read) is under ten cycles, so
+nearly all of it serves as buffer while ``ddp_tready`` is low.
+
+Register file and register port
+-------------------------------
+
+The cfg side (``leduc_mrx_cfg_port``) takes a request, holds its address and data, and passes the
+request level to the core. The register file in the core synchronises the level, does the access,
+and raises an acknowledge level that the cfg side synchronises back. A context operation goes to the
+ingress as an operation beat and completes when the aligner reports it. The register file holds
+MAX_ULPDU, CTX_DATA, CTX_CMD and the counters, and counts the events that the units report each cycle.
+
+Infrastructure
+--------------
+
+SRAMs, clock gates and synchronisers are used only through their wrappers:
+``leduc_mrx_context_sram`` (``fakeram_256x64``), ``leduc_mrx_regfile_sram`` (``fakeregfile_128x64``),
+``leduc_mrx_clock_gate`` (the kit's SLVT ICG) and ``leduc_mrx_synchronizer`` (two abutted SLVT
+``DFFHQNx1``). The kit gives only views of the two-clock register file, so simulation uses our own
+model of it (model/fakeregfile_128x64.sv). ``leduc_mrx_reset_sync`` synchronises each reset and is
+bypassed in test mode. ``leduc_mrx_occ`` is the on-chip clock controller of a fast domain, and
+``leduc_mrx_cfg_clock_mux`` replaces clk_cfg by scan_clk in test mode.
+
+
+Context fields and their owners
+===============================
+
+The bit layout of the context word is given in the interface specification, section Connection
+context. Each stage owns a group of fields, and only that stage writes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - owner
+     - fields
+     - written when
+   * - S1 (cache, for the ingress checks)
+     - ``valid``, ``expected_seq``, ``markers_on``, ``marker_base``, reserved bits
+     - As a segment passes, operation beats.
+   * - S2 (stripper)
+     - reads ``markers_on`` and ``marker_base`` every beat
+     - Never (S1 writes them).
+   * - S5, S6 (parser)
+     - ``framed``, ``to_header``, ``pad``, ``len_split``, ``len_byte``, ``header_seq``
+     - Segment end, operation beats.
+   * - S7, S8 (CRC checker)
+     - ``crc``
+     - Segment end, operation beats.
+   * - S7, S8 (aligner)
+     - ``abort``, ``ulpdu_open``, ``verdict_pending``
+     - Segment end, operation beats, fabric-reset sweep.
+
+A stage loads its fields from the cache entry, by the beat's index, when a segment's first beat
+reaches it, keeps them in its own registers while the segment passes, and saves them back when the
+segment's last beat leaves it. The pipeline is in order, so a stage's save for a connection always
+comes before its next load for it, and no bypass between stages is needed. When a save and the next
+load of the same entry fall in one cycle, the stage keeps the values it is saving.
+
+An operation beat carries a whole context in its data. For a write, each stage writes its own group
+from the beat into the entry as the beat passes. For a read, each stage copies its group from the
+entry into the beat. Because the beat passes every stage after the segments before it and before the
+segments after it, the operation sees and sets a consistent context with no extra locking. The
+ingress inserts operation beats only between segments, because a stage's current fields exist only in
+its registers while a segment passes, and a beat inserted in an idle gap within a segment would load
+over them.
+
+
+Chunks and the descriptor
+=========================
+
+A chunk is one descriptor granule followed by the data granules of at most 256 bytes of one ULPDU.
+The rules for closing chunks, the descriptor's bits and the beat flags are given in the interface
+specification, sections Chunks, Descriptor and Beats. Here we add what follows inside.
+
+A chunk closes at every segment end because the context has no room for the aligner's carry. Carrying
+up to 28 bytes of connection A across a segment of connection B would need them stored per
+connection, and holding B instead would stall the in-order pipeline. A closed chunk's rows can be
+published, and the next piece of the ULPDU opens a new chunk that its sequence number places.
+
+A chunk of 256 bytes takes 33 granules, so it can span seven rows. The descriptor slot is reserved in
+the first of them, and none of these rows is published until the chunk closes. Segments pass the
+aligner one at a time and every chunk closes by its segment's end, so chunks of different
+connections interleave only at chunk boundaries.
+
+
+Rate
+====
+
+An FPDU of u ULPDU bytes needs ceil(u / 256) + ceil(u / 8) granules (one granule for an empty ULPDU)
+and brings S = 4 * ceil((u + 2) / 4) + 4 bytes, plus any markers. The ingress takes 32 bytes a cycle
+and the parser one FPDU a cycle, so FPDUs arrive at min(1, 32 / S) a cycle. The granule demand is
+that rate times the granules per FPDU.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 16 18
+
+   * - ULPDU u (bytes)
+     - FPDU S (bytes)
+     - granules
+     - FPDUs a cycle
+     - bytes a cycle
+     - granules a cycle
+   * - 0
+     - 8
+     - 1
+     - 1
+     - 8
+     - 1.00
+   * - 6
+     - 12
+     - 2
+     - 1
+     - 12
+     - 2.00
+   * - 22
+     - 28
+     - 4
+     - 1
+     - 28
+     - 4.00
+   * - 24
+     - 32
+     - 4
+     - 1
+     - 32
+     - 4.00
+   * - 25, 26
+     - 32
+     - 5
+     - 1
+     - 32
+     - 5.00
+   * - 27
+     - 36
+     - 5
+     - 0.889
+     - 32
+     - 4.44
+   * - 34
+     - 40
+     - 6
+     - 0.8
+     - 32
+     - 4.80
+   * - 58
+     - 64
+     - 9
+     - 0.5
+     - 32
+     - 4.50
+   * - 256
+     - 264
+     - 33
+     - 0.121
+     - 32
+     - 4.00
+   * - 257
+     - 264
+     - 35
+     - 0.121
+     - 32
+     - 4.24
+   * - 65535
+     - 65544
+     - 8,448
+     - 0.000488
+     - 32
+     - 4.12
+
+The worst demand over every u from 0 to 65535 is 5.0 granules a cycle, at ULPDUs of 25 and 26 bytes,
+against 5 written per clk_core cycle and 5.5 read per nanosecond (5 per clk_fab cycle at 1.1 GHz). The
+read side therefore has 10% in hand. The write side has none at those two sizes, so an extra granule
+there (a chunk cut by a segment end, or a late verdict) costs a cycle. Markers lower the demand by
+4 bytes in 512. The per-macro write queues make the count of writes, not their placement, the limit.
+
+The testbench's workload run (``test=workload``) gives two figures, both counted from the first to
+the last accepted ingress beat with ``ddp_tready`` high:
+
+* ``FIGURE ingress_bytes_per_cycle``, over FPDUs of 32 bytes and up with sizes spread over that
+  range, markers on, segments of whole beats, and as many active connections as cache entries
+  (target 32.0),
+* ``FIGURE fpdus_per_cycle``, over FPDUs of 8 to 31 bytes on one connection (target 1.0).
+
+A sweep run (``test=sweep``) checks every FPDU size from 8 to 300 bytes against the same rate. The
+figures measured are given in the run records. A cache miss costs the 3-cycle fill, so with more
+active connections than entries the rate falls with ``CACHE_ENTRIES``, as the requirements allow.
+
+Latency
+-------
+
+From the ingress register to the FIFO write the path may take at most 12 clk_core cycles without
+stalls. The stages S0 to S10 take 11, which leaves one cycle for the holding that a marker or a
+ULPDU that starts within a beat can cause in the realigner. The CRC checker runs beside the aligner
+rather than before it to keep this cycle. The bound at the ports is given in the interface
+specification, section Latency, and the latency run (``test=latency``) checks it.
+
+
+Errors and counters
+===================
+
+The port-visible outcome of each error is given in the interface specification, section Errors.
+Inside, S1 detects an invalid context and a sequence gap on a segment's first beat. It drops the
+segment, and for a gap it clears ``valid`` and sends an ABORT beat down the pipeline, which the aligner
+turns into an abort chunk if the connection has a ULPDU open or waiting for its verdict. The parser
+detects bad lengths, marker errors and unframed segments. It flags the emission to discard the rest
+of the segment, and for a marker error it marks the emission so that the aligner closes the open
+chunk and sends an abort chunk. The checker gives the CRC verdicts.
+
+Every unit reports its events each cycle, and the register file adds them to the counters. FPDU_OK
+and CRC_ERR can count two in one cycle. FAB_RESET_LOSS is counted on the write side, which discards
+chunks while the FIFO is closed and learns how many published rows were still unread when the fabric
+reset came.
+
+
+Resets
+======
+
+Each of the three domains can be reset alone. The registers have synchronous resets behind their
+domain's reset synchroniser, since the kit's scan flops have no asynchronous reset. The synchroniser
+is bypassed in test mode so that the tester controls the reset directly. Synchroniser and controller
+flops have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - reset
+     - clears
+     - keeps
+   * - core
+     - Pipeline, cache (no write-back), victim register, FIFO write side, register file (counters 0,
+       MAX_ULPDU 0xFFFF). Then sweeps all 256 rows of the four banks to zero in 256 cycles, with
+       ``in_tready`` low and STATUS bit 0 set.
+     - FIFO read side and the beat held on the DDP port.
+   * - fabric
+     - FIFO read side and DDP port, with ``ddp_tvalid`` low during the reset.
+     - Contexts (apart from the abort bit), counters and registers.
+   * - cfg
+     - The cfg side of the register port and the handshake state on both sides.
+     - Everything in the core and fabric domains. An operation in flight completes and its
+       acknowledge is discarded.
+
+After a core reset the write side closes, clears its pointer, and reopens only when the read side has
+seen the core reset and its release. The read side, seeing the core reset through its synchroniser,
+drops the rows it has not read (except a beat already presented) and clears its pointer.
+
+After a fabric reset the core side learns of it through a synchroniser. The FIFO closes, and chunks
+written while it is closed are discarded and counted. The ingress takes the segment in progress to its
+end and then holds ``in_tready`` low, and the pipeline drains, so every stage has saved its fields. The
+store then sets the abort bit in every context. It sets it in every cache entry and in the victim
+register at once, and in every store word by a read-modify-write pass over the four high macros, two
+cycles a row and 512 cycles in all. STATUS bit 2 shows this sweep. Lookups wait while it runs, since a
+fill from a word not yet swept would later write back a copy without the bit. The FIFO reopens when both
+sides are out of reset. We use an abort bit rather than an epoch bit, because two fabric resets would
+restore a one-bit epoch and let a damaged ULPDU through with a good verdict.
+
+Either reset can cut a chunk that the DDP layer is receiving, because a chunk can span seven rows
+and a reset drops the unread ones. So after either reset the read side first presents a reset marker,
+which ends the chunk and voids every open ULPDU at the DDP layer. In every case no port accepts a
+transfer while the logic behind it is in reset.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 20 20
+
+   * - domain
+     - registers
+     - functional
+     - shift
+     - capture
+   * - core
+     - Pipeline, cache, store, FIFO write side, register file
+     - clk_core through ``occ_core``
+     - scan_clk through ``occ_core``
+     - two clk_core pulses when ``scan_occ_sel`` is 0
+   * - fabric
+     - FIFO read side, DDP port
+     - clk_fab through ``occ_fab``
+     - scan_clk through ``occ_fab``
+     - two clk_fab pulses when ``scan_occ_sel`` is 1
+   * - cfg
+     - Register port and its handshake
+     - clk_cfg through the static test mux
+     - scan_clk
+     - scan_clk
+
+The periods are 1.000 ns (clk_core), 0.909 ns (clk_fab), 10 ns (clk_cfg) and 10 ns (scan_clk). The
+three functional clocks are asynchronous to each other.
+
+On-chip clock controllers
+-------------------------
+
+Each fast domain enters through its own controller, made of SLVT cells and placed at the root of the
+domain's tree. A controller is a glitch-free mux between the PLL clock and scan_clk, followed by a
+pulse gate (an ICG). Every decision is taken on the PLL clock. ``scan_mode`` and ``scan_en`` are
+synchronised into the PLL domain, and a six-stage history of the synchronised shift request drives
+the mux and the gate. The history has no feedback, so from any start state, an unknown one in
+simulation too, it settles within six cycles.
+
+* With ``scan_mode`` at 0 the mux selects the PLL clock and the gate stays open.
+* When ``scan_en`` rises in test mode, the gate closes, the mux breaks from the PLL clock before it
+  makes to scan_clk, and the gate opens once the history agrees.
+* When ``scan_en`` falls, the gate closes, the mux switches to the PLL clock in the same way, and in
+  the domain selected by ``scan_occ_sel`` the gate then opens for exactly two PLL cycles and closes.
+  The other domain gets no pulse.
+
+From the fall of ``scan_en`` at the pin, the two pulses are over after about ten PLL cycles (two or
+three to synchronise, four to settle, one to register the enable and the two pulses). The tester
+sequence is given in the integration notes. A netlist simulation of both controllers counts the
+pulses and looks for glitches at every mode change, and its results are given in the run records.
+
+Modes
+-----
+
+The modes are set by case analysis. In ``func``, ``scan_mode`` = 0 and ``scan_en`` = 0. In ``shift``,
+``scan_mode`` = 1, and ``scan_en`` is left free and timed against scan_clk at every SE pin, while each
+controller's select and gate pins are held on the shift side by case analysis on their own pins. In
+``capture``, ``scan_mode`` = 1 and ``scan_en`` = 0, with the controllers held on the PLL side. A
+constant on the ``scan_en`` port would not pass the controllers' synchronisers, which is why the case
+analysis is set on the controllers' own pins.
+
+In capture only one fast domain is pulsed per pattern, so core-to-fabric paths go untimed in that
+mode. The only such paths are the FIFO crossings, and their bounds (below) already carry no setup or
+hold check, so nothing more is removed. The reason is written beside them in the constraints.
+
+Crossings
+---------
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``,
+never by clock groups, as *Dealing with asynchronous clock groups in SDC* (EE Times India), in its
+part on set_max_delay for asynchronous paths, recommends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - crossing
+     - bound
+     - margin
+   * - Gray row pointers, 8 bits each way
+     - 0.7 ns data path
+     - The FIFO block abuts the fabric strip, so the wire is a few micrometres.
+   * - synchroniser first stage to second stage
+     - 60 ps
+     - SLVT ``DFFHQNx1`` clock to Q is 46 to 50 ps at SS, which leaves 10 to 14 ps for the abutted
+       connection. RVT flops (75 to 85 ps) and scan flops (65 to 73 ps) would not fit.
+   * - register handshake (request, address, data, acknowledge, read data)
+     - 1.0 ns
+     - The lower of the two periods. Address and data are held for at least two core cycles before
+       use.
+   * - reset inputs
+     - 1.0 ns
+     - The same bound.
+
+Synchronisers are placed by script as abutted pairs and kept off the scan chains, as are the
+controllers' flops.
+
+
+Floorplan
+=========
+
+The core is a rectangle 1.4 times as wide as it is high at 48% utilisation, taken as cells and
+macros over the core area. The first estimate is about 7,000 um\ :sup:`2` of standard cells for about
+48,000 instances. The macros add up to 7,022 um\ :sup:`2`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - macro
+     - count
+     - size (um)
+     - area each (um2)
+     - area (um2)
+   * - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.00
+     - 702.2
+     - 5,617.9
+   * - ``fakeregfile_128x64``
+     - 5
+     - 8.36 x 33.60
+     - 280.9
+     - 1,404.5
+
+So the core needs (7,000 + 7,022) / 0.48 = 29,210 um\ :sup:`2`, and at 1.4:1 its height is
+sqrt(29,210 / 1.4) = 144 um and its width 202 um. These are estimates, and the core size is set from
+the measured area at RTL freeze. The measured area and utilisation are given in the run records.
+
+Data flows from west to east:
+
+* The 307 ingress pins spread over the full height of the west edge, 0.47 um apart on average (about
+  ten M4 tracks each), with the ingress register and the cache within about 20 um of the edge.
+* The context store is two rows of four ``fakeram_256x64``, along the north and south edges of the
+  western half and set in from the west edge by the ingress region. Each row is two back-to-back pairs
+  (R0 and MY) whose pin edges face the channels. A row is 42 um high, so the band between the rows is
+  144 - 2 x 42 = 60 um high. A pair is 33.44 um wide, so a row with a 20 um channel between its pairs
+  ends about 107 um from the west edge. No cells go into a channel narrower than 14 um.
+* The stripper and the realigner fill the middle band between the rows. The parser, the CRC checker
+  and the aligner lie east of the rows at full height. The byte rotators of these units are the
+  expected congestion at 48%.
+* The crossing FIFO's five ``fakeregfile_128x64`` form a back-to-back block of a column of three
+  (100.8 um) and a column of two (67.2 um), 16.72 um wide, centred near the east edge.
+* The fabric domain (read pointer, output register and DDP port) lies in the strip between that
+  block and the east edge, so the fabric tree is small and the Gray pointers cross a few
+  micrometres. The 337 DDP pins spread over the east edge, 0.43 um apart on average.
+* The 75 register pins and 35 test pins sit near the centre of the south edge, with the register
+  handshake between them and the core register file. The four clock pins and three reset pins are on the
+  south edge too. Each clock pin sits as near as the macros allow to the centre of its domain's sinks,
+  and its controller at the root of that domain's tree.
+
+Signals and clocks route on M1 to M7.
+
+
+Power grid
+==========
+
+The grid uses M1 to M7 only. M1 rails follow the cell rows, with straps on M5, M6 and M7, and the
+block's supply pins (VDD and VSS) are the M7 straps. Each SRAM's M4 supply stripes are joined by M5
+straps across the macro. Static IR drop must stay within 3% per rail (21 mV of the nominal 0.7 V),
+with 1.2 mW added for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_128x64``. The macros
+thus add 8 x 1.2 + 5 x 1.5 = 17.1 mW, about 24 mA at 0.7 V. The cells' power comes from the workload
+run's activity, and the drop found is given in the run records.
+
+
+Clock trees
+===========
+
+Each domain has a planned tree, made of a buffered trunk from its controller to the centre of its sinks
+and then an H-tree, or a tree built with its nets listed. The macros' clock pins sit on the register
+tree rather than on a tree of their own. The core tree drives the eight context macros and the write
+clocks of the five FIFO macros, and the fabric tree their read clocks.
+
+The budget per domain and mode is 350 ps of insertion delay and 80 ps of skew, so that the neighbours
+can balance to us. We plan about 100 ps for the controller and trunk and 220 ps for the tree, which
+leaves 30 ps. Thirteen macro clock pins scattered over the die, with controllers at the south pins
+and a stock tree, would have given about 400 ps of insertion and about 165 ps of skew. The measured
+insertion and skew per domain and mode are given in the run records.
+
+The timing corners are SS (0.63 V, 100 C) for setup and SS and FF for hold, with 3% setup and 10 ps
+hold uncertainty and 5% OCV. The fakeram views are typical only, so they carry a 10% derate and every
+figure that rests on them is an estimate. SLVT cells may be at most 32% of all cells.
+
+
+Registers
+=========
+
+The register map is given in the interface specification (doc/interface.rst), section Register map.
+
+
+Protocol models
+===============
+
+The cache protocol and the pipeline's ownership rules, with operation beats and the victim register,
+are model-checked in Murphi before the cache RTL is written. The models live in model/, and their
+findings, what their writer had to decide and what each model leaves out are listed in
+model/README.rst. ``make model`` runs them, outside CI.

@@ -1,0 +1,86 @@
+# LEDUC-MRX sign-off, flat block
+include = "signoff/leduc_mrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/leduc_mrx/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/leduc_mrx/base/6_final.odb"
+gds = "build/flow/results/asap7/leduc_mrx/base/6_final.gds"
+
+# Modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit's model of this macro has the wrong ports, so the project keeps its own
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops and stitches the 16 chains after placement. The RTL leaves scan_in unread and ties scan_out low."
+
+# Resets. In test mode the reset synchronisers are bypassed, so the raw
+# pins reach the registers there and need an entry of their own.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "Each reset pin is synchronised in its own domain by a two-stage reset synchroniser."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n", "rst_cfg_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronisers, so the tester drives each reset pin directly as its domain's synchronous reset and holds it steady around every shift and capture pulse."
+
+# Gray row pointers of the crossing FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["*publish_gray", "*read_gray"]
+reason = "Gray row pointers between clk_core and clk_fab. One bit changes per source cycle, and each bit is bounded at 0.7 ns of data path."
+
+# Register handshake between clk_cfg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_level", "*acknowledge_level"]
+reason = "Four-phase request and acknowledge levels of the register port."
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_write", "*request_addr", "*request_wdata", "*acknowledge_rdata"]
+reason = "Address, data and read data are held stable while the synchronised request or acknowledge level that qualifies them is high."
+
+# Each FIFO side tells the other of its resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["*core_active", "*core_echo", "*fab_active", "*fab_echo"]
+reason = "Reset notice and echo levels between the FIFO's write and read sides."
+
+# Clock controllers
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "Each clock controller synchronises scan_en into its PLL domain before it switches the clock."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_occ_sel"]
+reason = "The capture domain is chosen once per test and held through every pattern."
