@@ -74,13 +74,14 @@ package leduc_mrx_pkg;
   // removed marker bytes, placed between stripped lanes
   typedef struct packed {
     logic valid;
-    logic [5:0] pos;
-    logic [3:0] mask;
-    logic [31:0] bytes;
-    logic [31:0] seq;
+    logic [5:0] pos;     // bytes sit before stripped lane pos, 0 to 32 (32: after lane 31)
+    logic [3:0] mask;    // marker bytes 0 to 3 present in this beat
+    logic [31:0] bytes;  // marker byte j in bits 8j+7:8j, zero where mask is clear
+    logic [31:0] seq;    // raw seq of marker byte 0, also when that byte came earlier
   } hole_t;
 
   // S2 to S3 and S4 to S5: stripped beat, count bytes from lane 0, seq0 is lane 0's raw seq
+  // (marker bytes at hole.pos 0 lie before it; with count 0, the raw seq after the beat's markers)
   typedef struct packed {
     kind_t kind;
     logic [INDEX_WIDTH-1:0] index;
@@ -93,31 +94,34 @@ package leduc_mrx_pkg;
     logic [255:0] data;
   } stripped_beat_t;
 
-  // one FPDU's lanes within an emission
+  // one FPDU's lanes within an emission, lo to hi inclusive
   typedef struct packed {
     logic valid;
     logic [4:0] lo;
     logic [4:0] hi;
-    logic fpdu_start;
-    logic fpdu_end;
-    logic hole_covered;
-    logic payload_valid;
+    logic fpdu_start;      // lo holds the first ULPDU_Length byte
+    logic fpdu_end;        // hi holds the last CRC byte
+    logic hole_covered;    // hole bytes go into this FPDU's CRC before lane hole.pos; also set on
+                           // an invalid tail when the beat has no bytes, for the FPDU in progress
+    logic payload_valid;   // ULPDU bytes in payload_lo to payload_hi
     logic [4:0] payload_lo;
     logic [4:0] payload_hi;
-    logic ulpdu_first;
-    logic ulpdu_last;
-    logic ulpdu_empty;
+    logic ulpdu_first;     // payload_lo is the ULPDU's first byte
+    logic ulpdu_last;      // payload_hi is the ULPDU's last byte
+    logic ulpdu_empty;     // this part completes the length field and ULPDU_Length is 0
   } part_t;
 
   // S6 to S7: at most one header per emission; tail continues an earlier FPDU, head starts at head.lo
+  // A beat gives one emission per header (one if it has none), each with the beat's seq0, hole and
+  // data; only the first can have a tail. Operation beats carry the context word in data[127:0].
   typedef struct packed {
     kind_t kind;
     logic [INDEX_WIDTH-1:0] index;
     logic [CONN_WIDTH-1:0] conn;
-    logic seg_first;
-    logic seg_last;
-    logic discard;
-    logic marker_error;
+    logic seg_first;     // first emission of the segment
+    logic seg_last;      // last emission of the segment
+    logic discard;       // nothing to deliver (not framed, or after an error); seg flags still count
+    logic marker_error;  // FPDUPTR mismatch at hole.pos: parts end before it, abort the open ULPDU
     logic [31:0] seq0;
     hole_t hole;
     part_t tail;

@@ -1,0 +1,178 @@
+// S0: ingress register, skid queue and operation insertion
+//
+// Every port beat lands in the capture register with no logic in front, so a beat accepted while
+// the cache stalls has to wait in a two-entry queue, and in_tready is lowered early enough that the
+// beats still in flight always find room. in_seq is only valid on a segment's first beat, so we number
+// the later beats ourselves as they are captured. Context operations from the register file enter the stream only at a
+// segment boundary. While hold is high we stop taking beats once the port is between segments, so a
+// drain never leaves half a segment in the pipeline.
+module leduc_mrx_ingress
+  import leduc_mrx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         hold,
+
+  input  logic         in_tvalid,
+  output logic         in_tready,
+  input  logic [255:0] in_tdata,
+  input  logic         in_tlast,
+  input  logic [9:0]   in_conn,
+  input  logic [31:0]  in_seq,
+  input  logic [5:0]   in_count,
+
+  input  logic         op_valid,
+  output logic         op_ready,
+  input  kind_t        op_kind,
+  input  logic [9:0]   op_conn,
+  input  logic [127:0] op_data,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output raw_beat_t    out_beat,
+
+  output logic         idle,
+  output logic         beat_in
+);
+
+  typedef struct packed {
+    logic         last;
+    logic [9:0]   conn;
+    logic [31:0]  seq;
+    logic [5:0]   count;
+    logic [255:0] data;
+  } port_beat_t;
+
+  // capture register
+  logic       capture_valid;
+  port_beat_t capture;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= in_tvalid && in_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture.last <= in_tlast;
+    capture.conn <= in_conn;
+    capture.seq <= in_seq;
+    capture.count <= in_count;
+    capture.data <= in_tdata;
+  end
+
+  assign beat_in = capture_valid;
+
+  // later beats of a segment numbered from the first
+  logic        port_between;
+  logic [31:0] port_seq;
+  port_beat_t  captured;
+
+  always_comb begin
+    captured = capture;
+    captured.seq = port_between ? capture.seq : port_seq;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      port_seq <= captured.seq + 32'(capture.count);
+    end
+  end
+
+  // skid queue
+  port_beat_t queue [2];
+  logic [1:0] queue_count;
+  logic       queue_head;
+  logic       queue_tail;
+  logic       from_queue;
+  logic       head_valid;
+  port_beat_t head;
+
+  assign from_queue = queue_count != 2'd0;
+  assign head_valid = from_queue || capture_valid;
+  assign head = from_queue ? queue[queue_head] : captured;
+
+  // output and operation slot
+  logic between;
+  logic insert_op;
+  logic pop;
+  logic push;
+
+  assign insert_op = op_valid && between;
+  assign out_valid = insert_op || head_valid;
+  assign pop = out_ready && head_valid && !insert_op;
+  assign op_ready = out_ready && insert_op;
+  assign push = capture_valid && !(pop && !from_queue);
+
+  always_comb begin
+    out_beat = '0;
+    if (insert_op) begin
+      out_beat.kind = op_kind;
+      out_beat.conn = op_conn;
+      out_beat.seg_first = 1'b1;
+      out_beat.seg_last = 1'b1;
+      out_beat.data[127:0] = op_data;
+    end else begin
+      out_beat.kind = KIND_DATA;
+      out_beat.conn = head.conn;
+      out_beat.seg_first = between;
+      out_beat.seg_last = head.last;
+      out_beat.seq = head.seq;
+      out_beat.count = head.count;
+      out_beat.data = head.data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_tail] <= captured;
+    end
+  end
+
+  logic [1:0] queue_count_next;
+  assign queue_count_next = queue_count + 2'(push) - 2'(pop && from_queue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+      between <= 1'b1;
+    end else begin
+      queue_count <= queue_count_next;
+      if (push) begin
+        queue_tail <= ~queue_tail;
+      end
+      if (pop && from_queue) begin
+        queue_head <= ~queue_head;
+      end
+      if (pop) begin
+        between <= head.last;
+      end
+    end
+  end
+
+  // port side
+  // The beat accepted in this cycle is only seen next cycle, so in_tready assumes it came and keeps
+  // room for it and for one more beat accepted before the low level takes effect.
+  logic port_between_next;
+  logic room;
+
+  assign port_between_next = capture_valid ? capture.last : port_between;
+  assign room = (3'(queue_count_next) + 3'(in_tready)) <= 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_between <= 1'b1;
+      in_tready <= 1'b0;
+    end else begin
+      port_between <= port_between_next;
+      in_tready <= room && !(hold && port_between_next);
+    end
+  end
+
+  assign idle = !in_tready && !capture_valid && !from_queue && port_between;
+
+endmodule

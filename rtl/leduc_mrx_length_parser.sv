@@ -1,0 +1,597 @@
+// Length parser, stages S5 and S6
+//
+// S5 works out, for every lane that could hold an FPDU header, where that FPDU would end, from the
+// two length bytes there (size 4*ceil((L+2)/4)+4, 17 bits) and relative to the end of the beat, so
+// that S6 resolves a header by picking one precomputed entry. S6 walks the headers of a beat, one
+// per cycle, and emits for each the tail of the FPDU already open and the head of the FPDU that
+// starts there, with ULPDU lanes, hole coverage and the FPDUPTR check. A length cut by the end of a
+// beat or segment is kept as a split byte and finished from the next beat's lane 0, also in S5.
+module leduc_mrx_length_parser
+  import leduc_mrx_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic in_valid,
+  output logic in_ready,
+  input  stripped_beat_t in_beat,
+
+  output logic out_valid,
+  input  logic out_ready,
+  output emission_t out_beat,
+
+  output logic [INDEX_WIDTH-1:0] parse_rd_index,
+  input  parser_fields_t parse_rd_fields,
+  output logic parse_wr_en,
+  output logic [INDEX_WIDTH-1:0] parse_wr_index,
+  output parser_fields_t parse_wr_fields,
+
+  input  logic [15:0] max_ulpdu,
+
+  output logic len_error,
+  output logic marker_error,
+  output logic unframed_drop
+);
+
+  // lanes whose two length bytes are both in the beat
+  localparam int HEADS = LANES - 1;
+
+  // framing state, as kept between beats
+  typedef struct packed {
+    logic [16:0] offset;
+    logic split;
+    logic [7:0] split_byte;
+    logic [1:0] pad;
+    logic [15:0] header_seq;
+    logic framed;
+    logic payload_pending;
+  } state_t;
+
+  // A length field that ends a segment leaves its ULPDU unstarted, which to_header cannot show, so
+  // payload_pending travels in len_byte[0] while len_split is clear.
+  function automatic state_t from_fields(parser_fields_t fields);
+    state_t state;
+    state.offset = fields.to_header;
+    state.split = fields.len_split;
+    state.split_byte = fields.len_byte;
+    state.pad = fields.pad;
+    state.header_seq = fields.header_seq;
+    state.framed = fields.framed;
+    state.payload_pending = ~fields.len_split & fields.len_byte[0];
+    return state;
+  endfunction
+
+  function automatic parser_fields_t to_fields(state_t state);
+    parser_fields_t fields;
+    fields.header_seq = state.header_seq;
+    fields.len_byte = state.split ? state.split_byte : {7'd0, state.payload_pending};
+    fields.len_split = state.split;
+    fields.pad = state.pad;
+    fields.to_header = state.offset;
+    fields.framed = state.framed;
+    return fields;
+  endfunction
+
+  function automatic parser_fields_t written_fields(logic [127:0] data);
+    context_t word;
+    parser_fields_t fields;
+    word = data;
+    fields.header_seq = word.header_seq;
+    fields.len_byte = word.len_byte;
+    fields.len_split = word.len_split;
+    fields.pad = word.pad;
+    fields.to_header = word.to_header;
+    fields.framed = word.framed;
+    return fields;
+  endfunction
+
+  function automatic logic [1:0] pad_of(logic [1:0] length_low);
+    return 2'd2 - length_low;
+  endfunction
+
+  // lanes kept of a part cut short at a lane boundary
+  function automatic part_t cut_part(part_t part, logic [5:0] at, logic [5:0] length_lane);
+    part_t result;
+    result = part;
+    result.valid = part.valid & ({1'b0, part.lo} < at);
+    result.hi = ({1'b0, part.hi} < at) ? part.hi : 5'(at - 6'd1);
+    result.fpdu_end = part.fpdu_end & ({1'b0, part.hi} < at);
+    result.hole_covered = 1'b0;
+    result.payload_valid = part.payload_valid & ({1'b0, part.payload_lo} < at);
+    result.payload_hi = ({1'b0, part.payload_hi} < at) ? part.payload_hi : 5'(at - 6'd1);
+    result.ulpdu_first = part.ulpdu_first & ({1'b0, part.payload_lo} < at);
+    result.ulpdu_last = part.ulpdu_last & ({1'b0, part.payload_hi} < at);
+    result.ulpdu_empty = part.ulpdu_empty & (length_lane < at);
+    return result;
+  endfunction
+
+  // FPDUPTR is marker bytes 2 (high) and 3, checked as far as they are present
+  function automatic logic pointer_mismatch(logic [1:0] present, logic [15:0] bytes23, logic [15:0] expected);
+    logic high_bad;
+    logic low_bad;
+    high_bad = present[0] & (bytes23[7:0] != expected[15:8]);
+    low_bad = present[1] & (bytes23[15:8] != expected[7:0]);
+    return high_bad | low_bad;
+  endfunction
+
+  // S5 input skid
+  logic skid_valid;
+  stripped_beat_t skid_beat;
+  logic arrival_valid;
+  stripped_beat_t arrival;
+  logic load;
+  logic skid_valid_next;
+  logic s5_valid;
+  logic finish;
+
+  assign arrival_valid = skid_valid | (in_valid & in_ready);
+  assign arrival = skid_valid ? skid_beat : in_beat;
+  assign load = arrival_valid & (~s5_valid | finish);
+  assign skid_valid_next = skid_valid ? ~load : (in_valid & in_ready & ~load);
+  assign parse_rd_index = arrival.index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+      in_ready <= ~skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_beat <= in_beat;
+    end
+  end
+
+  // S5: FPDU end for a header at each lane
+  logic [HEADS-1:0][16:0] next_offset;
+  logic [HEADS-1:0][4:0] next_lane;
+  logic [HEADS-1:0] more;
+  logic [HEADS-1:0] too_long;
+  logic [15:0] lane_length [HEADS];
+  logic [16:0] lane_end [HEADS];
+  logic [17:0] lane_relative [HEADS];
+
+  logic [255:0] arrival_data;
+
+  assign arrival_data = arrival.data;
+
+  always_comb begin
+    for (int lane = 0; lane < HEADS; lane++) begin
+      lane_length[lane] = {arrival_data[8*lane +: 8], arrival_data[8*(lane+1) +: 8]};
+      lane_end[lane] = {15'((17'(lane_length[lane]) + 17'd9) >> 2), 2'b00} + 17'(lane);
+      lane_relative[lane] = {1'b0, lane_end[lane]} - 18'(arrival.count);
+      next_offset[lane] = lane_relative[lane][16:0];
+      next_lane[lane] = lane_end[lane][4:0];
+      more[lane] = lane_relative[lane][17];
+      too_long[lane] = lane_length[lane] > max_ulpdu;
+    end
+  end
+
+  // S5: the same for a length whose first byte came before lane 0
+  // A segment's first beat, or a context read, takes its fields from the cache as it enters S5.
+  // When the beat leaving S6 in that cycle writes the same entry the cache is still stale, so we
+  // take S6's new state instead, and for a split length the byte that beat ended on.
+  logic [7:0] last_byte;
+  logic [INDEX_WIDTH-1:0] last_index;
+  logic last_writer;
+  logic opens;
+  logic writer_ahead;
+  logic [7:0] split_guess;
+  logic [15:0] split_guess_length;
+  logic [16:0] split_end;
+  logic [17:0] split_relative;
+  logic [4:0] arrival_last_lane;
+  logic [7:0] arrival_last;
+
+  assign opens = (arrival.kind == KIND_CTX_READ) | ((arrival.kind == KIND_DATA) & arrival.seg_first);
+  assign writer_ahead = s5_valid & last_writer & (last_index == arrival.index);
+  assign split_guess = (opens & ~writer_ahead) ? parse_rd_fields.len_byte : last_byte;
+  assign split_guess_length = {split_guess, arrival_data[7:0]};
+  assign split_end = {15'((17'(split_guess_length) + 17'd9) >> 2), 2'b00} - 17'd1;
+  assign split_relative = {1'b0, split_end} - 18'(arrival.count);
+  assign arrival_last_lane = 5'(arrival.count - 6'd1);
+  assign arrival_last = arrival_data[8*arrival_last_lane +: 8];
+
+  logic [HEADS-1:0][16:0] s5_next_offset;
+  logic [HEADS-1:0][4:0] s5_next_lane;
+  logic [HEADS-1:0] s5_more;
+  logic [HEADS-1:0] s5_too_long;
+  stripped_beat_t s5_beat;
+  logic [16:0] s5_split_next_offset;
+  logic [4:0] s5_split_lane;
+  logic s5_split_more;
+  logic s5_split_too_long;
+  logic [15:0] s5_expect_base;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+    end else if (load) begin
+      s5_valid <= 1'b1;
+    end else if (finish) begin
+      s5_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      s5_beat <= arrival;
+      s5_next_offset <= next_offset;
+      s5_next_lane <= next_lane;
+      s5_more <= more;
+      s5_too_long <= too_long;
+      s5_split_next_offset <= split_relative[16:0];
+      s5_split_lane <= split_end[4:0];
+      s5_split_more <= split_relative[17];
+      s5_split_too_long <= split_guess_length > max_ulpdu;
+      s5_expect_base <= arrival.hole.seq[15:0] - arrival.seq0[15:0];
+      last_index <= arrival.index;
+      last_writer <= (arrival.kind == KIND_DATA) | (arrival.kind == KIND_CTX_WRITE);
+      if (arrival.kind == KIND_CTX_WRITE) begin
+        last_byte <= arrival_data[71:64];
+      end else if ((arrival.kind == KIND_DATA) & (arrival.count != 6'd0)) begin
+        last_byte <= arrival_last;
+      end else begin
+        last_byte <= split_guess;
+      end
+    end
+  end
+
+  // S6: one header per cycle
+  state_t state;
+  logic beat_start;
+  logic fire;
+  logic advance;
+  logic data_beat;
+  logic framed_data;
+  logic [5:0] count;
+  logic has_bytes;
+
+  assign fire = s5_valid & (~out_valid | out_ready);
+  assign finish = fire & advance;
+  assign data_beat = s5_beat.kind == KIND_DATA;
+  assign framed_data = data_beat & state.framed;
+  assign count = s5_beat.count;
+  assign has_bytes = count != 6'd0;
+
+  // header of this emission
+  logic [4:0] header_lane;
+  logic [4:0] header_lane_next;
+  logic has_header;
+  logic split_header;
+  logic full_header;
+  logic has_tail;
+  logic [LANES-1:0][16:0] offset_table;
+  logic [LANES-1:0][4:0] lane_table;
+  logic [LANES-1:0] more_table;
+  logic [LANES-1:0] too_long_table;
+  logic [16:0] found_offset;
+  logic [4:0] found_lane;
+  logic found_more;
+  logic found_too_long;
+  logic [15:0] header_length;
+  logic [15:0] split_length;
+  logic [255:0] beat_data;
+
+  assign beat_data = s5_beat.data;
+
+  assign header_lane = state.split ? s5_split_lane : state.offset[4:0];
+  assign header_lane_next = header_lane + 5'd1;
+  assign has_header = has_bytes & (state.split ? s5_split_more : (state.offset < 17'(count)));
+  assign split_header = has_header & (header_lane == 5'(count - 6'd1));
+  assign full_header = has_header & ~split_header;
+  assign has_tail = beat_start & has_bytes & (state.split | (state.offset != 17'd0));
+
+  assign offset_table = {17'd0, s5_next_offset};
+  assign lane_table = {5'd0, s5_next_lane};
+  assign more_table = {1'b0, s5_more};
+  assign too_long_table = {1'b0, s5_too_long};
+  assign found_offset = offset_table[header_lane];
+  assign found_lane = lane_table[header_lane];
+  assign found_more = more_table[header_lane];
+  assign found_too_long = too_long_table[header_lane];
+  assign header_length = {beat_data[8*header_lane +: 8], beat_data[8*header_lane_next +: 8]};
+  assign split_length = {state.split_byte, beat_data[7:0]};
+
+  // tail: the FPDU open at lane 0
+  part_t tail;
+  logic tail_ends_here;
+  logic signed [17:0] tail_payload_end;
+  logic tail_payload_ends;
+
+  assign tail_ends_here = state.split
+    ? (~s5_split_more & (s5_split_next_offset == 17'd0))
+    : (state.offset == 17'(count));
+  assign tail_payload_end = $signed({1'b0, state.offset}) - 18'sd4 - $signed({16'd0, state.pad});
+  assign tail_payload_ends = state.split
+    ? ({1'b0, split_length} < 17'(count))
+    : (tail_payload_end <= $signed(18'(count)));
+
+  always_comb begin
+    tail.valid = has_tail;
+    tail.lo = 5'd0;
+    tail.hi = has_header ? (header_lane - 5'd1) : 5'(count - 6'd1);
+    tail.fpdu_start = 1'b0;
+    tail.fpdu_end = has_header | tail_ends_here;
+    tail.hole_covered = 1'b0;
+    if (state.split) begin
+      tail.payload_valid = has_tail & (split_length != 16'd0) & (count > 6'd1);
+    end else begin
+      tail.payload_valid = has_tail & (tail_payload_end > 18'sd0);
+    end
+    tail.payload_lo = state.split ? 5'd1 : 5'd0;
+    if (~tail_payload_ends) begin
+      tail.payload_hi = 5'(count - 6'd1);
+    end else if (state.split) begin
+      tail.payload_hi = split_length[4:0];
+    end else begin
+      tail.payload_hi = 5'(tail_payload_end) - 5'd1;
+    end
+    tail.ulpdu_first = tail.payload_valid & (state.split | state.payload_pending);
+    tail.ulpdu_last = tail.payload_valid & tail_payload_ends;
+    tail.ulpdu_empty = has_tail & state.split & (split_length == 16'd0);
+  end
+
+  // head: the FPDU starting at the header
+  part_t head;
+  logic signed [6:0] head_room;
+  logic head_payload_ends;
+
+  assign head_room = $signed({1'b0, count}) - 7'sd2 - $signed({2'b00, header_lane});
+  assign head_payload_ends = (header_length[15:6] == 10'd0) & ($signed({1'b0, header_length[5:0]}) <= head_room);
+
+  always_comb begin
+    head.valid = has_header;
+    head.lo = header_lane;
+    if (split_header) begin
+      head.hi = header_lane;
+    end else if (found_more) begin
+      head.hi = found_lane - 5'd1;
+    end else begin
+      head.hi = 5'(count - 6'd1);
+    end
+    head.fpdu_start = 1'b1;
+    head.fpdu_end = full_header & (found_more | (found_offset == 17'd0));
+    head.hole_covered = 1'b0;
+    head.payload_valid = full_header & (header_length != 16'd0) & (head_room > 7'sd0);
+    head.payload_lo = header_lane + 5'd2;
+    head.payload_hi = head_payload_ends ? (header_lane + 5'd1 + header_length[4:0]) : 5'(count - 6'd1);
+    head.ulpdu_first = head.payload_valid;
+    head.ulpdu_last = head.payload_valid & head_payload_ends;
+    head.ulpdu_empty = full_header & (header_length == 16'd0);
+  end
+
+  // raw seq of the header byte
+  hole_t hole;
+  logic [2:0] hole_size;
+  logic hole_ahead;
+  logic [15:0] header_seq_here;
+
+  assign hole = s5_beat.hole;
+  assign hole_size = 3'(hole.mask[0]) + 3'(hole.mask[1]) + 3'(hole.mask[2]) + 3'(hole.mask[3]);
+  assign hole_ahead = hole.valid & (hole.pos != 6'd0) & (hole.pos <= {1'b0, header_lane});
+  assign header_seq_here = s5_beat.seq0[15:0] + 16'(header_lane) + (hole_ahead ? 16'(hole_size) : 16'd0);
+
+  // which FPDU the marker belongs to
+  logic [5:0] hole_pos;
+  logic in_region;
+  logic head_owned;
+  logic tail_owned;
+  logic head_before;
+  logic head_at_next;
+  logic tail_at_next;
+  logic signed [7:0] cover_limit;
+  logic head_cover;
+  logic tail_cover;
+  logic [15:0] head_expect;
+  logic [15:0] tail_expect;
+
+  assign hole_pos = hole.pos;
+  assign in_region = hole.valid
+    & (beat_start | (hole_pos >= {1'b0, header_lane}))
+    & ~(full_header & found_more & (hole_pos >= {1'b0, found_lane}));
+  assign head_owned = in_region & has_header & (hole_pos >= {1'b0, header_lane});
+  assign tail_owned = in_region & ~head_owned;
+  assign cover_limit = $signed({2'b00, hole_pos}) + 8'sd4 - $signed({2'b00, count});
+
+  assign head_before = hole_pos == {1'b0, header_lane};
+  assign head_at_next = full_header & ~found_more & (hole_pos == count) & (found_offset == 17'd0);
+  assign head_expect = (head_before | head_at_next) ? 16'd0 : (s5_expect_base - 16'(header_lane));
+
+  always_comb begin
+    if (head_before | head_at_next) begin
+      head_cover = 1'b0;
+    end else if (split_header) begin
+      head_cover = 1'b1;
+    end else if (found_more) begin
+      head_cover = (7'(hole_pos) + 7'd4) <= 7'(found_lane);
+    end else begin
+      head_cover = (cover_limit <= 8'sd0) | (found_offset >= 17'(cover_limit));
+    end
+  end
+
+  assign tail_at_next = (hole_pos == count) & tail_ends_here & ~(state.split & ~has_bytes);
+  assign tail_expect = tail_at_next ? 16'd0 : (hole.seq[15:0] - state.header_seq);
+
+  always_comb begin
+    if (tail_at_next) begin
+      tail_cover = 1'b0;
+    end else if (~state.split) begin
+      tail_cover = (17'(hole_pos) + 17'd4) <= state.offset;
+    end else if (~has_bytes) begin
+      tail_cover = 1'b1;
+    end else if (s5_split_more) begin
+      tail_cover = (7'(hole_pos) + 7'd4) <= 7'(s5_split_lane);
+    end else begin
+      tail_cover = (cover_limit <= 8'sd0) | (s5_split_next_offset >= 17'(cover_limit));
+    end
+  end
+
+  // errors, first in stream order wins
+  logic tail_length_bad;
+  logic head_length_bad;
+  logic tail_marker_bad;
+  logic head_marker_bad;
+  logic marker_bad;
+  logic length_bad;
+
+  assign tail_length_bad = state.split & has_bytes & s5_split_too_long;
+  assign head_length_bad = full_header & found_too_long;
+  assign tail_marker_bad = tail_owned
+    & pointer_mismatch(hole.mask[3:2], hole.bytes[31:16], tail_expect)
+    & ~(tail_length_bad & (hole_pos != 6'd0));
+  assign head_marker_bad = head_owned
+    & pointer_mismatch(hole.mask[3:2], hole.bytes[31:16], head_expect)
+    & ~tail_length_bad
+    & ~(head_length_bad & (hole_pos > ({1'b0, header_lane} + 6'd1)));
+  assign marker_bad = framed_data & (tail_marker_bad | head_marker_bad);
+  assign length_bad = framed_data & (tail_length_bad | head_length_bad) & ~marker_bad;
+
+  // parts as emitted
+  part_t tail_out;
+  part_t head_out;
+
+  always_comb begin
+    if (~framed_data) begin
+      tail_out = '0;
+    end else if (marker_bad) begin
+      tail_out = cut_part(tail, hole_pos, 6'd0);
+    end else if (length_bad & tail_length_bad) begin
+      tail_out = '0;
+    end else begin
+      tail_out = tail;
+      tail_out.hole_covered = tail_owned & tail_cover;
+    end
+  end
+
+  always_comb begin
+    if (~framed_data | length_bad) begin
+      head_out = '0;
+    end else if (marker_bad) begin
+      head_out = cut_part(head, hole_pos, {1'b0, header_lane_next});
+    end else begin
+      head_out = head;
+      head_out.hole_covered = head_owned & head_cover;
+    end
+  end
+
+  // state after this emission
+  state_t next;
+
+  always_comb begin
+    next = state;
+    if (s5_beat.kind == KIND_CTX_WRITE) begin
+      next = from_fields(written_fields(beat_data[127:0]));
+    end else if (framed_data & has_bytes & has_header) begin
+      next.header_seq = header_seq_here;
+      if (split_header) begin
+        next.offset = 17'd0;
+        next.split = 1'b1;
+        next.split_byte = last_byte;
+        next.payload_pending = 1'b0;
+      end else begin
+        next.offset = found_more ? 17'(found_lane) : found_offset;
+        next.split = 1'b0;
+        next.pad = pad_of(header_length[1:0]);
+        next.payload_pending = (header_length != 16'd0) & (header_lane == 5'(count - 6'd2));
+      end
+    end else if (framed_data & has_bytes) begin
+      next.offset = state.split ? s5_split_next_offset : (state.offset - 17'(count));
+      next.split = 1'b0;
+      next.pad = state.split ? pad_of(split_length[1:0]) : state.pad;
+      if (state.split) begin
+        next.payload_pending = (split_length != 16'd0) & (count == 6'd1);
+      end else begin
+        next.payload_pending = state.payload_pending & ~tail.payload_valid;
+      end
+    end
+    if (framed_data) begin
+      next.framed = ~marker_bad & ~length_bad;
+    end
+  end
+
+  assign advance = ~framed_data | ~has_header | split_header | ~found_more;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= '0;
+      beat_start <= 1'b1;
+    end else begin
+      if (load & opens) begin
+        state <= writer_ahead ? next : from_fields(parse_rd_fields);
+      end else if (fire) begin
+        state <= next;
+      end
+      if (fire) begin
+        beat_start <= advance;
+      end
+    end
+  end
+
+  assign parse_wr_en = fire & ((data_beat & s5_beat.seg_last & advance) | (s5_beat.kind == KIND_CTX_WRITE));
+  assign parse_wr_index = s5_beat.index;
+  assign parse_wr_fields = to_fields(next);
+
+  // emission
+  emission_t emission;
+  context_t read_word;
+
+  always_comb begin
+    read_word = beat_data[127:0];
+    read_word.framed = state.framed;
+    read_word.to_header = state.offset;
+    read_word.pad = state.pad;
+    read_word.len_split = state.split;
+    read_word.len_byte = state.split ? state.split_byte : {7'd0, state.payload_pending};
+    read_word.header_seq = state.header_seq;
+  end
+
+  always_comb begin
+    emission.kind = s5_beat.kind;
+    emission.index = s5_beat.index;
+    emission.conn = s5_beat.conn;
+    emission.seg_first = s5_beat.seg_first & beat_start;
+    emission.seg_last = s5_beat.seg_last & advance;
+    emission.discard = data_beat & ~state.framed;
+    emission.marker_error = marker_bad;
+    emission.seq0 = s5_beat.seq0;
+    emission.hole = s5_beat.hole;
+    emission.tail = tail_out;
+    emission.head = head_out;
+    emission.data = (s5_beat.kind == KIND_CTX_READ) ? {beat_data[255:128], read_word} : beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (fire) begin
+      out_valid <= 1'b1;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      out_beat <= emission;
+    end
+  end
+
+  // counter events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      len_error <= 1'b0;
+      marker_error <= 1'b0;
+      unframed_drop <= 1'b0;
+    end else begin
+      len_error <= fire & length_bad;
+      marker_error <= fire & marker_bad;
+      unframed_drop <= fire & data_beat & ~state.framed & s5_beat.seg_first & beat_start;
+    end
+  end
+
+endmodule

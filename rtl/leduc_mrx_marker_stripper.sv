@@ -1,0 +1,237 @@
+// Marker stripper, stage S2
+//
+// Markers start wherever the raw sequence number matches the connection's marker base, 512 bytes
+// apart, so a beat holds at most one marker or a piece of one. We find it from the beat's own
+// sequence number, cut its bytes out and shift the later lanes down over the gap. The cut bytes
+// go on as the hole sideband, placed between the stripped lanes where they sat.
+module leduc_mrx_marker_stripper
+  import leduc_mrx_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic in_valid,
+  output logic in_ready,
+  input  raw_beat_t in_beat,
+
+  output logic out_valid,
+  input  logic out_ready,
+  output stripped_beat_t out_beat,
+
+  output logic [INDEX_WIDTH-1:0] strip_index,
+  input  stripper_fields_t strip_fields
+);
+
+  // input skid
+  logic skid_valid;
+  raw_beat_t skid_beat;
+  logic beat_valid;
+  raw_beat_t beat;
+  logic take;
+  logic skid_valid_next;
+
+  assign beat_valid = skid_valid | (in_valid & in_ready);
+  assign beat = skid_valid ? skid_beat : in_beat;
+  assign take = beat_valid & (~out_valid | out_ready);
+  assign skid_valid_next = skid_valid ? ~take : (in_valid & in_ready & ~take);
+  assign strip_index = beat.index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+      in_ready <= ~skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_beat <= in_beat;
+    end
+  end
+
+  // marker start, one-hot over lanes -3 to 31
+  // The base arrives late from the cache, so every candidate lane's sequence number is formed
+  // from seq alone and the base only meets 35 equality compares.
+  localparam int STARTS = LANES + 3;
+
+  logic [STARTS-1:0] start_hit;
+  logic [STARTS-1:0] wraps_up;
+  logic [STARTS-1:0] wraps_down;
+  logic [9:0] candidate [STARTS];
+  logic searching;
+
+  logic [255:0] data;
+
+  assign data = beat.data;
+  assign searching = strip_fields.markers_on & (beat.kind == KIND_DATA);
+
+  always_comb begin
+    for (int s = 0; s < STARTS; s++) begin
+      candidate[s] = {1'b0, beat.seq[8:0]} + 10'(s) - 10'd3;
+      start_hit[s] = searching & (candidate[s][8:0] == strip_fields.marker_base);
+      wraps_up[s] = (s >= 3) & candidate[s][9];
+      wraps_down[s] = (s < 3) & candidate[s][9];
+    end
+  end
+
+  // marker bytes inside the beat
+  logic [LANES+6:0] lane_used;
+  logic [3:0] marker_mask;
+  logic [2:0] removed;
+
+  always_comb begin
+    lane_used = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_used[lane + 3] = 6'(lane) < beat.count;
+    end
+    for (int j = 0; j < 4; j++) begin
+      marker_mask[j] = |(start_hit & lane_used[j +: STARTS]);
+    end
+  end
+
+  assign removed = 3'(marker_mask[0]) + 3'(marker_mask[1]) + 3'(marker_mask[2]) + 3'(marker_mask[3]);
+
+  // lanes ahead of the marker stay put, the rest close up
+  // A marker starting inside the beat always moves the later lanes by 4, since lanes cut off by
+  // the count lie past the new count anyway, so the shift comes straight from the start lane.
+  logic [STARTS-1:0] started;
+  logic [LANES-1:0] keep;
+  logic [4:0] hole_lane;
+  logic [255:0] stripped;
+  logic [287:0] padded;
+
+  assign padded = {32'd0, data};
+
+  function automatic logic [STARTS-1:0] prefix_or(logic [STARTS-1:0] hits);
+    logic [STARTS-1:0] result;
+    result[0] = hits[0];
+    for (int s = 1; s < STARTS; s++) begin
+      result[s] = result[s-1] | hits[s];
+    end
+    return result;
+  endfunction
+
+  assign started = prefix_or(start_hit);
+
+  always_comb begin
+    hole_lane = 5'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      keep[lane] = ~started[lane + 3];
+      if (start_hit[lane + 3]) begin
+        hole_lane = 5'(lane);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (keep[lane]) begin
+        stripped[8*lane +: 8] = data[8*lane +: 8];
+      end else if (start_hit[0]) begin
+        stripped[8*lane +: 8] = padded[8*(lane+1) +: 8];
+      end else if (start_hit[1]) begin
+        stripped[8*lane +: 8] = padded[8*(lane+2) +: 8];
+      end else if (start_hit[2]) begin
+        stripped[8*lane +: 8] = padded[8*(lane+3) +: 8];
+      end else begin
+        stripped[8*lane +: 8] = padded[8*(lane+4) +: 8];
+      end
+    end
+  end
+
+  // hole sideband
+  hole_t hole;
+  logic [7:0] marker_byte [4];
+  logic [31:0] hole_bytes;
+  logic [22:0] seq_high_next;
+  logic [22:0] seq_high_previous;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      marker_byte[j] = 8'd0;
+      for (int s = 0; s < STARTS; s++) begin
+        if ((s + j >= 3) && (s + j < LANES + 3) && start_hit[s]) begin
+          marker_byte[j] = marker_byte[j] | data[8*(s+j-3) +: 8];
+        end
+      end
+    end
+  end
+
+  assign seq_high_next = beat.seq[31:9] + 23'd1;
+  assign seq_high_previous = beat.seq[31:9] - 23'd1;
+
+  always_comb begin
+    hole.valid = |marker_mask;
+    hole.pos = {1'b0, hole_lane};
+    hole.mask = marker_mask;
+    if (|(start_hit & wraps_up)) begin
+      hole.seq = {seq_high_next, strip_fields.marker_base};
+    end else if (|(start_hit & wraps_down)) begin
+      hole.seq = {seq_high_previous, strip_fields.marker_base};
+    end else begin
+      hole.seq = {beat.seq[31:9], strip_fields.marker_base};
+    end
+    hole.bytes = hole_bytes;
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      hole_bytes[8*j +: 8] = marker_mask[j] ? marker_byte[j] : 8'd0;
+    end
+  end
+
+  // lane 0 moves past the marker bytes it lost
+  logic [31:0] seq_after [1:4];
+  logic [31:0] seq0;
+  logic marker_at_lane0;
+
+  always_comb begin
+    for (int k = 1; k <= 4; k++) begin
+      seq_after[k] = beat.seq + 32'(k);
+    end
+  end
+
+  assign marker_at_lane0 = |start_hit[3:0];
+
+  always_comb begin
+    seq0 = beat.seq;
+    if (marker_at_lane0 & (removed != 3'd0)) begin
+      seq0 = seq_after[removed];
+    end
+  end
+
+  // output register
+  stripped_beat_t result;
+
+  always_comb begin
+    result.kind = beat.kind;
+    result.index = beat.index;
+    result.conn = beat.conn;
+    result.seg_first = beat.seg_first;
+    result.seg_last = beat.seg_last;
+    result.seq0 = seq0;
+    result.count = beat.count - 6'(removed);
+    result.hole = hole;
+    result.data = stripped;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (take) begin
+      out_valid <= 1'b1;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      out_beat <= result;
+    end
+  end
+
+endmodule
