@@ -2,8 +2,8 @@
 //
 // Every port beat lands in the capture register with no logic in front, so a beat accepted while
 // the cache stalls has to wait in a two-entry queue, and in_tready is lowered early enough that the
-// beats still in flight always find room. in_seq is only valid on a segment's first beat, so we number
-// the later beats ourselves as they are captured. Context operations from the register file enter the stream only at a
+// beats still in flight always find room. in_conn and in_seq are only valid on a segment's first beat, so
+// later beats take them from the first as they are captured. Context operations from the register file enter the stream only at a
 // segment boundary. While hold is high we stop taking beats once the port is between segments, so a
 // drain never leaves half a segment in the pipeline.
 module leduc_mrx_ingress
@@ -68,16 +68,19 @@ module leduc_mrx_ingress
   // later beats of a segment numbered from the first
   logic        port_between;
   logic [31:0] port_seq;
+  logic [9:0]  port_conn;
   port_beat_t  captured;
 
   always_comb begin
     captured = capture;
     captured.seq = port_between ? capture.seq : port_seq;
+    captured.conn = port_between ? capture.conn : port_conn;
   end
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
       port_seq <= captured.seq + 32'(capture.count);
+      port_conn <= captured.conn;
     end
   end
 
