@@ -4,8 +4,8 @@
 // the cache stalls has to wait in a two-entry queue, and in_tready is lowered early enough that the
 // beats still in flight always find room. in_conn and in_seq are only valid on a segment's first beat, so
 // later beats take them from the first as they are captured. Context operations from the register file enter the stream only at a
-// segment boundary. While hold is high we stop taking beats once the port is between segments, so a
-// drain never leaves half a segment in the pipeline.
+// segment boundary. While hold is high the output stops between segments, so a drain never leaves
+// half a segment in the pipeline.
 module leduc_mrx_ingress
   import leduc_mrx_pkg::*;
 (
@@ -103,9 +103,14 @@ module leduc_mrx_ingress
   logic pop;
   logic push;
 
-  assign insert_op = op_valid && between;
-  assign out_valid = insert_op || head_valid;
-  assign pop = out_ready && head_valid && !insert_op;
+  // The port's ready is registered, so one beat of the next segment is always taken before hold
+  // can lower it. That beat waits in the queue: the output, not the port, stops at the boundary.
+  logic stopped;
+
+  assign stopped = hold && between;
+  assign insert_op = op_valid && between && !stopped;
+  assign out_valid = !stopped && (insert_op || head_valid);
+  assign pop = out_ready && head_valid && !insert_op && !stopped;
   assign op_ready = out_ready && insert_op;
   assign push = capture_valid && !(pop && !from_queue);
 
@@ -176,6 +181,6 @@ module leduc_mrx_ingress
     end
   end
 
-  assign idle = !in_tready && !capture_valid && !from_queue && port_between;
+  assign idle = stopped;
 
 endmodule
