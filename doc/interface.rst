@@ -410,7 +410,8 @@ Every chunk written with ``abort`` = 1 counts in ABORT_CHUNKS.
 
 A fabric reset sets ``abort`` in every context. Later chunks of a ULPDU that was open then carry
 ``abort`` = 1, up to and including its last chunk, and the bit clears when the connection's next
-ULPDU starts.
+ULPDU starts. This includes the chunks of beats that were taken around the reset and waited inside
+the block for the FIFO to reopen (see Where requests meet).
 
 Reset marker
 ------------
@@ -599,7 +600,9 @@ CTX_CMD.
      - The first ULPDU_Length byte has arrived and the second not yet. ``to_header`` is then 0.
    * - 71:64
      - ``len_byte``
-     - That first byte.
+     - While ``len_split`` is 1, that first byte. While ``len_split`` is 0, bit 0 is 1 when the
+       current FPDU's ULPDU_Length has been read with L not 0 and no byte of its ULPDU has arrived
+       yet, and bits 7:1 are 0.
    * - 87:72
      - ``header_seq``
      - Raw seq[15:0] of the current FPDU's first byte.
@@ -625,11 +628,19 @@ Software starts a connection by writing ``valid`` = 1, ``framed`` = 1, ``markers
 The next byte is then the start of an FPDU. After a core reset every context reads as all zeros.
 After a fabric reset every context reads with ``abort`` = 1 until its next ULPDU starts.
 
+Bit 0 of ``len_byte`` is needed when a segment ends right after a length field, because
+``to_header`` alone cannot tell whether the next ULPDU byte is the first of its ULPDU. For example,
+a segment that ends with a ULPDU_Length of L = 100 leaves ``to_header`` = 106, ``pad`` = 2,
+``len_split`` = 0 and ``len_byte`` = 0x01. Once the next segment has brought ULPDU bytes,
+``len_byte`` reads 0x00. A fresh connection is written with ``len_byte`` = 0. A write with
+``len_split`` = 0 keeps bit 0 as this flag and drops bits 7:1, so a read then returns bits 7:1 as 0
+and not as written.
+
 ``pad``, ``header_seq`` and ``crc`` have a meaning only within an FPDU, that is while
-``to_header`` is not 0 or ``len_split`` is 1, and ``len_byte`` only while ``len_split`` is 1. The
-parser's fields have a meaning only while ``framed`` is 1. A testbench must not compare these fields
-outside those conditions, except that a read with no segment of the connection taken since a write
-returns exactly the value written.
+``to_header`` is not 0 or ``len_split`` is 1. The parser's fields have a meaning only while
+``framed`` is 1. A testbench must not compare these fields outside those conditions, except that a
+read with no segment of the connection taken since a write returns the value written, with
+``len_byte`` as above.
 
 
 Context operations
@@ -703,10 +714,22 @@ says the order is free, a testbench must accept either order.
        the FIFO is open again. A beat held on the DDP port stays until it is taken. Unread rows are
        lost, and the reset marker follows. A register request waits, and is served after the release.
    * - Fabric reset in mid-transfer
-     - ``ddp_tvalid`` is low during the reset, and a held beat is lost. The core side closes the FIFO,
-       finishes the segment in progress with its chunks discarded, lowers ``in_tready`` at that
-       segment's end, drains the pipeline, sets ``abort`` in every context and reopens. Losses count
-       in FAB_RESET_LOSS. Register requests are served meanwhile, and context operations as in the
+     - ``ddp_tvalid`` is low during the reset, and a held beat is lost. The core side sees the reset
+       at most seven clk_core cycles after ``rst_fab_n`` falls (the fabric reset synchroniser, the
+       read side's notice and its synchroniser into the core). It then closes the FIFO and lets
+       only the segment that has already entered the pipeline go on. That segment's remaining beats
+       are still taken at the port, and the chunks that it closes from then on are discarded.
+       ``in_tready`` can stay high until the port has taken the last beat of the segment in progress
+       there (it falls sooner if the beats waiting in the ingress fill its queue), and falls at once
+       when the port is between segments. Because it is registered, one more beat can be taken in
+       the cycle after. It then stays low until the FIFO reopens. Every beat taken that had not entered the
+       pipeline (that extra beat, or beats that waited in the ingress while the pipeline was
+       stalled) waits inside the block. The pipeline drains, ``abort`` is set in every context, the
+       FIFO reopens, and only then are the waiting beats processed. Their chunks follow the reset
+       marker, and those of a ULPDU that was open at the reset carry ``abort`` = 1. Which segment
+       is the last to go through before the reset depends on the synchroniser and on stalls, so for
+       segments taken in the cycles around the assertion the order is free. Losses count in
+       FAB_RESET_LOSS. Register requests are served meanwhile, and context operations as in the
        last two rows.
    * - Cfg reset in mid-transfer
      - ``cfg_ack`` is low during the reset, and the handshake is cleared on both sides. An operation

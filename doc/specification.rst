@@ -86,7 +86,10 @@ The ingress captures every port beat in a register with no logic in front of it.
 queue holds the beats that arrive while the stage behind it stalls, and ``in_tready`` falls early
 enough that the beats still in flight always find room. Context operations from the register file
 are inserted only at a segment boundary. The ``hold`` input (core sweep, fabric-reset drain) stops
-the port at the next segment boundary, so that a drain never leaves half a segment in the pipeline.
+the stage's output at the next segment boundary, so that a drain never leaves half a segment in the
+pipeline. While ``hold`` is high, ``in_tready`` falls at the port's next segment boundary. It is
+registered, so the port can take one beat more after that boundary, and the beat waits in the queue
+until ``hold`` falls.
 
 Context cache and store
 -----------------------
@@ -138,6 +141,12 @@ continues the current FPDU, and a head part, which starts a new one.
 A length field split across beats takes its second byte from the next beat, and one split across
 segments is kept in ``len_split`` and ``len_byte``. The parser compares every L with MAX_ULPDU and
 every FPDUPTR with the marker's distance from ``header_seq``, byte by byte as the bytes come.
+
+A segment that ends right after a whole length field with L not 0 leaves its ULPDU unstarted, which
+``to_header`` cannot show. While ``len_split`` is 0 the parser therefore keeps this flag in
+``len_byte`` bit 0, with bits 7:1 at 0, and marks the next segment's first ULPDU byte as the
+ULPDU's first. A context read returns these values, not what software wrote, and a fresh connection
+is written with ``len_byte`` = 0.
 
 CRC checker
 -----------
@@ -435,14 +444,17 @@ seen the core reset and its release. The read side, seeing the core reset throug
 drops the rows it has not read (except a beat already presented) and clears its pointer.
 
 After a fabric reset the core side learns of it through a synchroniser. The FIFO closes, and chunks
-written while it is closed are discarded and counted. The ingress takes the segment in progress to its
-end and then holds ``in_tready`` low, and the pipeline drains, so every stage has saved its fields. The
-store then sets the abort bit in every context. It sets it in every cache entry and in the victim
-register at once, and in every store word by a read-modify-write pass over the four high macros, two
-cycles a row and 512 cycles in all. STATUS bit 2 shows this sweep. Lookups wait while it runs, since a
+written while it is closed are discarded and counted. The ingress lets the segment whose first
+beat has already left it go through and stops its output at the next segment boundary. Beats taken
+at the port that have not left it wait in its queue, and ``in_tready`` falls once the port is
+between segments. The pipeline drains, so every stage has saved its fields. The store then sets the
+abort bit in every context. It sets it in every cache entry and in the victim register at once, and
+in every store word by a read-modify-write pass over the four high macros, two cycles a row and 512
+cycles in all. STATUS bit 2 shows this sweep. Lookups wait while it runs, since a
 fill from a word not yet swept would later write back a copy without the bit. The FIFO reopens when both
-sides are out of reset. We use an abort bit rather than an epoch bit, because two fabric resets would
-restore a one-bit epoch and let a damaged ULPDU through with a good verdict.
+sides are out of reset, and only then do the waiting beats go on, so their chunks carry the abort
+bit where their ULPDU was open at the reset. We use an abort bit rather than an epoch bit, because
+two fabric resets would restore a one-bit epoch and let a damaged ULPDU through with a good verdict.
 
 Either reset can cut a chunk that the DDP layer is receiving, because a chunk can span seven rows
 and a reset drops the unread ones. So after either reset the read side first presents a reset marker,
