@@ -1,9 +1,9 @@
 // Aligner, S7-S8: turns emissions into chunks of granules for the crossing FIFO.
-// In S7 we rotate the tail's ULPDU piece behind the partial granule (carry) of the open chunk, and
-// the head's piece to byte 0 of a fresh chunk, then lay out the granules of this emission in
-// allocation order: descriptor slots, data granules and descriptor-only chunks. S7 also keeps the
-// chunk and ULPDU state, so the layout never waits for S8. S8 adds the CRC verdicts from the
-// checker, numbers the granules from the allocation pointer and hands them to the FIFO write side.
+// In S7 we rotate the tail's ULPDU piece behind the partial granule (carry) of the open chunk and the
+// head's piece to byte 0 of a fresh chunk, build the descriptors and count the granules, keeping the
+// chunk and ULPDU state there so that nothing waits for S8. S8 lays the granules out in allocation
+// order (descriptor slots, data granules, descriptor-only chunks), numbers them from the allocation
+// pointer and hands them to the FIFO write side, with the CRC verdicts following a cycle later.
 module leduc_mrx_aligner
   import leduc_mrx_pkg::*;
 #(
@@ -361,9 +361,9 @@ module leduc_mrx_aligner
   assign descriptor_b = descriptor(split_seq, beat.conn, {3'd0, rest}, 1'b0, tail_last, tail_end, abort_t);
   assign descriptor_h = descriptor(head_seq, beat.conn, {3'd0, head_length}, head_new, head_last, head_end, abort_h);
 
-  // granule layout of the emission in allocation order: the tail region (a new chunk's slot, the
-  // merged granules with a split's slot among them, or a verdict-only chunk), then the head region
-  // (the head chunk's slot and granules, and an abort chunk) placed behind it
+  // granule counts: the tail region (a new chunk's slot, the merged granules with a split's slot
+  // among them, or a verdict-only chunk) and the head region (the head chunk's slot and granules,
+  // and an abort chunk), which S8 places behind it
   logic [2:0] granules_a;
   logic [2:0] granules_b;
   logic [2:0] granules_h;

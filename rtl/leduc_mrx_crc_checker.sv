@@ -137,56 +137,58 @@ module leduc_mrx_crc_checker
     end
   end
 
-  // right-align the last covered byte to position 35
+  // right-align the last covered byte to position 35: first by the lane (31 - last lane, or 32 - pos
+  // for marker bytes alone), then by the marker bytes behind it, which are known later
   logic [4:0] last_lane;
-  logic [5:0] last_position;
-  logic [5:0] align_shift;
+  logic has_lanes;
+  logic [5:0] lane_shift;
+  logic [2:0] marker_shift;
+  logic [FRAME_BITS-1:0] lane_aligned;
   logic [FRAME_BITS-1:0] aligned;
 
   assign last_lane = head_on ? in_beat.head.hi : in_beat.tail.hi;
+  assign has_lanes = head_on || tail_lanes;
+  assign lane_shift = has_lanes ? {1'b0, ~last_lane} : 6'd32 - in_beat.hole.pos;
 
   always_comb begin
-    if (head_on || tail_lanes) begin
-      last_position = {1'b0, last_lane}
-        + ((hole_in && in_beat.hole.pos <= {1'b0, last_lane} + 6'd1) ? 6'(hole_size) : 6'd0);
+    if (!has_lanes) begin
+      marker_shift = 3'd4 - hole_size;
+    end else if (hole_in && in_beat.hole.pos <= {1'b0, last_lane} + 6'd1) begin
+      marker_shift = 3'd4 - hole_size;
     end else begin
-      last_position = in_beat.hole.pos + 6'(hole_size) - 6'd1;
+      marker_shift = 3'd4;
     end
   end
-  assign align_shift = 6'(FRAME - 1) - last_position;
-  assign aligned = frame << {align_shift, 3'b000};
 
-  // part lengths including their marker bytes
+  assign lane_aligned = frame << {lane_shift, 3'b000};
+  assign aligned = lane_aligned << {marker_shift, 3'b000};
+
+  // part lengths including their marker bytes, and the byte masks that S8 applies
   logic [5:0] tail_length;
   logic [5:0] head_length;
   logic [5:0] tail_start;
   logic [5:0] head_start;
+  logic [FRAME-1:0] tail_mask;
+  logic [FRAME-1:0] head_mask;
+  logic [FRAME+3:0] tail_initial;
+  logic [FRAME+3:0] head_initial;
+  logic [FRAME-1:0] tail_inject;
 
   assign tail_length = tail_on ? tail_bytes + (in_beat.tail.hole_covered ? 6'(hole_size) : 6'd0) : 6'd0;
   assign head_length = head_on ? head_bytes + (in_beat.head.hole_covered ? 6'(hole_size) : 6'd0) : 6'd0;
   assign head_start = 6'(FRAME) - head_length;
   assign tail_start = head_start - tail_length;
 
-  // an initial value goes into the frame here; the running register is injected in S8
-  logic [FRAME_BITS+31:0] tail_frame;
-  logic [FRAME_BITS+31:0] head_frame;
-  logic [FRAME-1:0] tail_inject;
-
+  // an initial value goes into the frame; the running register is injected in S8
   always_comb begin
-    for (int p = 0; p < FRAME + 4; p++) begin
-      tail_frame[8 * p +: 8] = (p < FRAME && 6'(p) >= tail_start && 6'(p) < head_start) ? aligned[8 * (p % FRAME) +: 8] : 8'd0;
-      if (tail_on && in_beat.tail.fpdu_start && 6'(p) >= tail_start && 7'(p) < {1'b0, tail_start} + 7'd4) begin
-        tail_frame[8 * p +: 8] = ~tail_frame[8 * p +: 8];
-      end
-    end
     for (int p = 0; p < FRAME; p++) begin
+      tail_mask[p] = 6'(p) >= tail_start && 6'(p) < head_start;
+      head_mask[p] = 6'(p) >= head_start;
       tail_inject[p] = tail_on && !in_beat.tail.fpdu_start && 6'(p) == tail_start;
     end
     for (int p = 0; p < FRAME + 4; p++) begin
-      head_frame[8 * p +: 8] = (p < FRAME && 6'(p) >= head_start) ? aligned[8 * (p % FRAME) +: 8] : 8'd0;
-      if (head_on && in_beat.head.fpdu_start && 6'(p) >= head_start && 7'(p) < {1'b0, head_start} + 7'd4) begin
-        head_frame[8 * p +: 8] = ~head_frame[8 * p +: 8];
-      end
+      tail_initial[p] = tail_on && in_beat.tail.fpdu_start && 6'(p) >= tail_start && 7'(p) < {1'b0, tail_start} + 7'd4;
+      head_initial[p] = head_on && in_beat.head.fpdu_start && 6'(p) >= head_start && 7'(p) < {1'b0, head_start} + 7'd4;
     end
   end
 
@@ -205,8 +207,11 @@ module leduc_mrx_crc_checker
   logic [31:0] s8_loaded;
   logic [31:0] s8_written;
   logic [31:0] s8_expected;
-  logic [FRAME_BITS+31:0] s8_tail_frame;
-  logic [FRAME_BITS+31:0] s8_head_frame;
+  logic [FRAME_BITS-1:0] s8_aligned;
+  logic [FRAME-1:0] s8_tail_mask;
+  logic [FRAME-1:0] s8_head_mask;
+  logic [FRAME+3:0] s8_tail_initial;
+  logic [FRAME+3:0] s8_head_initial;
   logic [FRAME-1:0] s8_tail_inject;
   logic [31:0] running;
 
@@ -224,9 +229,30 @@ module leduc_mrx_crc_checker
       s8_loaded <= crc_rd_value;
       s8_written <= in_beat.data[119:88];
       s8_expected <= RESIDUE[32 * head_length +: 32];
-      s8_tail_frame <= tail_frame;
-      s8_head_frame <= head_frame;
+      s8_aligned <= aligned;
+      s8_tail_mask <= tail_mask;
+      s8_head_mask <= head_mask;
+      s8_tail_initial <= tail_initial;
+      s8_head_initial <= head_initial;
       s8_tail_inject <= tail_inject;
+    end
+  end
+
+  // S8 part frames
+  logic [FRAME_BITS+31:0] s8_tail_frame;
+  logic [FRAME_BITS+31:0] s8_head_frame;
+  logic [FRAME_BITS+31:0] s8_aligned_wide;
+  logic [FRAME+3:0] s8_tail_keep;
+  logic [FRAME+3:0] s8_head_keep;
+
+  assign s8_aligned_wide = {32'd0, s8_aligned};
+  assign s8_tail_keep = {4'd0, s8_tail_mask};
+  assign s8_head_keep = {4'd0, s8_head_mask};
+
+  always_comb begin
+    for (int p = 0; p < FRAME + 4; p++) begin
+      s8_tail_frame[8 * p +: 8] = {8{s8_tail_initial[p]}} ^ (s8_aligned_wide[8 * p +: 8] & {8{s8_tail_keep[p]}});
+      s8_head_frame[8 * p +: 8] = {8{s8_head_initial[p]}} ^ (s8_aligned_wide[8 * p +: 8] & {8{s8_head_keep[p]}});
     end
   end
 

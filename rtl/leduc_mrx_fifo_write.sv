@@ -8,7 +8,7 @@ module leduc_mrx_fifo_write
   import leduc_mrx_pkg::*;
 #(
   parameter int LIST = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic clk,
   input  logic rst,
