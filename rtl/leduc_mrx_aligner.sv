@@ -562,7 +562,7 @@ module leduc_mrx_aligner
     .crc_error(crc_error)
   );
 
-  // S8: verdicts, granule numbering, pad chunk when idle
+  // S8: granule numbering, pad chunk when idle
   logic [7:0] alloc_row;
   logic [2:0] alloc_column;
   logic [6:0] open_row;
