@@ -84,3 +84,18 @@ reason = "Each clock controller synchronises scan_en into its PLL domain before 
 scheme = "static"
 from = ["scan_occ_sel"]
 reason = "The capture domain is chosen once per test and held through every pattern."
+
+# Clock and reset pins in function: the specification's port entries name
+# only the interfaces, so the driver that the constraints give these pins is
+# stated here
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,156 @@
+====
+Runs
+====
+
+Every run that decided something, failed ones too. Times are in ps at the slow corner unless a column
+says otherwise; "-" means the stage was not reached or the figure was not read. All flow runs use
+``CACHE_ENTRIES`` = 8 unless the row says otherwise, and NUM_CORES = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - cells
+     - WNS (core / fab)
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synth-1
+     - tree before commit b92d29c
+     - synthesis
+     - 111,402
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,529 um2 with macros
+   * - place-1
+     - tree before commit b92d29c
+     - detailed placement, stopped by our check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - synth-ce4
+     - tree at commit e1d6a50
+     - synthesis, ``CACHE_ENTRIES`` = 4
+     - 101,559
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,321 um2 with macros
+   * - place-2
+     - tree at commit e1d6a50
+     - global placement (resizing stopped)
+     - 105,517 (synthesis), 106,591 placed
+     - -485 / -100 (before repair)
+     - -1,241,456
+     - -
+     - -
+     - -
+     - core 246.9 x 176.3 um, 48.6%
+   * - bench-1
+     - commit 04a76d5
+     - testbench, twelve runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mutants-1
+     - commit 04a76d5
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+synth-1: first synthesis
+========================
+
+The first full synthesis gave 111,402 cells (12,052 flip-flops in the generic count) against the plan's
+48,000 instances. About 12,100 cells are the context cache with its store controller, 30,500 the aligner
+with the CRC checker and 16,800 the FIFO write side with its five write queues. Most of the rest is the
+skid buffers and lane tables of the stripper, realigner and parser (4,608 flip-flops in those three).
+
+place-1: stopped at detailed placement
+======================================
+
+Our placement check stopped the run on endpoints that the constraints left untimed::
+
+    Error: detail_place.tcl, 42 check_place: the constraints leave endpoints or registers untimed
+
+The list held the scan_out ports and scan-in pins of the swapped flops (chains were not stitched yet)
+and the first stage of each reset synchroniser. The constraints and the stitching script were changed
+before place-2.
+
+synth-ce4: the size parameter at its lowest
+===========================================
+
+With ``CACHE_ENTRIES`` = 4 synthesis gives 101,559 cells against 105,517 at 8, a difference of 4%. The
+design is off the planned size at every setting in range: the datapath, not the cache, sets its size.
+We keep 8, the planned value, because the bench's workload runs as many active connections as the
+planned number of entries; 4 would be the setting nearest 48,000 instances, and is still twice that.
+
+place-2: global placement
+=========================
+
+Synthesis gave 105,517 cells, of which 17,975 are SLVT (17.0%, limit 32%) and 12,281 are flip-flops.
+The core is 246.9 x 176.3 um (1.400:1) at 48.6% utilisation (14,112 um2 of cells and 7,022 um2 of
+macros). The picture below is after global placement, before legalisation:
+
+.. image:: trial_global_place.png
+
+Timing after global placement, before any repair, at the slow corner::
+
+    clk_core period_min = 1485.39 fmax = 673.22
+    clk_fab period_min = 1009.37 fmax = 990.72
+    Startpoint: parser.skid_valid$_SDFF_PP0_
+    Endpoint: parser.lane_table[69]$_DFFE_PP_
+    -485.39   slack (VIOLATED)
+    Startpoint: g_fifo[0].sram.macro
+    Endpoint: ddp_port.ddp_tdata[196]$_SDFFCE_PP0P_
+    -100.37   slack (VIOLATED)
+    Startpoint: fifo_write.read_pointer_sync.g_bit[0].u_first
+    Endpoint: fifo_write.read_pointer_sync.g_bit[0].u_second
+    -7.40   slack (VIOLATED)   (the 60 ps stage-to-stage bound)
+
+The worst core path is a chain of twelve buffers that synthesis built on the parser's skid_valid, which
+enables over a thousand flip-flops; the fix is in the RTL (a copy of the control flop for each group of
+enables), not in the flow. The fabric path is the macro's read data into the DDP output register with
+ddp_tready in its enable. The run then stopped at resizing::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'occ_core.u_mode_sync.g_bit\[0\].u_first/D' is dont_touch.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_en
+
+Our floorplan check on this database passes the outline, utilisation, macro orientation, pin sides,
+routing layers, scan flops and chains, and fails keep-outs (589 cells in macro halos or narrow channels),
+which global placement does not yet respect; it must be judged after legalisation.
+
+bench-1 and mutants-1
+=====================
+
+At commit 04a76d5 all twelve bench runs pass under ``signoff run --only lock,design,bench``
+(``FIGURE ingress_bytes_per_cycle 32.000``, ``FIGURE fpdus_per_cycle 1.002``). Before it, the write side
+allocated at most five granules a cycle, and ULPDUs of 265 and 266 bytes ran at 67 cycles for 64 beats
+(about 30.2 bytes a cycle); the workload gave 31.992.
+
+The mutant draw on that commit caught 22 of 30 over all modules (73.3%, bar 85%) and passed the control
+draw. The survivors were in the FIFO write queues, the CTX_CMD read-back, the abort-sweep start, the
+victim register, the cfg clock mux (test mode only), the aligner's handling of context writes, one bit of
+cache entry 7 and the FIFO's reopening after a fabric reset.
