@@ -4,7 +4,9 @@ Runs
 
 Every run that decided something, failed ones too. Times are in ps at the slow corner unless a column
 says otherwise; "-" means the stage was not reached or the figure was not read. All flow runs use
-``CACHE_ENTRIES`` = 8 unless the row says otherwise, and NUM_CORES = 8.
+``CACHE_ENTRIES`` = 8 unless the row says otherwise, and NUM_CORES = 8. synth-ce4 and place-2 read the
+RTL while the aligner and FIFO write side were being changed between commits e1d6a50 and 04a76d5, so
+their figures are of that tree, not of a commit.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +42,7 @@ says otherwise; "-" means the stage was not reached or the figure was not read. 
      - -
      - -
    * - synth-ce4
-     - tree at commit e1d6a50
+     - tree between e1d6a50 and 04a76d5
      - synthesis, ``CACHE_ENTRIES`` = 4
      - 101,559
      - -
@@ -50,7 +52,7 @@ says otherwise; "-" means the stage was not reached or the figure was not read. 
      - -
      - 19,321 um2 with macros
    * - place-2
-     - tree at commit e1d6a50
+     - tree between e1d6a50 and 04a76d5
      - global placement (resizing stopped)
      - 105,517 (synthesis), 106,591 placed
      - -485 / -100 (before repair)
@@ -141,6 +143,11 @@ ddp_tready in its enable. The run then stopped at resizing::
 Our floorplan check on this database passes the outline, utilisation, macro orientation, pin sides,
 routing layers, scan flops and chains, and fails keep-outs (589 cells in macro halos or narrow channels),
 which global placement does not yet respect; it must be judged after legalisation.
+
+``signoff run --early`` on this database first failed sdc (``driver/func: clk_cfg, clk_core, clk_fab and 3
+more: driven by BUFx2_ASAP7_75t_R, and no [[timing.port]] gives its driver``). With the clock and reset
+pins given their driver in signoff/leduc_mrx.toml (commit f182022) it passes lock, placement, constrained
+(26 items), exceptions and sdc (35 items), with 89,792 timed endpoints and 33 exceptions.
 
 bench-1 and mutants-1
 =====================

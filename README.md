@@ -1,0 +1,95 @@
+# LEDUC-MRX
+
+LEDUC-MRX is the MPA receive deframer of one port of a 200 GbE iWARP NIC. It takes the in-order TCP
+payload of up to 1,024 connections as a 256-bit stream, removes the MPA markers, finds every FPDU,
+checks its CRC32c and writes each ULPDU, left-justified and with a descriptor, into a crossing FIFO
+that the DDP layer reads on its own clock. It is one flat ASAP7 block at 1.0 GHz with 13 SRAM macros,
+built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
+[doc/specification.rst](doc/specification.rst) and what the ports and registers do in
+[doc/interface.rst](doc/interface.rst).
+
+![LEDUC-MRX after global placement (run place-2)](runs/trial_global_place.png)
+
+**Status: not signed off.** The RTL passes its testbench; the flow has reached global placement. Clock
+trees, routing, GDS and the full sign-off run have not been made yet, and the design is twice the planned
+size. Open items are listed below and, for the checks that CI runs, in signoff/pending.
+
+## Targets against measured results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | bench-1 (`test=workload`), 04a76d5 |
+| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.002 | bench-1 (`test=workload`), 04a76d5 |
+| every FPDU size 8 to 300 bytes at the stated rate | all | all | bench-1 (`test=sweep`), 04a76d5 |
+| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 2.25 ns to spare | bench-1 (`test=latency`), 04a76d5 |
+| size | about 48,000 instances | 105,517 cells at synthesis, 106,591 placed (101,559 at `CACHE_ENTRIES` = 4) | place-2, synth-ce4 (tree between e1d6a50 and 04a76d5) |
+| outline | 1.4:1 at 48% | 246.9 x 176.3 um, 1.400:1, 48.6% | place-2 (tree between e1d6a50 and 04a76d5) |
+| SLVT share | at most 32% of cells | 17.0% at synthesis | place-2 (tree between e1d6a50 and 04a76d5) |
+| clk_core at 1.0 GHz, SS | slack >= 0 | -485 ps after global placement, before repair | place-2 (tree between e1d6a50 and 04a76d5) |
+| clk_fab at 1.1 GHz, SS | slack >= 0 | -100 ps after global placement, before repair | place-2 (tree between e1d6a50 and 04a76d5) |
+| synchroniser stage to stage | at most 60 ps | 56.8 ps of arrival against 49.4 ps required (60 ps less margins): 7.4 ps short after global placement | place-2 (tree between e1d6a50 and 04a76d5) |
+| Gray pointer data path | at most 0.7 ns | bounded in the constraints; not yet measured | - |
+| skew, insertion delay per domain and mode | 80 ps, 350 ps | no clock tree yet | - |
+| static IR drop | 3% per rail | not run | - |
+| mutants caught | 85% of 30, 70% of 20 in control | 73.3% of 30; control draw passed | mutants-1, 04a76d5 |
+| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains (RTL synthesised to cells) | `tests/occ/run.sh`, 2ea8bba |
+
+## What is closed and what is open
+
+Closed: the specification and interface description (doc/), the review table with the thirteen
+findings of the plan's review and six cases of a second review, the Murphi models of the cache messages
+and the pipeline (`make model`, nine runs, 5 min 23 s), the RTL of every unit, and a testbench whose
+twelve runs all pass on the RTL under `signoff run --only lock,design,bench`. The early sign-off run
+(`signoff run --early`) passes on the globally placed database.
+
+Open:
+
+- Size. The design synthesises to about 105,000 cells, twice the planned 48,000, at every
+  `CACHE_ENTRIES` in range. The datapath's skid buffers, lane tables and the aligner (about 30,000 cells
+  with the CRC checker) set the size; it is reported, not padded or cut.
+- Timing. After global placement clk_core misses by 485 ps (a buffer chain on the parser's skid_valid,
+  which enables over a thousand flip-flops) and clk_fab by 100 ps; the 5% bound after placement is not
+  met. The run stopped at resizing on the scan_en net (RSZ-3006), so no placed, repaired figure exists yet.
+- `ddp_tready` drives the DDP port's load enables before a flip-flop, against the rule that every input
+  lands in a register first.
+- Mutants: 22 of 30 caught (bar 26). The cfg clock mux's survivor shows only in test mode.
+- The Gray pointer's one-bit-per-cycle assertion is checked in a unit bench; the top-level bench under
+  `signoff` is built without assertions enabled, so it does not evaluate it there.
+- Not yet built: scan chains in the flow beyond the swap and the first stitch, clock trees, routing, GDS,
+  the full sign-off run, coverage, and the own scripts for skew, SLVT, the Gray path and the
+  four-state simulation.
+
+## Building
+
+The project needs these installed tools: the `signoff` command (the project's sign-off; only its
+verdict SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7
+platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, and `rumur` (Debian package)
+for the Murphi models.
+
+| command | what it does |
+|---|---|
+| `make bench` | `signoff run signoff/leduc_mrx.toml --only lock,design,bench`: the testbench's twelve runs on the RTL |
+| `make synth`, `make floorplan`, `make place` | the flow into `build/flow`, a database per stage |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | our check of the placed design against the floorplan and scan targets (`make check-floorplan-bad` shows it failing on a bad input) |
+| `make ci` | what CI runs (`.ci/run`): bench, place, early, floorplan check |
+| `make model` | the Murphi models (outside CI) |
+| `tests/occ/run.sh` | netlist simulation of both on-chip clock controllers |
+
+`build/` holds every output and is not committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| sim/ | our model of the `fakeregfile_128x64` macro (the kit's has other ports) |
+| tb/ | the top-level testbench and the reference model |
+| tests/ | the controllers' netlist simulation, and inputs the project writes (tests/cases) |
+| model/ | the Murphi models of the cache messages and the pipeline |
+| constraints/ | one SDC per mode (func, shift, capture) |
+| flow/ | the flow settings and our hooks (scan swap, macros, pins, channels, power grid, scan stitch) |
+| scripts/ | the floorplan and scan check |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| doc/ | specification, interface, integration notes, review table |
+| runs/ | the table of runs and a record of each run that decided something |
