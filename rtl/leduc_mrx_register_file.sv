@@ -35,6 +35,7 @@ module leduc_mrx_register_file
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D52_5801;
+  localparam logic [31:0] COMMAND_BITS = 32'h8000_03FF;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_MAX_ULPDU = 8'h01;
@@ -184,7 +185,7 @@ module leduc_mrx_register_file
         context_data[request_addr[1:0]] <= request_wdata;
       end
       if (take_write && request_addr == ADDR_CTX_CMD) begin
-        command <= request_wdata;
+        command <= request_wdata & COMMAND_BITS;
       end
       if (state == STATE_WAIT && op_done_valid && op_done_kind == KIND_CTX_READ) begin
         context_data <= op_done_data;
