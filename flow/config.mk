@@ -1,0 +1,69 @@
+# LEDUC-MRX on ASAP7, OpenROAD-flow-scripts settings by stage
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT := $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NAME = leduc_mrx
+export DESIGN_NICKNAME = leduc_mrx
+
+# Design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Macros: context store and crossing FIFO
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x64.lef \
+                         $(KIT)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x64.lib \
+                         $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+# The register file macro ships no layout, so the merge must accept its empty cell.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries: LVT first gives the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis at the slow corner. The stock adder map (FAx1, HAxp5) is slow at
+# SS, so it and Yosys's own ABC pass are left out and ABC maps every adder for
+# delay.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan. The scan flops go in before the outline is sized, so 48% counts
+# them, with the macros. The aspect ratio is height over width (1.4:1 wide).
+export CORE_UTILIZATION = 48
+export CORE_ASPECT_RATIO = 0.7143
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/channels.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Routability-driven placement took 14 of 15 minutes on a 30,000-cell trial,
+# and timing-driven placement 21 of 25 minutes on the full design, so both are
+# left out and timing is repaired after placement.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/synchronizers.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

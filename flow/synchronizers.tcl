@@ -1,0 +1,79 @@
+# Synchroniser pairs abutted and fixed after global placement, so that stage to stage stays within 60 ps
+
+# A pair is an SLVT DFFHQNx1 whose QN drives the D pin of another one and
+# nothing else. The first stage keeps the row and site nearest to where the
+# placer put it, and the second stage abuts it on the east.
+set block [ord::get_db_block]
+set synchroniser_master DFFHQNx1_ASAP7_75t_SL
+
+proc second_stage {inst master} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $inst && [[$other getMaster] getName] eq $master && [[$iterm getMTerm] getName] eq "D"} {
+      return $other
+    }
+  }
+  return ""
+}
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+
+# The row segment nearest to a point, counting the distance along the row
+# to the segment's ends too
+proc row_at {rows x y width} {
+  set best ""
+  foreach row $rows {
+    lassign $row row_y row_x0 row_x1
+    set along [expr {max(0, $row_x0 - $x, $x + 2 * $width - $row_x1)}]
+    set distance [expr {abs($row_y - $y) + $along}]
+    if {$row_x1 - $row_x0 >= 4 * $width && ($best eq "" || $distance < $best_distance)} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set taken {}
+proc free {taken x0 y x1} {
+  foreach box $taken {
+    lassign $box bx0 by bx1
+    if {$by == $y && $x0 < $bx1 && $bx0 < $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set pairs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synchroniser_master} continue
+  set second [second_stage $inst $synchroniser_master]
+  if {$second eq ""} continue
+
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  lassign [row_at $rows $x $y $width] row_y row_x0 row_x1 orient site
+  set x [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
+  set x [expr {min(max($x, $row_x0), $row_x1 - 2 * $width)}]
+  while {![free $taken $x $row_y [expr {$x + 2 * $width}]]} {
+    incr x [expr {2 * $width}]
+  }
+  lappend taken [list $x $row_y [expr {$x + 2 * $width}]]
+
+  foreach stage [list $inst $second] offset [list 0 $width] {
+    $stage setOrient $orient
+    $stage setLocation [expr {$x + $offset}] $row_y
+    $stage setPlacementStatus FIRM
+  }
+  incr pairs
+}
+puts "synchronizers: $pairs pairs abutted and fixed"
