@@ -53,8 +53,6 @@ Open:
 - `ddp_tready` drives the DDP port's load enables before a flip-flop, against the rule that every input
   lands in a register first.
 - Mutants: 22 of 30 caught (bar 26). The cfg clock mux's survivor shows only in test mode.
-- The Gray pointer's one-bit-per-cycle assertion is checked in a unit bench; the top-level bench under
-  `signoff` is built without assertions enabled, so it does not evaluate it there.
 - Not yet built: scan chains in the flow beyond the swap and the first stitch, clock trees, routing, GDS,
   the full sign-off run, coverage, and the own scripts for skew, SLVT, the Gray path and the
   four-state simulation.
