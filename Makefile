@@ -40,9 +40,9 @@ flow-%:
 model:
 	model/run.sh
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources; mutants since the bench passes on the RTL
 bench:
-	signoff run signoff/leduc_mrx.toml --only lock,design,bench
+	signoff run signoff/leduc_mrx.toml --only lock,design,bench,mutants --out build/signoff/leduc_mrx.sources
 
 # Constraints and taps on the placed database
 early: $(PLACED)
