@@ -73,7 +73,17 @@ their figures are of that tree, not of a commit.
      - -
    * - mutants-1
      - commit 04a76d5
-     - mutants
+     - mutants, 22 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mutants-2
+     - commit 1556615
+     - mutants, 26 of 30, control passed
      - -
      - -
      - -
@@ -161,3 +171,15 @@ The mutant draw on that commit caught 22 of 30 over all modules (73.3%, bar 85%)
 draw. The survivors were in the FIFO write queues, the CTX_CMD read-back, the abort-sweep start, the
 victim register, the cfg clock mux (test mode only), the aligner's handling of context writes, one bit of
 cache entry 7 and the FIFO's reopening after a fabric reset.
+
+After mutants-1 the bench gained four checks: CTX_CMD written with random reserved bits and read back
+(the register had kept all 32 bits, against the interface; it now keeps bits 31 and 9:0), STATUS polled
+after a fabric reset so that the FIFO must not open while the abort sweep runs, a split length field in
+every cache entry read back, and a register read in shift mode, where every domain runs from scan_clk.
+mutants-2 (commit 1556615) caught 26 of 30 and passed the control draw::
+
+    PASS  mutants      2 of 2 items passed, 290 s
+    note: survivor 0 (all): rtl/leduc_mrx_fifo_write.sv:204: bit 1 of a constant inverted in 'tag[i]'
+    note: survivor 17 (all): rtl/leduc_mrx_victim_register.sv:38: cache.victim.pending inverted
+    note: survivor 24 (all): rtl/leduc_mrx_aligner.sv:169: 'beat.kind == KIND_CTX_WRITE' stuck at 0
+    note: survivor 28 (all): rtl/leduc_mrx_fifo_write.sv:225: 'entries[1] && ...' inverted

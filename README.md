@@ -31,7 +31,7 @@ size. Open items are listed below and, for the checks that CI runs, in signoff/p
 | Gray pointer data path | at most 0.7 ns | bounded in the constraints; not yet measured | - |
 | skew, insertion delay per domain and mode | 80 ps, 350 ps | no clock tree yet | - |
 | static IR drop | 3% per rail | not run | - |
-| mutants caught | 85% of 30, 70% of 20 in control | 73.3% of 30; control draw passed | mutants-1, 04a76d5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and the control draw passed (22 of 30 at first) | mutants-2 (1556615), mutants-1 (04a76d5) |
 | controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains (RTL synthesised to cells) | `tests/occ/run.sh`, 2ea8bba |
 
 ## What is closed and what is open
@@ -52,7 +52,9 @@ Open:
   met. The run stopped at resizing on the scan_en net (RSZ-3006), so no placed, repaired figure exists yet.
 - `ddp_tready` drives the DDP port's load enables before a flip-flop, against the rule that every input
   lands in a register first.
-- Mutants: 22 of 30 caught (bar 26). The cfg clock mux's survivor shows only in test mode.
+- Mutants: four of the thirty drawn survive (two in the FIFO write queue's fifth entry, which the queue
+  limit may make unreachable, the victim register's pending flag, whose stuck value only repeats
+  write-backs, and the aligner's context-write decode); they need better tests or proofs.
 - Not yet built: scan chains in the flow beyond the swap and the first stitch, clock trees, routing, GDS,
   the full sign-off run, coverage, and the own scripts for skew, SLVT, the Gray path and the
   four-state simulation.
