@@ -61,6 +61,16 @@ their figures are of that tree, not of a commit.
      - -
      - -
      - core 246.9 x 176.3 um, 48.6%
+   * - place-3
+     - commit 9f2645d
+     - detailed placement
+     - 110,295 (synthesis), 112,860 placed
+     - -383 / -177
+     - -835,981
+     - -3.75 (before the clock tree)
+     - -
+     - -
+     - core 249.9 x 178.5 um, 49.2%
    * - bench-1
      - commit 04a76d5
      - testbench, twelve runs
@@ -183,3 +193,39 @@ mutants-2 (commit 1556615) caught 26 of 30 and passed the control draw::
     note: survivor 17 (all): rtl/leduc_mrx_victim_register.sv:38: cache.victim.pending inverted
     note: survivor 24 (all): rtl/leduc_mrx_aligner.sv:169: 'beat.kind == KIND_CTX_WRITE' stuck at 0
     note: survivor 28 (all): rtl/leduc_mrx_fifo_write.sv:225: 'entries[1] && ...' inverted
+
+place-3: detailed placement
+===========================
+
+With the scan_en net kept from buffering into the controllers' synchronisers, the run passed resizing
+and detailed placement, and our placement hook reported::
+
+    check_place: 13 macros legal, supplies connected, every endpoint constrained
+    Design area 21924 um^2 49% utilization.
+
+Synthesis gave 110,295 cells, of which 20,392 are SLVT (18.5%) and 12,466 flip-flops. Timing after
+placement, before the clock tree and timing repair, at the slow corner::
+
+    clk_core period_min = 1383.26 fmax = 722.93
+    Startpoint: aligner.s8_valid$_SDFF_PP0_
+    Endpoint: aligner.s8_closed[1]$_SDFFCE_PP0P_
+    -383.26   slack (VIOLATED)
+    Startpoint: g_fifo[0].sram.macro
+    Endpoint: ddp_port.ddp_tdata[199]$_SDFFCE_PP0P_
+    -176.88   slack (VIOLATED)
+    Startpoint: cfg_port.ack_sync.g_bit[0].u_first
+    Endpoint: cfg_port.ack_sync.g_bit[0].u_second
+    -1.05   slack (VIOLATED)   (the 60 ps stage-to-stage bound)
+
+The 5% bound (-50 ps on clk_core, -45 ps on clk_fab) is missed. Both worst paths start at a flop that
+enables hundreds of registers (the aligner's S8 valid; ddp_tready with the held-beat logic in the DDP
+output register), so the next step is in the RTL: copies of those control flops per register group,
+and ddp_tready registered before it steers the output register. Our floorplan and scan check passes
+every item on this database (the picture below), and ``signoff run --early`` passes on it.
+
+.. image:: trial_placed.png
+
+::
+
+    PASS keep_outs              0 cells in macro halos or narrow channels, 4 channel blockages
+    PASS scan_chains            16 chains: occ_core.u_mux 14x851, _205465_ 1x117, occ_fab.u_mux 1x371

@@ -8,9 +8,9 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 [doc/specification.rst](doc/specification.rst) and what the ports and registers do in
 [doc/interface.rst](doc/interface.rst).
 
-![LEDUC-MRX after global placement (run place-2)](runs/trial_global_place.png)
+![LEDUC-MRX after detailed placement (run place-3)](runs/trial_placed.png)
 
-**Status: not signed off.** The RTL passes its testbench; the flow has reached global placement. Clock
+**Status: not signed off.** The RTL passes its testbench; the flow has reached detailed placement. Clock
 trees, routing, GDS and the full sign-off run have not been made yet, and the design is twice the planned
 size. Open items are listed below and, for the checks that CI runs, in signoff/pending.
 
@@ -22,12 +22,12 @@ size. Open items are listed below and, for the checks that CI runs, in signoff/p
 | FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.002 | bench-1 (`test=workload`), 04a76d5 |
 | every FPDU size 8 to 300 bytes at the stated rate | all | all | bench-1 (`test=sweep`), 04a76d5 |
 | ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 2.25 ns to spare | bench-1 (`test=latency`), 04a76d5 |
-| size | about 48,000 instances | 105,517 cells at synthesis, 106,591 placed (101,559 at `CACHE_ENTRIES` = 4) | place-2, synth-ce4 (tree between e1d6a50 and 04a76d5) |
-| outline | 1.4:1 at 48% | 246.9 x 176.3 um, 1.400:1, 48.6% | place-2 (tree between e1d6a50 and 04a76d5) |
-| SLVT share | at most 32% of cells | 17.0% at synthesis | place-2 (tree between e1d6a50 and 04a76d5) |
-| clk_core at 1.0 GHz, SS | slack >= 0 | -485 ps after global placement, before repair | place-2 (tree between e1d6a50 and 04a76d5) |
-| clk_fab at 1.1 GHz, SS | slack >= 0 | -100 ps after global placement, before repair | place-2 (tree between e1d6a50 and 04a76d5) |
-| synchroniser stage to stage | at most 60 ps | 56.8 ps of arrival against 49.4 ps required (60 ps less margins): 7.4 ps short after global placement | place-2 (tree between e1d6a50 and 04a76d5) |
+| size | about 48,000 instances | 110,295 cells at synthesis, 112,860 placed (101,559 at synthesis with `CACHE_ENTRIES` = 4) | place-3 (9f2645d), synth-ce4 |
+| outline | 1.4:1 at 48% | 249.9 x 178.5 um, 1.400:1, 49.2% after placement | place-3 (9f2645d) |
+| SLVT share | at most 32% of cells | 18.5% at synthesis (20,392 of 110,295) | place-3 (9f2645d) |
+| clk_core at 1.0 GHz, SS | slack >= 0 | -383 ps after placement (TNS -836 ns), no clock tree | place-3 (9f2645d) |
+| clk_fab at 1.1 GHz, SS | slack >= 0 | -177 ps after placement, no clock tree | place-3 (9f2645d) |
+| synchroniser stage to stage | at most 60 ps | 1.05 ps short after placement (worst pair, cfg acknowledge) | place-3 (9f2645d) |
 | Gray pointer data path | at most 0.7 ns | bounded in the constraints; not yet measured | - |
 | skew, insertion delay per domain and mode | 80 ps, 350 ps | no clock tree yet | - |
 | static IR drop | 3% per rail | not run | - |
@@ -39,17 +39,20 @@ size. Open items are listed below and, for the checks that CI runs, in signoff/p
 Closed: the specification and interface description (doc/), the review table with the thirteen
 findings of the plan's review and six cases of a second review, the Murphi models of the cache messages
 and the pipeline (`make model`, nine runs, 5 min 23 s), the RTL of every unit, and a testbench whose
-twelve runs all pass on the RTL under `signoff run --only lock,design,bench`. The early sign-off run
-(`signoff run --early`) passes on the globally placed database.
+twelve runs all pass on the RTL under `signoff run --only lock,design,bench`. The flow runs through
+detailed placement with our macro, pin, channel, grid, scan-swap and stitching hooks; our floorplan
+and scan check passes on the placed database, and the early sign-off run (`signoff run --early`)
+passes on it.
 
 Open:
 
 - Size. The design synthesises to about 105,000 cells, twice the planned 48,000, at every
   `CACHE_ENTRIES` in range. The datapath's skid buffers, lane tables and the aligner (about 30,000 cells
   with the CRC checker) set the size; it is reported, not padded or cut.
-- Timing. After global placement clk_core misses by 485 ps (a buffer chain on the parser's skid_valid,
-  which enables over a thousand flip-flops) and clk_fab by 100 ps; the 5% bound after placement is not
-  met. The run stopped at resizing on the scan_en net (RSZ-3006), so no placed, repaired figure exists yet.
+- Timing. After placement clk_core misses by 383 ps (aligner.s8_valid into the S8 registers, a
+  high-fanout enable) and clk_fab by 177 ps (macro read data into the DDP output register); the 5% bound
+  after placement (-50 ps and -45 ps) is not met. The causes are in the RTL: wide load enables driven by
+  one flop, and ddp_tready in the output register's enable.
 - `ddp_tready` drives the DDP port's load enables before a flip-flop, against the rule that every input
   lands in a register first.
 - Mutants: four of the thirty drawn survive (two in the FIFO write queue's fifth entry, which the queue
