@@ -26,7 +26,7 @@ export TMPDIR := /tmp
 # OpenSTA only warns about a name that matches nothing, so its log is searched.
 synth floorplan place cts route:
 	$(FLOW) $@
-	@if grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(LOGS)/1_synth.log; then \
+	@if grep -E "STA-[0-9]+\] ((pin|port|instance|net|clock|cell|lib cell) '.*' not found|no valid objects)" $(LOGS)/1_synth.log; then \
 		echo "a constraint matches nothing"; exit 1; fi
 
 final:

@@ -61,11 +61,11 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports scan_occ_sel]
 set_false_path -hold -from [get_ports scan_occ_sel]
 
 # Scan pins in functional mode
-# scan_en is low, so these carry no data: each path is only held to the lower
-# bound that any asynchronous pin gets.
+# scan_en is low, so these carry no data, and each path is only held to the
+# bound that an asynchronous pin into the fastest domain gets.
 if {$mode eq "func"} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
-  set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
   set_false_path -hold -to [get_ports {scan_out[*]}]
 }
