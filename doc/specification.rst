@@ -214,7 +214,7 @@ SRAMs, clock gates and synchronisers are used only through their wrappers:
 ``leduc_mrx_context_sram`` (``fakeram_256x64``), ``leduc_mrx_regfile_sram`` (``fakeregfile_128x64``),
 ``leduc_mrx_clock_gate`` (the kit's SLVT ICG) and ``leduc_mrx_synchronizer`` (two abutted SLVT
 ``DFFHQNx1``). The kit gives only views of the two-clock register file, so simulation uses our own
-model of it (model/fakeregfile_128x64.sv). ``leduc_mrx_reset_sync`` synchronises each reset and is
+model of it (sim/fakeregfile_128x64.sv). ``leduc_mrx_reset_sync`` synchronises each reset and is
 bypassed in test mode. ``leduc_mrx_occ`` is the on-chip clock controller of a fast domain, and
 ``leduc_mrx_cfg_clock_mux`` replaces clk_cfg by scan_clk in test mode.
 
