@@ -71,7 +71,7 @@ for the Murphi models.
 
 | command | what it does |
 |---|---|
-| `make bench` | `signoff run signoff/leduc_mrx.toml --only lock,design,bench`: the testbench's twelve runs on the RTL |
+| `make bench` | `signoff run signoff/leduc_mrx.toml --only lock,design,bench,mutants`: the testbench's twelve runs on the RTL and the mutant draw |
 | `make synth`, `make floorplan`, `make place` | the flow into `build/flow`, a database per stage |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | our check of the placed design against the floorplan and scan targets (`make check-floorplan-bad` shows it failing on a bad input) |
