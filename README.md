@@ -12,7 +12,7 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 
 **Status: not signed off.** The RTL passes its testbench; the flow has reached detailed placement. Clock
 trees, routing, GDS and the full sign-off run have not been made yet, and the design is twice the planned
-size. Open items are listed below; every check that CI runs passes, so signoff/pending is empty.
+size. Open items are listed below; every check that CI runs passed when last run here, so signoff/pending is empty.
 
 ## Targets against measured results
 
