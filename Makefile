@@ -64,8 +64,8 @@ check-floorplan-bad: $(PLACED)
 
 # Picture of the placed design
 picture: $(PLACED)
-	PLACED=$(PLACED) BOXES=$(BUILD)/placed.boxes openroad -no_init -exit scripts/layout_picture.tcl
-	klayout -zz -rd boxes=$(BUILD)/placed.boxes -rd png=$(BUILD)/placed.png -r scripts/layout_picture.py
+	ODB=$(PLACED) OUT=$(BUILD)/placed.boxes openroad -no_init -exit scripts/dump_placement.tcl
+	python3 scripts/placement_picture.py $(BUILD)/placed.boxes $(BUILD)/placed.png
 
 ci: bench place early check-floorplan check-floorplan-bad
 

@@ -42,7 +42,15 @@ proc row_at {rows x y width} {
   return $best
 }
 
+# Taps and end caps are fixed already, so a pair must keep clear of them.
 set taken {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![$master isBlock] && [$master getName] ne $synchroniser_master} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+}
 proc free {taken x0 y x1} {
   foreach box $taken {
     lassign $box bx0 by bx1
@@ -63,13 +71,19 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lassign [row_at $rows $x $y $width] row_y row_x0 row_x1 orient site
   set x [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
-  set x [expr {min(max($x, $row_x0), $row_x1 - 2 * $width)}]
-  while {![free $taken $x $row_y [expr {$x + 2 * $width}]]} {
-    incr x [expr {2 * $width}]
+  set limit [expr {$row_x1 - 2 * $width}]
+  set x [expr {min(max($x, $row_x0), $limit)}]
+  while {$x <= $limit && ![free $taken $x $row_y [expr {$x + 2 * $width}]]} {
+    incr x $site
+  }
+  if {$x > $limit} {
+    puts "synchronizers: no room in the row of [$inst getName], left to the placer"
+    continue
   }
   lappend taken [list $x $row_y [expr {$x + 2 * $width}]]
 
   foreach stage [list $inst $second] offset [list 0 $width] {
+    $stage setPlacementStatus PLACED
     $stage setOrient $orient
     $stage setLocation [expr {$x + $offset}] $row_y
     $stage setPlacementStatus FIRM
