@@ -107,18 +107,31 @@ dict for {root flops} $domains {
     }
 
     # The chain's last flop drives its scan_out pin, in place of the tie cell.
+    # Synthesis may have put buffers between the tie and the pin: the whole
+    # cone goes, or the dead net keeps the port's name and shorts it in the
+    # written netlist.
     set scan_out [$block findBTerm [string map {scan_in scan_out} [$scan_in getName]]]
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
-      foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
-      }
       $scan_out disconnect
-      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
+      set net $old
+      while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+        set driver [$net getFirstOutput]
+        set next "NULL"
+        if {$driver ne "NULL"} {
+          set inst [$driver getInst]
+          set master [[$inst getMaster] getName]
+          if {![string match TIE* $master] && ![string match BUF* $master]} {
+            error "scan_stitch: [$scan_out getName] is driven by [$inst getName] ($master), not by a tie"
+          }
+          set input [$inst findITerm A]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+          }
+          odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $next
       }
     }
     $scan_out connect $previous

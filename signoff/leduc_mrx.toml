@@ -2,10 +2,16 @@
 include = "signoff/leduc_mrx.limits.toml"
 design = "design.json"
 
+# The database under judgement: -D stage=3_place times a trial of the logic
+# checks on the placed database before routing
+[vars]
+results = "build/flow/results/asap7/leduc_mrx/base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/leduc_mrx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/leduc_mrx/base/6_final.odb"
-gds = "build/flow/results/asap7/leduc_mrx/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/$stage.gds"
 
 # Modes, the main one first
 [[mode]]
@@ -73,12 +79,18 @@ scheme = "synchroniser"
 from = ["*core_active", "*core_echo", "*fab_active", "*fab_echo"]
 reason = "Reset notice and echo levels between the FIFO's write and read sides."
 
-# Clock controllers
+# Chain ends in capture. The tester strobes scan_out only while shifting, on
+# scan_clk, so the value that a capture pulse leaves in a chain's last flop is
+# first read a whole scan_clk period after shifting starts. The chains' last
+# flops are chosen by location at each run, so the entry names the pins.
+# The controllers' own scan_en synchronisers act only in shift mode, which
+# the crossing search leaves out, so they need no entry.
 [[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-modes = ["shift"]
-reason = "Each clock controller synchronises scan_en into its PLL domain before it switches the clock."
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["capture"]
+reason = "In capture the chain outputs are not observed. They are strobed by the tester only in shift mode, on scan_clk, at least one scan_clk period after the capture pulses."
 
 [[crossing]]
 scheme = "static"
