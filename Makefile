@@ -40,9 +40,10 @@ flow-%:
 model:
 	model/run.sh
 
-# Sign-off groups that need only the sources; mutants since the bench passes on the RTL
+# Sign-off groups that need only the sources: mutants since the bench passed
+# on the RTL, coverage since it reached its bars
 bench:
-	signoff run signoff/leduc_mrx.toml --only lock,design,bench,mutants --out build/signoff/leduc_mrx.sources
+	signoff run signoff/leduc_mrx.toml --only lock,design,bench,coverage,mutants --out build/signoff/leduc_mrx.sources
 
 # Constraints and taps on the placed database
 early: $(PLACED)
@@ -71,3 +72,65 @@ ci: bench place early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD)
+
+# Own checks of the targets that sign-off does not measure. Each runs on
+# CHECK_DB (the placed database unless given), and each has a -bad target
+# that must see it fail on a case in tests/cases/.
+CHECK_DB ?= $(PLACED)
+CHECKS := build/scripts
+# Icarus 13 cannot read some legal SystemVerilog of the RTL (a loop index into
+# a two-dimensional packed array, part selects of packed-struct members), so
+# it simulates the RTL as read_slang elaborates it, written out by Yosys.
+XPROP_FRONTEND ?= slang
+
+.PHONY: scan-shift scan-shift-bad check-targets check-targets-bad \
+	check-crossings check-crossings-bad xprop xprop-bad
+
+# Scan shift through every chain of the netlist written from the database
+scan-shift: $(CHECK_DB)
+	ODB=$(CHECK_DB) tests/scan/run.sh
+
+scan-shift-bad: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@if ODB=$(CHECK_DB) SCAN_BUILD=$(CHECKS)/scan_bad CASE=tests/cases/scan_chain_broken.tcl \
+		tests/scan/run.sh > $(CHECKS)/scan_bad.log 2>&1; then \
+		echo "scan shift passed tests/cases/scan_chain_broken.tcl"; exit 1; fi
+	grep -E "^chain +5 .*FAIL" $(CHECKS)/scan_bad.log
+	grep "^SCAN FAIL: 1 of 16 chains" $(CHECKS)/scan_bad.log
+
+# SLVT share, outline and utilisation
+check-targets: $(CHECK_DB)
+	ODB=$(CHECK_DB) openroad -no_init -exit scripts/check_targets.tcl
+
+check-targets-bad: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@if ODB=$(CHECK_DB) CASE=tests/cases/targets_slvt.tcl openroad -no_init -exit scripts/check_targets.tcl \
+		> $(CHECKS)/targets_slvt.log 2>&1; then \
+		echo "check_targets passed tests/cases/targets_slvt.tcl"; exit 1; fi
+	grep "^FAIL slvt" $(CHECKS)/targets_slvt.log
+	@if ODB=$(CHECK_DB) CASE=tests/cases/targets_outline.tcl openroad -no_init -exit scripts/check_targets.tcl \
+		> $(CHECKS)/targets_outline.log 2>&1; then \
+		echo "check_targets passed tests/cases/targets_outline.tcl"; exit 1; fi
+	grep "^FAIL aspect_ratio" $(CHECKS)/targets_outline.log
+
+# Gray pointer data paths and synchroniser stage to stage at SS (SPEF= once routed)
+check-crossings: $(CHECK_DB)
+	ODB=$(CHECK_DB) SPEF=$(SPEF) openroad -no_init -exit scripts/check_crossing_paths.tcl
+
+check-crossings-bad: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@if ODB=$(CHECK_DB) CASE=tests/cases/crossing_far_gray.tcl openroad -no_init -exit scripts/check_crossing_paths.tcl \
+		> $(CHECKS)/crossings_bad.log 2>&1; then \
+		echo "check_crossing_paths passed tests/cases/crossing_far_gray.tcl"; exit 1; fi
+	grep -E "^FAIL publish_gray\[0\]" $(CHECKS)/crossings_bad.log
+
+# Four-state reset simulation of the RTL (XPROP_FRONTEND=slang: as read_slang elaborates it)
+xprop:
+	FRONTEND=$(XPROP_FRONTEND) tests/xprop/run.sh
+
+xprop-bad:
+	@mkdir -p $(CHECKS)
+	@if FRONTEND=$(XPROP_FRONTEND) XPROP_BUILD=$(CHECKS)/xprop_bad CASE=tests/cases/xprop_no_reset.sed \
+		tests/xprop/run.sh > $(CHECKS)/xprop_bad.log 2>&1; then \
+		echo "four-state simulation passed tests/cases/xprop_no_reset.sed"; exit 1; fi
+	grep "^XPROP FAIL" $(CHECKS)/xprop_bad.log

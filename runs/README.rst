@@ -229,3 +229,29 @@ every item on this database (the picture below), and ``signoff run --early`` pas
 
     PASS keep_outs              0 cells in macro halos or narrow channels, 4 channel blockages
     PASS scan_chains            16 chains: occ_core.u_mux 14x851, _205465_ 1x117, occ_fab.u_mux 1x371
+
+logic-1: logic checks on the placed database
+============================================
+
+Before routing we ran the sign-off checks that need no routed layout on the placed database of place-3's
+netlist (``signoff run signoff/leduc_mrx.toml -D stage=3_place --only
+size,equiv,structure,crossings,placement,macros,grid``). size, equiv, placement and macros passed;
+structure, crossings and grid failed::
+
+    FAIL  structure    5 of 6 items passed
+            fail drivers: 16 nets with drivers that can fight ...: scan_out[0], scan_out[10], ...
+    FAIL  grid         6 of 7 items passed
+            fail pins: 4478 supply pins are on no net of their kind ...: input337/VDD, ...
+    FAIL  crossings    10 of 12 items passed
+            fail unlisted/capture: 15 crossings with no [[crossing]] entry: ... (clk_core) to scan_out[9] (scan_clk)
+            fail synchroniser/scan_en: scan_en: matches no crossing ...
+
+The drivers come from the scan stitching. Synthesis had put a buffer between each scan_out tie cell and its
+pin, and the stitch removed only the tie, so a dead net driven by the buffer kept the port's name and the
+written netlist joined it to the port. flow/scan_stitch.tcl now removes the whole tie and buffer cone
+(commit d7451b2). The supply pins are those of buffers added after the grid was connected; the final stage
+connects them again, so grid must be judged on the final database. In capture mode the chains' last flops
+reach scan_out, which is timed on scan_clk. The tester reads those pins only while shifting, so
+signoff/leduc_mrx.toml now lists them with scheme ``other`` for capture mode, and the shift-mode scan_en
+entry, which matched nothing because shift mode is not searched, is gone. crossings then passed 12 of 12
+on the same database.
