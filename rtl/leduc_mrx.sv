@@ -446,6 +446,7 @@ module leduc_mrx
   logic [4:0]   row_keep;
   logic [4:0]   row_desc;
   logic [4:0]   row_last;
+  logic         row_discard;
 
   leduc_mrx_fifo_read fifo_read (
     .clk          (fab_clk),
@@ -464,24 +465,26 @@ module leduc_mrx
     .row_data     (row_data),
     .row_keep     (row_keep),
     .row_desc     (row_desc),
-    .row_last     (row_last)
+    .row_last     (row_last),
+    .row_discard  (row_discard)
   );
 
   leduc_mrx_ddp_port ddp_port (
-    .clk        (fab_clk),
-    .rst        (fab_rst),
-    .row_valid  (row_valid),
-    .row_ready  (row_ready),
-    .row_data   (row_data),
-    .row_keep   (row_keep),
-    .row_desc   (row_desc),
-    .row_last   (row_last),
-    .ddp_tvalid (ddp_tvalid),
-    .ddp_tready (ddp_tready),
-    .ddp_tdata  (ddp_tdata),
-    .ddp_tkeep  (ddp_tkeep),
-    .ddp_tdesc  (ddp_tdesc),
-    .ddp_tlast  (ddp_tlast)
+    .clk         (fab_clk),
+    .rst         (fab_rst),
+    .row_valid   (row_valid),
+    .row_ready   (row_ready),
+    .row_data    (row_data),
+    .row_keep    (row_keep),
+    .row_desc    (row_desc),
+    .row_last    (row_last),
+    .row_discard (row_discard),
+    .ddp_tvalid  (ddp_tvalid),
+    .ddp_tready  (ddp_tready),
+    .ddp_tdata   (ddp_tdata),
+    .ddp_tkeep   (ddp_tkeep),
+    .ddp_tdesc   (ddp_tdesc),
+    .ddp_tlast   (ddp_tlast)
   );
 
   // register port

@@ -114,13 +114,9 @@ module leduc_mrx_aligner
   logic [63:0] s8_descriptor_b;
   logic [63:0] s8_descriptor_h;
   logic [2:0] s8_granules_a;
-  logic s8_is_op;
   logic s8_verdict_only;
   logic s8_slot_a;
   logic s8_split;
-  logic s8_closes_a;
-  logic s8_closes_b;
-  logic s8_closes_h;
   logic s8_verdict_a;
   logic s8_tail_end;
   logic s8_head_end;
@@ -133,8 +129,14 @@ module leduc_mrx_aligner
   logic s8_old_verdict;
   logic [63:0] s8_old_granule;
   aligner_fields_t s8_flags;
+  logic [4:0] s8_closed_flags;
+  logic [4:0] s8_aborted_flags;
   logic [2:0] s8_closed;
   logic [2:0] s8_aborted;
+  logic s8_needs_out;
+  logic s8_hold_a;
+  logic s8_hold_b;
+  logic s8_hold_h;
 
   logic take;
   logic advance;
@@ -167,8 +169,9 @@ module leduc_mrx_aligner
   assign beat = in_beat;
   assign is_data = beat.kind == KIND_DATA;
   assign is_op = beat.kind == KIND_CTX_WRITE || beat.kind == KIND_CTX_READ;
-  assign tail_on = is_data && !beat.discard && beat.tail.valid;
-  assign head_on = is_data && !beat.discard && beat.head.valid;
+  // The parser clears both parts of anything but framed data, so a valid part needs no kind check.
+  assign tail_on = beat.tail.valid;
+  assign head_on = beat.head.valid;
   assign tail_payload = tail_on && beat.tail.payload_valid;
   assign head_payload = head_on && beat.head.payload_valid;
   assign tail_empty = tail_on && !beat.tail.payload_valid && beat.tail.ulpdu_empty;
@@ -177,7 +180,7 @@ module leduc_mrx_aligner
   assign head_bytes = head_payload || head_empty;
   assign tail_end = tail_on && beat.tail.fpdu_end;
   assign head_end = head_on && beat.head.fpdu_end;
-  assign tail_length = tail_payload ? {1'b0, beat.tail.payload_hi} - {1'b0, beat.tail.payload_lo} + 6'd1 : 6'd0;
+  assign tail_length = tail_payload ? {1'b0, beat.tail.payload_hi} + {5'd0, !beat.tail.payload_lo[0]} : 6'd0;
   assign head_length = head_payload ? {1'b0, beat.head.payload_hi} - {1'b0, beat.head.payload_lo} + 6'd1 : 6'd0;
   assign tail_new = tail_bytes && (beat.tail.ulpdu_first || tail_empty);
   assign head_new = head_bytes && (beat.head.ulpdu_first || head_empty);
@@ -198,13 +201,16 @@ module leduc_mrx_aligner
   logic [31:0] split_seq;
   logic [31:0] head_seq;
 
+  // The offset is below 64, so only the low byte is added and the high bytes step by the carry.
   function automatic logic [31:0] lane_seq(input emission_t value, input logic [2:0] skip, input logic [5:0] lane);
-    logic [31:0] offset;
-    offset = {26'd0, lane};
+    logic [7:0] offset;
+    logic [8:0] low;
+    offset = {2'd0, lane};
     if (value.hole.valid && value.hole.pos != 6'd0 && lane >= value.hole.pos) begin
-      offset = offset + {29'd0, skip};
+      offset = offset + {5'd0, skip};
     end
-    return value.seq0 + offset;
+    low = {1'b0, value.seq0[7:0]} + {1'b0, offset};
+    return {low[8] ? value.seq0[31:8] + 24'd1 : value.seq0[31:8], low[7:0]};
   endfunction
 
   assign hole_count = 3'(beat.hole.mask[0]) + 3'(beat.hole.mask[1]) + 3'(beat.hole.mask[2]) + 3'(beat.hole.mask[3]);
@@ -229,9 +235,11 @@ module leduc_mrx_aligner
   logic verdict_only;
   logic closes_h;
 
-  assign chunk_open = chunk_open_q && !beat.seg_first && is_data;
-  assign count_before = chunk_open ? chunk_count_q : 9'd0;
-  assign carry_before = chunk_open ? chunk_count_q[2:0] : 3'd0;
+  // A chunk is left open only inside a segment, so the next emission always continues it, and the
+  // count reads 0 while no chunk is open.
+  assign chunk_open = chunk_open_q;
+  assign count_before = chunk_count_q;
+  assign carry_before = chunk_count_q[2:0];
   assign near_full = chunk_open && chunk_near_full_q;
   assign split = near_full && tail_length > chunk_room_q;
   assign fills = near_full && tail_length >= chunk_room_q;
@@ -307,40 +315,50 @@ module leduc_mrx_aligner
   end
 
   // tail piece behind the carry: merged byte p is carry byte p below carry_before, then payload
-  logic [5:0] tail_shift;
-  logic [383:0] tail_wide;
-  logic [319:0] tail_moved;
+  // The tail's payload starts at lane 0 or 1, so we clear the lanes past its end, move it down by
+  // one lane at most and then up behind the carry, by copies of the carry count kept for the shift.
+  localparam int SHIFT_COPIES = 5;
+
+  logic [255:0] tail_kept;
+  logic [255:0] tail_low;
+  logic [319:0] tail_wide;
   logic [319:0] merged;
   logic [5:0] merged_bytes;
+  logic [SHIFT_COPIES-1:0][2:0] carry_shift;
 
   assign merged_bytes = {3'd0, carry_before} + tail_length;
-  assign tail_shift = 6'd8 + {1'b0, beat.tail.payload_lo} - {3'd0, carry_before};
-  assign tail_wide = {64'd0, beat.data, 64'd0};
-  assign tail_moved = 320'(tail_wide >> {tail_shift, 3'b000});
 
   always_comb begin
-    for (int p = 0; p < 40; p++) begin
-      if (6'(p) < {3'd0, carry_before}) begin
-        merged[8 * p +: 8] = (p < 7) ? carry_q[8 * (p % 7) +: 8] : 8'd0;
-      end else if (6'(p) < merged_bytes) begin
-        merged[8 * p +: 8] = tail_moved[8 * p +: 8];
-      end else begin
-        merged[8 * p +: 8] = 8'd0;
+    for (int p = 0; p < 32; p++) begin
+      tail_kept[8 * p +: 8] = (tail_payload && 5'(p) <= beat.tail.payload_hi) ? beat.data[8 * p +: 8] : 8'd0;
+    end
+  end
+
+  assign tail_low = beat.tail.payload_lo[0] ? (tail_kept >> 8) : tail_kept;
+  assign tail_wide = {64'd0, tail_low};
+
+  always_comb begin
+    for (int group = 0; group < SHIFT_COPIES; group++) begin
+      merged[64 * group +: 64] = 64'((tail_wide << {carry_shift[group], 3'b000}) >> (64 * group));
+    end
+    for (int p = 0; p < 7; p++) begin
+      if (3'(p) < carry_before) begin
+        merged[8 * p +: 8] = merged[8 * p +: 8] | carry_q[8 * p +: 8];
       end
     end
   end
 
-  // head piece at byte 0
-  logic [255:0] head_moved;
+  // head piece at byte 0, lanes past its end cleared first
+  logic [255:0] head_kept;
   logic [255:0] head_stream;
-
-  assign head_moved = beat.data >> {beat.head.payload_lo, 3'b000};
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      head_stream[8 * p +: 8] = (6'(p) < head_length) ? head_moved[8 * p +: 8] : 8'd0;
+      head_kept[8 * p +: 8] = (head_payload && 5'(p) <= beat.head.payload_hi) ? beat.data[8 * p +: 8] : 8'd0;
     end
   end
+
+  assign head_stream = head_kept >> {beat.head.payload_lo, 3'b000};
 
   // sequence numbers of the first bytes of new chunks
   assign tail_seq = tail_payload ? lane_seq(beat, hole_count, {1'b0, beat.tail.payload_lo}) : 32'd0;
@@ -365,30 +383,25 @@ module leduc_mrx_aligner
   // among them, or a verdict-only chunk) and the head region (the head chunk's slot and granules,
   // and an abort chunk), which S8 places behind it
   logic [2:0] granules_a;
-  logic [2:0] granules_b;
-  logic [2:0] granules_h;
+  logic round_a;
+  logic tail_extra;
+  logic head_round;
   logic [3:0] tail_count;
   logic [2:0] head_count;
   logic [3:0] list_count;
 
+  // Each region has the whole granules of its bytes, one more for a partial granule of a chunk
+  // that closes, and the tail region one for a slot (a new chunk, a split's second chunk or a
+  // verdict-only chunk). A split's first chunk ends on a granule boundary, so the merged bytes
+  // give its granules and those of the second chunk together. The list sums these terms at once.
   assign granules_a = split ? chunk_full_granules_q : granules(merged_bytes, closes_a);
-  assign granules_b = granules(rest, closes_b);
-  assign granules_h = granules(head_length, closes_h);
-  assign head_count = head_bytes ? granules_h + 3'd1 : 3'd0;
-
-  always_comb begin
-    if (verdict_only) begin
-      tail_count = 4'd1;
-    end else if (slot_a) begin
-      tail_count = {1'b0, granules(tail_length, closes_a)} + 4'd1;
-    end else if (split) begin
-      tail_count = {1'b0, chunk_full_granules_q} + {1'b0, granules_b} + 4'd1;
-    end else begin
-      tail_count = {1'b0, granules_a};
-    end
-  end
-
-  assign list_count = tail_count + {1'b0, head_count} + {3'd0, abort_chunk_here};
+  assign round_a = (split ? closes_b : closes_a) && merged_bytes[2:0] != 3'd0;
+  assign tail_extra = slot_a || split || verdict_only;
+  assign head_round = closes_h && head_length[2:0] != 3'd0;
+  assign tail_count = {1'b0, merged_bytes[5:3]} + 4'(round_a) + 4'(tail_extra);
+  assign head_count = head_bytes ? head_length[5:3] + 3'(head_round) + 3'd1 : 3'd0;
+  assign list_count = {1'b0, merged_bytes[5:3]} + (head_bytes ? {1'b0, head_length[5:3]} : 4'd0)
+    + 4'(round_a) + 4'(tail_extra) + 4'(head_bytes && head_round) + 4'(head_bytes) + 4'(abort_chunk_here);
 
   // op beats carry their context word in the first two merged granules
   logic [63:0] op_upper;
@@ -408,6 +421,9 @@ module leduc_mrx_aligner
   always_ff @(posedge clk) begin
     if (!rst && take) begin
       list_fits: assert (list_count <= 4'(LIST));
+      parts_framed: assert (!(beat.tail.valid || beat.head.valid) || (is_data && !beat.discard));
+      tail_from_lane_1: assert (!tail_payload || beat.tail.payload_lo <= 5'd1);
+      chunk_continues: assert (!chunk_open_q || (is_data && !beat.seg_first));
     end
   end
 
@@ -437,32 +453,37 @@ module leduc_mrx_aligner
       chunk_first_next = head_new;
       chunk_last_next = head_last;
       chunk_seq_next = head_seq;
-      carry_granule = 64'(head_stream >> {granules_h, 6'd0});
     end else if (open_b_chunk) begin
       chunk_count_next = {3'd0, rest};
       chunk_first_next = 1'b0;
       chunk_last_next = tail_last;
       chunk_seq_next = split_seq;
-      carry_granule = 64'(merged >> {granules_a + granules_b, 6'd0});
     end else begin
       chunk_count_next = count_a;
       chunk_first_next = first_a;
       chunk_last_next = last_a;
       chunk_seq_next = seq_a;
-      carry_granule = 64'(merged >> {granules_a, 6'd0});
     end
   end
 
-  // chunks closed here, all and with abort set
-  logic [2:0] closed_count;
-  logic [2:0] aborted_count;
+  // The partial granule of a chunk left open follows its whole granules, also behind a split's
+  // first chunk, so its place comes from the byte count alone.
+  assign carry_granule = open_h_chunk ? 64'(head_stream >> {head_length[5:3], 6'd0})
+                                      : 64'(merged >> {merged_bytes[5:3], 6'd0});
 
-  assign closed_count = 3'(closes_a) + 3'(closes_b) + 3'(verdict_only) + 3'(closes_h) + 3'(abort_chunk_here);
-  assign aborted_count = 3'(closes_a && abort_t) + 3'(closes_b && abort_t) + 3'(verdict_only && abort_t)
-    + 3'(closes_h && abort_h) + 3'(abort_chunk_here);
+  // chunks closed here, all and with abort set, counted in S8
+  logic [4:0] closed_flags;
+  logic [4:0] aborted_flags;
+
+  assign closed_flags = is_op ? 5'd0 : {closes_a, closes_b, verdict_only, closes_h, abort_chunk_here};
+  assign aborted_flags = is_op ? 5'd0 : {closes_a && abort_t, closes_b && abort_t, verdict_only && abort_t,
+    closes_h && abort_h, abort_chunk_here};
 
   // S7 to S8
   logic s8_valid_next;
+  logic keep_open;
+
+  assign keep_open = is_data && !final_close && chunk_open_next;
 
   assign s8_valid_next = take || (s8_valid && !advance);
 
@@ -481,9 +502,9 @@ module leduc_mrx_aligner
       in_ready_q <= !s8_valid_next || out_ready_next;
       if (take) begin
         flags_q <= flags_next;
-        chunk_open_q <= is_data && !final_close && chunk_open_next;
-        chunk_count_q <= chunk_count_next;
-        chunk_near_full_q <= chunk_count_next > 9'd224;
+        chunk_open_q <= keep_open;
+        chunk_count_q <= keep_open ? chunk_count_next : 9'd0;
+        chunk_near_full_q <= keep_open && chunk_count_next > 9'd224;
         chunk_room_q <= 6'(9'd256 - chunk_count_next);
         chunk_full_granules_q <= 3'(6'd32 - chunk_count_next[8:3]);
       end
@@ -491,6 +512,21 @@ module leduc_mrx_aligner
       if (fifo_drain) begin
         flags_q.abort <= 1'b1;
         chunk_open_q <= 1'b0;
+        chunk_count_q <= 9'd0;
+        chunk_near_full_q <= 1'b0;
+      end
+    end
+  end
+
+  // The carry count steers the merge shift of every tail byte, so the shift has copies of its own,
+  // kept apart in synthesis.
+  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_carry_shift
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || fifo_drain) begin
+        carry_shift[copy] <= 3'd0;
+      end else if (take) begin
+        carry_shift[copy] <= keep_open ? chunk_count_next[2:0] : 3'd0;
       end
     end
   end
@@ -514,13 +550,12 @@ module leduc_mrx_aligner
       s8_descriptor_b <= descriptor_b;
       s8_descriptor_h <= descriptor_h;
       s8_granules_a <= granules_a;
-      s8_is_op <= is_op;
       s8_verdict_only <= verdict_only;
       s8_slot_a <= slot_a;
       s8_split <= split;
-      s8_closes_a <= closes_a;
-      s8_closes_b <= closes_b;
-      s8_closes_h <= closes_h;
+      s8_hold_a <= slot_a && !closes_a;
+      s8_hold_b <= split && !closes_b;
+      s8_hold_h <= head_bytes && !closes_h;
       s8_verdict_a <= verdict_a;
       s8_tail_end <= tail_end;
       s8_head_end <= head_end;
@@ -530,11 +565,12 @@ module leduc_mrx_aligner
       s8_open_new <= is_data && open_new;
       s8_open_position <= open_position;
       s8_old_valid <= chunk_open && closes_a;
+      s8_needs_out <= (!is_op && list_count != 4'd0) || (chunk_open && closes_a);
       s8_old_verdict <= verdict_a;
       s8_old_granule <= descriptor_a;
       s8_flags <= flags_next;
-      s8_closed <= is_op ? 3'd0 : closed_count;
-      s8_aborted <= is_op ? 3'd0 : aborted_count;
+      s8_closed_flags <= closed_flags;
+      s8_aborted_flags <= aborted_flags;
     end
   end
 
@@ -548,7 +584,6 @@ module leduc_mrx_aligner
     .rst(rst),
     .in_take(take),
     .in_beat(beat),
-    .in_bypass(bypass),
     .advance(advance),
     .crc_rd_index(crc_rd_index),
     .crc_rd_value(crc_rd_value),
@@ -562,115 +597,88 @@ module leduc_mrx_aligner
     .crc_error(crc_error)
   );
 
+  assign s8_closed = 3'(s8_closed_flags[0]) + 3'(s8_closed_flags[1]) + 3'(s8_closed_flags[2])
+    + 3'(s8_closed_flags[3]) + 3'(s8_closed_flags[4]);
+  assign s8_aborted = 3'(s8_aborted_flags[0]) + 3'(s8_aborted_flags[1]) + 3'(s8_aborted_flags[2])
+    + 3'(s8_aborted_flags[3]) + 3'(s8_aborted_flags[4]);
+
   // S8: granule numbering, pad chunk when idle
   logic [7:0] alloc_row;
   logic [2:0] alloc_column;
   logic [6:0] open_row;
   logic [2:0] open_column;
   logic [1:0] idle_count;
-  logic s8_needs_out;
+  logic pad_ready;
   logic pad;
   logic [2:0] pad_granules;
 
-  assign s8_needs_out = s8_count != 4'd0 || s8_old_valid;
+  // A pad chunk goes out when S8 is empty, nothing came for two cycles, no chunk is open and the
+  // row is partly filled. All of that is known a cycle ahead and kept in pad_ready, so only the
+  // write side's own flags meet it here.
   assign advance = s8_valid && (out_ready || !s8_needs_out);
-  assign pad = !s8_valid && fifo_open && out_ready && idle_count == 2'd2 && !chunk_open_q && alloc_column != 3'd0;
+  assign pad = pad_ready && fifo_open && out_ready;
   assign pad_granules = 3'd4 - alloc_column;
 
-  // S8 builds the tail region and the head region from the registered pieces
+  // S8 lays out the tail region and, behind it, the head region from the registered pieces.
+  // Every list position picks its granule by a one-hot select decoded from the S8 flops, so that
+  // no wide shift by the tail count lies between the S8 registers and the write side.
   logic [63:0] descriptor_v;
   logic [63:0] descriptor_x;
-  logic [LIST-2:0][63:0] s8_tail_granule;
-  logic [LIST-2:0] s8_tail_write;
-  logic [LIST-2:0] s8_tail_verdict;
-  logic [5:0][63:0] s8_head_granule;
-  logic [5:0] s8_head_write;
-  logic [5:0] s8_head_verdict;
-
-  assign descriptor_v = descriptor(32'd0, s8_conn, 9'd0, 1'b0, 1'b0, 1'b1, s8_abort_t);
-  assign descriptor_x = descriptor(32'd0, s8_conn, 9'd0, 1'b0, 1'b1, 1'b0, 1'b1);
-
-  always_comb begin
-    for (int k = 0; k < LIST - 1; k++) begin
-      s8_tail_granule[k] = 64'd0;
-      s8_tail_write[k] = 1'b0;
-      s8_tail_verdict[k] = 1'b0;
-      if (s8_verdict_only) begin
-        if (k == 0) begin
-          s8_tail_granule[k] = descriptor_v;
-          s8_tail_write[k] = 1'b1;
-          s8_tail_verdict[k] = 1'b1;
-        end
-      end else if (s8_slot_a) begin
-        if (k == 0) begin
-          s8_tail_granule[k] = s8_descriptor_a;
-          s8_tail_write[k] = s8_closes_a;
-          s8_tail_verdict[k] = s8_verdict_a;
-        end else if (4'(k) < s8_tail_count) begin
-          s8_tail_granule[k] = 64'(s8_merged >> (64 * ((k + LIST - 1) % LIST)));
-          s8_tail_write[k] = 1'b1;
-        end
-      end else if (s8_split && 3'(k) == s8_granules_a) begin
-        s8_tail_granule[k] = s8_descriptor_b;
-        s8_tail_write[k] = s8_closes_b;
-        s8_tail_verdict[k] = s8_tail_end;
-      end else if (s8_split && 3'(k) > s8_granules_a) begin
-        if (4'(k) < s8_tail_count) begin
-          s8_tail_granule[k] = 64'(s8_merged >> (64 * ((k + LIST - 1) % LIST)));
-          s8_tail_write[k] = 1'b1;
-        end
-      end else if (4'(k) < s8_tail_count) begin
-        s8_tail_granule[k] = 64'(s8_merged >> (64 * k));
-        s8_tail_write[k] = !s8_is_op;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      s8_head_granule[k] = 64'd0;
-      s8_head_write[k] = 1'b0;
-      s8_head_verdict[k] = 1'b0;
-      if (s8_head_bytes && k == 0) begin
-        s8_head_granule[k] = s8_descriptor_h;
-        s8_head_write[k] = s8_closes_h;
-        s8_head_verdict[k] = s8_head_end;
-      end else if (s8_head_bytes && 3'(k) < s8_head_count) begin
-        s8_head_granule[k] = 64'(s8_head_stream >> (64 * ((k + 5) % 6)));
-        s8_head_write[k] = 1'b1;
-      end else if (s8_abort_here && 3'(k) == s8_head_count) begin
-        s8_head_granule[k] = descriptor_x;
-        s8_head_write[k] = 1'b1;
-      end
-    end
-  end
-
-  // S8 places the head region behind the tail region
-  logic [LIST*64-1:0] head_placed;
-  logic [LIST-1:0] head_write_placed;
-  logic [LIST-1:0] head_verdict_placed;
+  logic [LIST-1:0][63:0] merged_granule;
+  logic [4:0][63:0] stream_granule;
   logic [LIST-1:0][63:0] s8_granule;
   logic [LIST-1:0] s8_write;
   logic [LIST-1:0] s8_tail_flags;
   logic [LIST-1:0] s8_head_flags;
 
-  assign head_placed = (LIST*64)'(s8_head_granule) << {s8_tail_count, 6'd0};
-  assign head_write_placed = LIST'(s8_head_write) << s8_tail_count;
-  assign head_verdict_placed = LIST'(s8_head_verdict) << s8_tail_count;
+  assign descriptor_v = descriptor(32'd0, s8_conn, 9'd0, 1'b0, 1'b0, 1'b1, s8_abort_t);
+  assign descriptor_x = descriptor(32'd0, s8_conn, 9'd0, 1'b0, 1'b1, 1'b0, 1'b1);
+  assign merged_granule = {192'd0, s8_merged};
+  assign stream_granule = {64'd0, s8_head_stream};
 
   always_comb begin
     for (int p = 0; p < LIST; p++) begin
-      if (4'(p) < s8_tail_count) begin
-        s8_granule[p] = s8_tail_granule[p % (LIST - 1)];
-        s8_write[p] = s8_tail_write[p % (LIST - 1)];
-        s8_tail_flags[p] = s8_tail_verdict[p % (LIST - 1)];
-        s8_head_flags[p] = 1'b0;
-      end else begin
-        s8_granule[p] = head_placed[64 * p +: 64];
-        s8_write[p] = head_write_placed[p];
-        s8_tail_flags[p] = 1'b0;
-        s8_head_flags[p] = head_verdict_placed[p];
+      logic in_tail;
+      logic pick_v;
+      logic pick_a;
+      logic pick_b;
+      logic pick_same;
+      logic pick_previous;
+      logic pick_h;
+      logic pick_x;
+      logic [4:0] pick_stream;
+
+      // tail region
+      in_tail = 4'(p) < s8_tail_count;
+      pick_v = s8_verdict_only && p == 0;
+      pick_a = s8_slot_a && p == 0;
+      pick_b = s8_split && 3'(p) == s8_granules_a;
+      pick_previous = in_tail && ((s8_slot_a && p != 0) || (s8_split && 3'(p) > s8_granules_a));
+      pick_same = in_tail && !s8_verdict_only && !s8_slot_a && !(s8_split && 3'(p) >= s8_granules_a);
+
+      // head region: its descriptor, data granules, and an abort chunk at the end of the list
+      pick_h = s8_head_bytes && 4'(p) == s8_tail_count;
+      for (int j = 0; j < 5; j++) begin
+        pick_stream[j] = s8_head_bytes && 4'(p) == s8_tail_count + 4'(j + 1) && 3'(j + 1) < s8_head_count;
       end
+      pick_x = s8_abort_here && 4'(p + 1) == s8_count;
+
+      s8_granule[p] = ({64{pick_v}} & descriptor_v)
+        | ({64{pick_a}} & s8_descriptor_a)
+        | ({64{pick_b}} & s8_descriptor_b)
+        | ({64{pick_same}} & merged_granule[p])
+        | ({64{pick_previous && p != 0}} & merged_granule[(p + LIST - 1) % LIST])
+        | ({64{pick_h}} & s8_descriptor_h)
+        | ({64{pick_x}} & descriptor_x);
+      for (int j = 0; j < 5; j++) begin
+        s8_granule[p] = s8_granule[p] | ({64{pick_stream[j]}} & stream_granule[j]);
+      end
+
+      // every listed granule is written but a reserved descriptor slot of a chunk left open
+      s8_write[p] = 4'(p) < s8_count && !(p == 0 && s8_hold_a) && !(s8_hold_b && 3'(p) == s8_granules_a)
+        && !(s8_hold_h && 4'(p) == s8_tail_count);
+      s8_tail_flags[p] = pick_v || (pick_a && s8_verdict_a) || (pick_b && s8_tail_end);
+      s8_head_flags[p] = pick_h && s8_head_end;
     end
   end
 
@@ -688,15 +696,14 @@ module leduc_mrx_aligner
     out_descriptor_column = open_column;
     out_descriptor = s8_old_granule;
     out_descriptor_verdict = s8_old_verdict;
+    // the data granules of a pad chunk are never kept, so they go out as they are
+    out_granule = s8_granule;
     if (pad) begin
       out_count = {1'b0, pad_granules} + 4'd1;
       out_closed = 3'd0;
       out_tail_verdict = '0;
       out_head_verdict = '0;
-      for (int p = 0; p < LIST; p++) begin
-        out_granule[p] = 64'd0;
-        out_write[p] = 1'b1;
-      end
+      out_write = '1;
       out_granule[0] = 64'(1) << 56;
       out_granule[0][50:42] = {3'd0, pad_granules, 3'd0};
     end else begin
@@ -704,7 +711,6 @@ module leduc_mrx_aligner
       out_closed = s8_closed;
       out_tail_verdict = s8_tail_flags;
       out_head_verdict = s8_head_flags;
-      out_granule = s8_granule;
       out_write = s8_write;
     end
   end
@@ -720,14 +726,25 @@ module leduc_mrx_aligner
   assign open_sum = {1'b0, alloc_column} + {1'b0, s8_open_position};
   assign open_step = open_sum >= 4'd10 ? 2'd2 : open_sum >= 4'd5 ? 2'd1 : 2'd0;
 
-  always_ff @(posedge clk) begin
+  logic [7:0] alloc_row_next;
+  logic [2:0] alloc_column_next;
+
+  always_comb begin
     if (rst || !fifo_open) begin
-      alloc_row <= 8'd0;
-      alloc_column <= 3'd0;
+      alloc_row_next = 8'd0;
+      alloc_column_next = 3'd0;
     end else if (out_valid) begin
-      alloc_row <= alloc_row + {6'd0, row_step};
-      alloc_column <= 3'(column_sum - 4'd5 * {2'd0, row_step});
+      alloc_row_next = alloc_row + {6'd0, row_step};
+      alloc_column_next = 3'(column_sum - 4'd5 * {2'd0, row_step});
+    end else begin
+      alloc_row_next = alloc_row;
+      alloc_column_next = alloc_column;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_row <= alloc_row_next;
+    alloc_column <= alloc_column_next;
   end
 
   always_ff @(posedge clk) begin
@@ -737,11 +754,21 @@ module leduc_mrx_aligner
     end
   end
 
+  logic [1:0] idle_count_next;
+  logic chunk_open_after;
+
+  assign idle_count_next = (rst || in_valid) ? 2'd0 : ((idle_count != 2'd2) ? idle_count + 2'd1 : idle_count);
+  assign chunk_open_after = !fifo_drain && (take ? keep_open : chunk_open_q);
+
   always_ff @(posedge clk) begin
-    if (rst || in_valid) begin
-      idle_count <= 2'd0;
-    end else if (idle_count != 2'd2) begin
-      idle_count <= idle_count + 2'd1;
+    idle_count <= idle_count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pad_ready <= 1'b0;
+    end else begin
+      pad_ready <= !s8_valid_next && idle_count_next == 2'd2 && !chunk_open_after && alloc_column_next != 3'd0;
     end
   end
 

@@ -170,17 +170,17 @@ module leduc_mrx_context_cache
 
   // victim leaves as the new word is installed
   always_comb begin
-    victim_load = 1'b0;
     victim_conn = '0;
     victim_data = '0;
     for (int i = 0; i < N; i++) begin
       if (fill_entry[i]) begin
-        victim_load = install && tag_valid[i];
         victim_conn = victim_conn | tag[i];
         victim_data = victim_data | entry[i];
       end
     end
   end
+
+  assign victim_load = install && |(fill_entry & tag_valid);
 
   // tag compare, with the entry being installed in this cycle already counted
   function automatic entry_set_t lookup(input logic [9:0] conn, input entry_set_t current, input logic fresh);
@@ -270,7 +270,19 @@ module leduc_mrx_context_cache
     end
   end
 
-  assign seq_match = hit_entry.expected_seq == stage_beat.seq;
+  // Every entry is compared with the beat, and the hit picks the result, so the wide compare does
+  // not wait for the entry select.
+  entry_set_t seq_matches;
+  entry_set_t entry_valid;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      seq_matches[i] = entry[i].expected_seq == stage_beat.seq;
+      entry_valid[i] = entry[i].valid;
+    end
+  end
+
+  assign seq_match = |(stage_hits & seq_matches);
 
   logic                   segment_drop;
   logic [INDEX_WIDTH-1:0] segment_index;
@@ -286,29 +298,33 @@ module leduc_mrx_context_cache
   // entry checks stay out of advance, which fans out to the whole stage register. A dropped beat
   // waits for a free output too, which costs nothing while the output moves.
   assign miss = stage_valid && first && !hit;
-  assign drop_uninit = first && is_data && !hit_entry.valid;
+  assign drop_uninit = first && is_data && !(|(stage_hits & entry_valid));
   assign drop_rest = !first && segment_drop;
   assign advance = stage_valid && !miss && out_free;
   assign emit = advance && !drop_uninit && !drop_rest;
   assign gap = first && is_data && !seq_match;
 
-  // own fields and the next expected sequence
+  // own fields and the next expected sequence, which a gap leaves as it is
   logic [31:0] seq_sum;
-  logic [31:0] seq_next;
   assign seq_sum = stage_beat.seq + 32'(stage_beat.count);
-  assign seq_next = gap ? hit_entry.expected_seq : seq_sum;
 
   entry_set_t write_entry;
-  logic       write_seq;
+  entry_set_t write_seq;
+  logic       passes;
   logic       write_valid;
   logic       write_context;
 
   // valid, markers_on, marker_base, expected_seq and the reserved bits
   localparam logic [127:0] OWN_FIELDS = {5'h1F, 79'd0, 32'hFFFF_FFFF, 9'h1FF, 1'b1, 1'b0, 1'b1};
   assign write_entry = first ? stage_hits : segment_entry;
-  assign write_seq = emit && is_data;
-  assign write_valid = emit && is_data && first;
-  assign write_context = emit && stage_beat.kind == KIND_CTX_WRITE;
+
+  // The entry writes take out_free last, apart from the advance net that loads the stage register.
+  // A first beat updates expected_seq only in the entry whose own compare matched, which is the
+  // hit entry without a gap.
+  assign passes = stage_valid && !miss && !drop_uninit && !drop_rest;
+  assign write_seq = {N{out_free && passes && is_data}} & (first ? stage_hits & seq_matches : segment_entry);
+  assign write_valid = out_free && passes && is_data && first;
+  assign write_context = out_free && passes && stage_beat.kind == KIND_CTX_WRITE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -498,6 +514,26 @@ module leduc_mrx_context_cache
     end
   end
 
+  // The aligner's save is registered here and reaches the entry a cycle later, which keeps the
+  // fan-out to the entries off the aligner's paths. A read of the entry in that cycle takes the
+  // registered value instead. The parser and the CRC checker register their saves themselves.
+  logic                   align_save;
+  logic [INDEX_WIDTH-1:0] align_save_index;
+  aligner_fields_t        align_save_fields;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      align_save <= 1'b0;
+    end else begin
+      align_save <= align_wr_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    align_save_index <= align_wr_index;
+    align_save_fields <= align_wr_fields;
+  end
+
   stripper_fields_t strip_group [N];
   parser_fields_t   parse_group [N];
   logic [31:0]      crc_group [N];
@@ -537,8 +573,8 @@ module leduc_mrx_context_cache
         if (write_context && write_entry[i]) begin
           word <= (word & ~OWN_FIELDS) | (stage_beat.data[127:0] & OWN_FIELDS);
         end
-        if (write_seq && write_entry[i]) begin
-          word.expected_seq <= seq_next;
+        if (write_seq[i]) begin
+          word.expected_seq <= seq_sum;
         end
         if (write_valid && write_entry[i]) begin
           word.valid <= !gap;
@@ -554,10 +590,10 @@ module leduc_mrx_context_cache
         if (crc_wr_en && crc_wr_index == INDEX_WIDTH'(i)) begin
           word.crc <= crc_wr_value;
         end
-        if (align_wr_en && align_wr_index == INDEX_WIDTH'(i)) begin
-          word.abort <= align_wr_fields.abort;
-          word.ulpdu_open <= align_wr_fields.ulpdu_open;
-          word.verdict_pending <= align_wr_fields.verdict_pending;
+        if (align_save && align_save_index == INDEX_WIDTH'(i)) begin
+          word.abort <= align_save_fields.abort;
+          word.ulpdu_open <= align_save_fields.ulpdu_open;
+          word.verdict_pending <= align_save_fields.verdict_pending;
         end
         if (sweep_go) begin
           word.abort <= 1'b1;
@@ -585,6 +621,9 @@ module leduc_mrx_context_cache
       if (align_rd_index == INDEX_WIDTH'(i)) begin
         align_rd_fields = align_group[i];
       end
+    end
+    if (align_save && align_save_index == align_rd_index) begin
+      align_rd_fields = align_save_fields;
     end
   end
 

@@ -29,7 +29,6 @@ module leduc_mrx_context_store (
 
   logic [7:0]  sweep_row;
   logic        abort_write_phase;
-  logic [1:0]  read_bank_q;
 
   logic [3:0][127:0] bank_read;
 
@@ -70,13 +69,29 @@ module leduc_mrx_context_store (
     end
   end
 
+  // The bank select of the read word is one-hot, with a copy for each 32-bit group of the word,
+  // because the word fans out to every cache entry.
+  logic [3:0][3:0] read_select;
+
   always_ff @(posedge clk) begin
     if (read_en) begin
-      read_bank_q <= read_conn[1:0];
+      for (int group = 0; group < 4; group++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          read_select[group][bank] <= read_conn[1:0] == 2'(bank);
+        end
+      end
     end
   end
 
-  assign read_data = bank_read[read_bank_q];
+  always_comb begin
+    read_data = '0;
+    for (int group = 0; group < 4; group++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_data[32 * group +: 32] = read_data[32 * group +: 32]
+          | ({32{read_select[group][bank]}} & bank_read[bank][32 * group +: 32]);
+      end
+    end
+  end
 
   // banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank

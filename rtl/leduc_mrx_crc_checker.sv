@@ -13,7 +13,6 @@ module leduc_mrx_crc_checker
   // S7: the emission the aligner takes this cycle
   input  logic in_take,
   input  emission_t in_beat,
-  input  logic in_bypass,
 
   // S8 leaves this cycle
   input  logic advance,
@@ -96,15 +95,13 @@ module leduc_mrx_crc_checker
   logic tail_lanes;
   logic tail_on;
   logic head_on;
-  logic [5:0] tail_bytes;
   logic [5:0] head_bytes;
 
+  // the parser clears both parts, hole flags too, of anything but framed data
   assign is_data = in_beat.kind == KIND_DATA;
-  assign tail_lanes = is_data && !in_beat.discard && in_beat.tail.valid;
-  assign head_on = is_data && !in_beat.discard && in_beat.head.valid;
-  assign tail_on = tail_lanes
-    || (is_data && !in_beat.discard && !head_on && in_beat.hole.valid && in_beat.tail.hole_covered);
-  assign tail_bytes = tail_lanes ? {1'b0, in_beat.tail.hi} - {1'b0, in_beat.tail.lo} + 6'd1 : 6'd0;
+  assign tail_lanes = in_beat.tail.valid;
+  assign head_on = in_beat.head.valid;
+  assign tail_on = tail_lanes || (!head_on && in_beat.hole.valid && in_beat.tail.hole_covered);
   assign head_bytes = {1'b0, in_beat.head.hi} - {1'b0, in_beat.head.lo} + 6'd1;
 
   // marker bytes, in stream order from the first one present
@@ -122,49 +119,42 @@ module leduc_mrx_crc_checker
     && ((tail_on && in_beat.tail.hole_covered) || (head_on && in_beat.head.hole_covered));
   assign hole_size = hole_in ? hole_count : 3'd0;
 
-  // frame with the covered marker bytes folded in before lane hole.pos
-  logic [FRAME_BITS-1:0] frame;
+  // Right-align the frame so that the last covered byte sits in position 35. The lanes from the
+  // hole on move by 35 - last lane, the lanes before it by as much less the marker bytes that come
+  // in between, and the marker bytes fill the gap below where lane hole.pos lands. Marker bytes
+  // alone end at position 35, and the lanes are then not covered.
+  logic [4:0] last_lane;
+  logic [4:0] first_lane;
+  logic has_lanes;
+  logic [6:0] gap_end;
+  logic [2:0] gap_size;
+  logic [FRAME_BITS-1:0] upper;
+  logic [FRAME_BITS-1:0] lower;
+  logic [FRAME_BITS-1:0] aligned;
+
+  assign last_lane = head_on ? in_beat.head.hi : in_beat.tail.hi;
+  assign first_lane = tail_lanes ? 5'd0 : in_beat.head.lo;
+  assign has_lanes = head_on || tail_lanes;
+  assign gap_end = has_lanes ? {1'b0, in_beat.hole.pos} + 7'd4 + {2'b00, ~last_lane} : 7'(FRAME);
+  assign gap_size = (!has_lanes || in_beat.hole.pos <= {1'b0, last_lane} + 6'd1) ? hole_size : 3'd0;
+
+  // 35 - last lane is 4 more than the inverted lane, so the shift needs no adder
+  assign upper = FRAME_BITS'({in_beat.data, 32'd0} << {~last_lane, 3'b000});
+  assign lower = upper >> {gap_size, 3'b000};
 
   always_comb begin
-    for (int q = 0; q < FRAME; q++) begin
-      if (6'(q) < in_beat.hole.pos) begin
-        frame[8 * q +: 8] = 8'(in_beat.data >> (8 * q));
-      end else if (6'(q) < in_beat.hole.pos + 6'(hole_size)) begin
-        frame[8 * q +: 8] = 8'(hole_run >> {6'(q) - in_beat.hole.pos, 3'b000});
+    for (int r = 0; r < FRAME; r++) begin
+      if (7'(r) >= gap_end) begin
+        aligned[8 * r +: 8] = upper[8 * r +: 8];
+      end else if (7'(r) + 7'(gap_size) >= gap_end) begin
+        aligned[8 * r +: 8] = 8'(hole_run >> {7'(r) + 7'(gap_size) - gap_end, 3'b000});
       end else begin
-        frame[8 * q +: 8] = 8'(in_beat.data >> {6'(q) - 6'(hole_size), 3'b000});
+        aligned[8 * r +: 8] = lower[8 * r +: 8];
       end
     end
   end
 
-  // right-align the last covered byte to position 35: first by the lane (31 - last lane, or 32 - pos
-  // for marker bytes alone), then by the marker bytes behind it, which are known later
-  logic [4:0] last_lane;
-  logic has_lanes;
-  logic [5:0] lane_shift;
-  logic [2:0] marker_shift;
-  logic [FRAME_BITS-1:0] lane_aligned;
-  logic [FRAME_BITS-1:0] aligned;
-
-  assign last_lane = head_on ? in_beat.head.hi : in_beat.tail.hi;
-  assign has_lanes = head_on || tail_lanes;
-  assign lane_shift = has_lanes ? {1'b0, ~last_lane} : 6'd32 - in_beat.hole.pos;
-
-  always_comb begin
-    if (!has_lanes) begin
-      marker_shift = 3'd4 - hole_size;
-    end else if (hole_in && in_beat.hole.pos <= {1'b0, last_lane} + 6'd1) begin
-      marker_shift = 3'd4 - hole_size;
-    end else begin
-      marker_shift = 3'd4;
-    end
-  end
-
-  assign lane_aligned = frame << {lane_shift, 3'b000};
-  assign aligned = lane_aligned << {marker_shift, 3'b000};
-
   // part lengths including their marker bytes, and the byte masks that S8 applies
-  logic [5:0] tail_length;
   logic [5:0] head_length;
   logic [5:0] tail_start;
   logic [5:0] head_start;
@@ -174,10 +164,16 @@ module leduc_mrx_crc_checker
   logic [FRAME+3:0] head_initial;
   logic [FRAME-1:0] tail_inject;
 
-  assign tail_length = tail_on ? tail_bytes + (in_beat.tail.hole_covered ? 6'(hole_size) : 6'd0) : 6'd0;
-  assign head_length = head_on ? head_bytes + (in_beat.head.hole_covered ? 6'(hole_size) : 6'd0) : 6'd0;
-  assign head_start = 6'(FRAME) - head_length;
-  assign tail_start = head_start - tail_length;
+  // the covered lanes run from first_lane to last_lane, with the marker bytes among them; the
+  // head's own marker bytes need no more than its flags
+  logic [2:0] head_marker;
+
+  assign head_marker = (in_beat.hole.valid && in_beat.head.hole_covered) ? hole_count : 3'd0;
+  assign head_length = head_on ? head_bytes + 6'(head_marker) : 6'd0;
+  assign head_start = head_on ? 6'd35 - {1'b0, in_beat.head.hi} + {1'b0, in_beat.head.lo} - 6'(head_marker)
+                              : 6'(FRAME);
+  assign tail_start = has_lanes ? 6'd35 - {1'b0, last_lane} + {1'b0, first_lane} - 6'(hole_size)
+                                : 6'(FRAME) - 6'(hole_size);
 
   // an initial value goes into the frame; the running register is injected in S8
   always_comb begin
@@ -192,7 +188,12 @@ module leduc_mrx_crc_checker
     end
   end
 
+  // Our own save reaches the cache a cycle late, so a load in that cycle takes it from the write
+  // register.
+  logic [31:0] loaded;
+
   assign crc_rd_index = in_beat.index;
+  assign loaded = (crc_wr_en && crc_wr_index == in_beat.index) ? crc_wr_value : crc_rd_value;
 
   // S8 register; the result select is one-hot
   logic s8_take_written;
@@ -201,10 +202,8 @@ module leduc_mrx_crc_checker
   logic s8_take_base;
   logic s8_tail_end;
   logic s8_head_end;
-  logic s8_use_loaded;
   logic s8_save;
   logic [INDEX_WIDTH-1:0] s8_index;
-  logic [31:0] s8_loaded;
   logic [31:0] s8_written;
   logic [31:0] s8_expected;
   logic [FRAME_BITS-1:0] s8_aligned;
@@ -212,8 +211,6 @@ module leduc_mrx_crc_checker
   logic [FRAME-1:0] s8_head_mask;
   logic [FRAME+3:0] s8_tail_initial;
   logic [FRAME+3:0] s8_head_initial;
-  logic [FRAME-1:0] s8_tail_inject;
-  logic [31:0] running;
 
   always_ff @(posedge clk) begin
     if (in_take) begin
@@ -223,10 +220,8 @@ module leduc_mrx_crc_checker
       s8_take_base <= in_beat.kind != KIND_CTX_WRITE && !head_on && !tail_on;
       s8_tail_end <= tail_lanes && in_beat.tail.fpdu_end;
       s8_head_end <= head_on && in_beat.head.fpdu_end;
-      s8_use_loaded <= in_beat.seg_first && !in_bypass;
       s8_save <= in_beat.seg_last && (is_data || in_beat.kind == KIND_CTX_WRITE);
       s8_index <= in_beat.index;
-      s8_loaded <= crc_rd_value;
       s8_written <= in_beat.data[119:88];
       s8_expected <= RESIDUE[32 * head_length +: 32];
       s8_aligned <= aligned;
@@ -234,7 +229,6 @@ module leduc_mrx_crc_checker
       s8_head_mask <= head_mask;
       s8_tail_initial <= tail_initial;
       s8_head_initial <= head_initial;
-      s8_tail_inject <= tail_inject;
     end
   end
 
@@ -257,28 +251,100 @@ module leduc_mrx_crc_checker
   end
 
   // S8 start value, injected at the tail's first byte
+  // The register holds the value for the emission in S8: the running CRC, or the cache's at a
+  // segment's start, chosen as the emission enters so that the CRC loop starts at a flop. The
+  // running CRC also serves a segment's start when the emission taken last was of the same
+  // connection, since it is what that emission saved. We keep our own copy of its index and
+  // connection for that compare, apart from the aligner's.
+  logic last_valid;
+  logic [INDEX_WIDTH-1:0] last_index;
+  logic [CONN_WIDTH-1:0] last_conn;
+  logic reload;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_valid <= 1'b0;
+    end else if (in_take) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (in_take) begin
+      last_index <= in_beat.index;
+      last_conn <= in_beat.conn;
+    end
+  end
+
+  assign reload = in_take && in_beat.seg_first
+    && !(last_valid && last_index == in_beat.index && last_conn == in_beat.conn);
+
   logic [31:0] base;
   logic [FRAME_BITS+31:0] seed_frame;
-  logic [FRAME_BITS+31:0] tail_vector;
   logic [31:0] tail_value;
   logic [31:0] head_value;
   logic [31:0] result;
 
-  assign base = s8_use_loaded ? s8_loaded : running;
+  // one next value for the register and its copies, so that the selects meet 32 bits only
+  logic [31:0] base_next;
+
+  always_comb begin
+    if (rst) begin
+      base_next = 32'd0;
+    end else if (reload) begin
+      base_next = loaded;
+    end else if (advance) begin
+      base_next = result;
+    end else begin
+      base_next = base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base <= base_next;
+  end
+
+  // Every base bit would meet all 36 frame positions and every inject bit 32 bits of the base, so
+  // both have copies, kept apart in synthesis: the base one per quarter of the frame and the
+  // inject flags one per base byte.
+  localparam int QUARTER = FRAME / 4;
+
+  logic [3:0][31:0] base_copy;
+  logic [3:0][FRAME-1:0] inject_copy;
+
+  logic [FRAME-1:0] inject_next;
+
+  assign inject_next = in_take ? tail_inject : inject_copy[0];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_seed_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      base_copy[copy] <= base_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      inject_copy[copy] <= inject_next;
+    end
+  end
 
   always_comb begin
     seed_frame = '0;
     for (int p = 0; p < FRAME; p++) begin
       for (int b = 0; b < 4; b++) begin
-        if (s8_tail_inject[p]) begin
-          seed_frame[8 * (p + b) +: 8] = seed_frame[8 * (p + b) +: 8] | base[8 * b +: 8];
+        if (inject_copy[b][p]) begin
+          seed_frame[8 * (p + b) +: 8] = seed_frame[8 * (p + b) +: 8] | base_copy[p / QUARTER][8 * b +: 8];
         end
       end
     end
   end
 
-  assign tail_vector = s8_tail_frame ^ seed_frame;
-  assign tail_value = frame_crc(tail_vector[FRAME_BITS-1:0]) ^ tail_vector[FRAME_BITS +: 32];
+  // The frame's own bytes do not wait for the base, so they have their own XOR trees and the
+  // base's part joins them at the end.
+  assign tail_value = frame_crc(s8_tail_frame[FRAME_BITS-1:0]) ^ s8_tail_frame[FRAME_BITS +: 32]
+    ^ frame_crc(seed_frame[FRAME_BITS-1:0]) ^ seed_frame[FRAME_BITS +: 32];
   assign head_value = frame_crc(s8_head_frame[FRAME_BITS-1:0]) ^ s8_head_frame[FRAME_BITS +: 32];
 
   assign result = ({32{s8_take_written}} & s8_written) | ({32{s8_take_head}} & head_value)
@@ -286,10 +352,19 @@ module leduc_mrx_crc_checker
 
   assign context_crc = base;
 
-  // context save at the segment's last emission, and op writes
-  assign crc_wr_en = advance && s8_save;
-  assign crc_wr_index = s8_index;
-  assign crc_wr_value = result;
+  // context save at the segment's last emission, and op writes, registered
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crc_wr_en <= 1'b0;
+    end else begin
+      crc_wr_en <= advance && s8_save;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc_wr_index <= s8_index;
+    crc_wr_value <= result;
+  end
 
   // residue checks in the next cycle
   logic [31:0] tail_difference;
@@ -299,15 +374,11 @@ module leduc_mrx_crc_checker
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running <= 32'd0;
       tail_check <= 1'b0;
       head_check <= 1'b0;
       fpdu_ok <= 2'd0;
       crc_error <= 2'd0;
     end else begin
-      if (advance) begin
-        running <= result;
-      end
       tail_check <= advance && s8_tail_end;
       head_check <= advance && s8_head_end;
       fpdu_ok[0] <= tail_check && tail_ok;

@@ -1,9 +1,9 @@
 // Crossing FIFO read side, clk_fab.
-// Each cycle we read one published row from all five macros at one address and walk its chunks, a
-// descriptor's count giving the data granules behind it (they may run into later rows), to flag
-// every granule for the DDP port and drop pad chunks. A row that the DDP port cannot take is read
-// again, so the read pointer only advances over rows handed on. After a core or fabric reset the
-// first row handed on is a reset marker.
+// Each cycle we read one published row from all five macros at one address, register it, and walk
+// its chunks, a descriptor's count giving the data granules behind it (they may run into later
+// rows), to flag every granule for the DDP port and drop pad chunks. The macro output is registered
+// before the walk because of its slow clock to output. After a core or fabric reset the first row
+// handed on is a reset marker.
 module leduc_mrx_fifo_read (
   input  logic clk,
   input  logic rst,
@@ -27,7 +27,8 @@ module leduc_mrx_fifo_read (
   output logic [319:0] row_data,
   output logic [4:0] row_keep,
   output logic [4:0] row_desc,
-  output logic [4:0] row_last
+  output logic [4:0] row_last,
+  output logic row_discard
 );
 
   // synchronised write pointer and core notices
@@ -35,7 +36,6 @@ module leduc_mrx_fifo_read (
   logic [1:0] notice_sync;
   logic core_active_sync;
   logic core_echo_sync;
-  logic [7:0] publish_row;
 
   leduc_mrx_synchronizer #(.WIDTH(8)) publish_pointer_sync (
     .clk(clk),
@@ -51,12 +51,6 @@ module leduc_mrx_fifo_read (
 
   assign core_active_sync = notice_sync[1];
   assign core_echo_sync = notice_sync[0];
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      publish_row[i] = ^(publish_gray_sync >> i);
-    end
-  end
 
   // reset handshake: we announce our release only after the core side has seen our reset
   logic reading;
@@ -75,124 +69,117 @@ module leduc_mrx_fifo_read (
 
   assign reading = fab_active && core_active_sync && core_echo_sync;
 
-  // read pointer (next row to read); rows handed on are counted in read_gray
+  // Rows pass from the read (issue) through the macro output (fetched) to the row register (held),
+  // which is handed on when the DDP port is ready. A fetched row that finds the row register full
+  // is dropped and read again, so the read pointer only advances over rows handed on. Rows handed
+  // on are counted in read_gray.
   logic [7:0] read_row;
-  logic inflight;
-  logic [7:0] inflight_row;
+  logic [7:0] read_row_gray;
+  logic [7:0] read_row_next;
+  logic fetched;
+  logic [7:0] fetched_row;
+  logic held;
+  logic held_marker;
+  logic [7:0] held_row;
+  logic [4:0][63:0] held_data;
   logic marker_pending;
   logic [5:0] remaining;
   logic remaining_pad;
 
-  logic issue;
+  logic hold_free;
   logic accept;
-  logic marker;
+  logic issue;
+  logic load_marker;
   logic [7:0] commit_next;
 
-  assign marker = reading && marker_pending;
-  assign issue = reading && !marker_pending && read_row != publish_row;
+  assign hold_free = !held || row_ready;
+  assign accept = held && row_ready;
+
+  // the published pointer is compared in Gray code, so it needs no conversion
+  assign issue = reading && !marker_pending && read_row_gray != publish_gray_sync && !(fetched && !hold_free);
+  assign load_marker = reading && marker_pending && !held;
   assign read_enable = issue;
   assign read_address = read_row[6:0];
+  assign row_discard = !core_active_sync;
 
-  // chunk walk over the row read last cycle: granule g's count as data granules, and whether that
-  // is exactly k (bit 5g+k)
-  logic [5:0] is_descriptor;
-  logic [4:0] chunk_pad;
-  logic [4:0] pad_bit;
-  logic [29:0] data_granules;
-  logic [24:0] granules_are;
-  logic [5:0] remaining_next;
-  logic [4:0] keep;
-  logic [4:0] last;
+  // Chunk walk, first part, on the fetched row: for each granule at which the row's first chunk
+  // could start, the granules that then start chunks (position 5 is the first granule of the next
+  // row) and those in pad chunks. The held row only picks one by the remaining count.
+  logic [4:0][5:0] starts;
+  logic [4:0][4:0] pads;
+  logic [4:0][5:0] rest;
+  logic [4:0][4:0] granules_are;
 
   for (genvar g = 0; g < 5; g++) begin : g_decode
     logic [8:0] count;
-    logic [8:0] count_less;
+    logic [5:0] data_granules;
+    logic partial;
 
     assign count = read_data[g][50:42];
-    assign count_less = count - 9'd1;
-    assign data_granules[6 * g +: 6] = 6'((count + 9'd7) >> 3);
-    assign granules_are[5 * g] = count == 9'd0;
-    assign pad_bit[g] = read_data[g][56];
+    assign data_granules = 6'((count + 9'd7) >> 3);
+    assign rest[g] = data_granules - 6'(4 - g);
+
+    // the size compares take the whole granules and the partial one apart, without the sum
+    assign partial = count[2:0] != 3'd0;
+    assign granules_are[g][0] = count == 9'd0;
 
     for (genvar k = 1; k < 5; k++) begin : g_size
-      assign granules_are[5 * g + k] = count != 9'd0 && count_less[8:3] == 6'(k - 1);
+      assign granules_are[g][k] = partial ? count[8:3] == 6'(k - 1) : count[8:3] == 6'(k);
     end
   end
 
   always_comb begin
-    // granule g starts a chunk when the chunk before it ends just ahead of g; position 5 is the
-    // first granule of the next row
-    for (int g = 0; g < 6; g++) begin
-      is_descriptor[g] = remaining == 6'(g);
-      for (int j = 0; j < 5; j++) begin
-        if (j < g && is_descriptor[j] && granules_are[(5 * j + g - j - 1) % 25]) begin
-          is_descriptor[g] = 1'b1;
+    for (int first = 0; first < 5; first++) begin
+      for (int g = 0; g < 6; g++) begin
+        starts[first][g] = g == first;
+        for (int j = 0; j < 5; j++) begin
+          if (j >= first && j < g && starts[first][j] && granules_are[j][(g - j + 4) % 5]) begin
+            starts[first][g] = 1'b1;
+          end
+        end
+      end
+      // a pad chunk always runs to the end of its row, so a granule is in one when any chunk
+      // started at or before it is
+      for (int g = 0; g < 5; g++) begin
+        pads[first][g] = 1'b0;
+        for (int j = 0; j < 5; j++) begin
+          if (j <= g) begin
+            pads[first][g] = pads[first][g] | (starts[first][j] && read_data[j][56]);
+          end
         end
       end
     end
-
-    if (is_descriptor[4]) begin
-      remaining_next = data_granules[29:24];
-    end else if (is_descriptor[3]) begin
-      remaining_next = data_granules[23:18] - 6'd1;
-    end else if (is_descriptor[2]) begin
-      remaining_next = data_granules[17:12] - 6'd2;
-    end else if (is_descriptor[1]) begin
-      remaining_next = data_granules[11:6] - 6'd3;
-    end else if (is_descriptor[0]) begin
-      remaining_next = data_granules[5:0] - 6'd4;
-    end else begin
-      remaining_next = remaining - 6'd5;
-    end
-
-    for (int g = 0; g < 5; g++) begin
-      if (is_descriptor[g]) begin
-        chunk_pad[g] = pad_bit[g];
-      end else if (g == 0) begin
-        chunk_pad[g] = remaining_pad;
-      end else begin
-        chunk_pad[g] = chunk_pad[(g + 4) % 5];
-      end
-    end
-
-    keep = ~chunk_pad;
-    last = is_descriptor[5:1] & keep;
   end
 
-  // a row of pad granules only is taken like any row, but never presented
-  assign accept = inflight && row_ready;
-  assign commit_next = inflight_row + 8'd1;
-
-  assign row_valid = marker || (inflight && keep != 5'd0);
-  assign row_data = marker ? 320'(64'(1) << 57) : read_data;
-  assign row_keep = marker ? 5'b00001 : keep;
-  assign row_desc = marker ? 5'b00001 : is_descriptor[4:0] & keep;
-  assign row_last = marker ? 5'b00001 : last;
+  logic [4:0][5:0] held_starts;
+  logic [4:0][4:0] held_pads;
+  logic [4:0][5:0] held_rest;
 
   always_ff @(posedge clk) begin
     if (rst || !core_active_sync) begin
       read_row <= 8'd0;
-      inflight <= 1'b0;
+      read_row_gray <= 8'd0;
+      fetched <= 1'b0;
+      held <= 1'b0;
+      held_marker <= 1'b0;
       marker_pending <= 1'b1;
       remaining <= 6'd0;
       remaining_pad <= 1'b0;
       read_gray <= 8'd0;
     end else begin
-      if (marker && row_ready) begin
+      if ((fetched && !hold_free) || issue) begin
+        read_row <= read_row_next;
+        read_row_gray <= read_row_next ^ (read_row_next >> 1);
+      end
+      fetched <= issue;
+      if (hold_free) begin
+        held <= fetched || load_marker;
+        held_marker <= load_marker;
+      end
+      if (accept && held_marker) begin
         marker_pending <= 1'b0;
       end
-      // a row not taken is read again, and the read issued behind it is dropped
-      if (inflight && !accept) begin
-        read_row <= inflight_row;
-        inflight <= 1'b0;
-      end else begin
-        if (issue) begin
-          read_row <= read_row + 8'd1;
-        end
-        inflight <= issue;
-      end
-      // ddp_tready reaches these registers only as a load enable
-      if (accept) begin
+      if (accept && !held_marker) begin
         read_gray <= commit_next ^ (commit_next >> 1);
         remaining <= remaining_next;
         remaining_pad <= chunk_pad[4];
@@ -200,10 +187,81 @@ module leduc_mrx_fifo_read (
     end
   end
 
+  assign read_row_next = (fetched && !hold_free) ? fetched_row : read_row + 8'd1;
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      inflight_row <= read_row;
+      fetched_row <= read_row;
     end
   end
+
+  // the marker row goes through the row register like a read row
+  always_ff @(posedge clk) begin
+    if (hold_free) begin
+      held_row <= fetched_row;
+      held_data <= fetched ? read_data : 320'(64'(1) << 57);
+      held_starts <= starts;
+      held_pads <= pads;
+      held_rest <= rest;
+    end
+  end
+
+  // chunk walk, second part, on the held row
+  logic [4:0] first_at;
+  logic beyond;
+  logic [5:0] is_descriptor;
+  logic [4:0] chunk_pad;
+  logic [5:0] remaining_next;
+  logic [4:0] keep;
+  logic [4:0] last;
+
+  always_comb begin
+    for (int first = 0; first < 5; first++) begin
+      first_at[first] = remaining == 6'(first);
+    end
+    beyond = remaining >= 6'd5;
+
+    is_descriptor = {remaining == 6'd5, 5'd0};
+    for (int first = 0; first < 5; first++) begin
+      is_descriptor = is_descriptor | ({6{first_at[first]}} & held_starts[first]);
+    end
+
+    // a granule ahead of the row's first chunk start belongs to the chunk carried in
+    for (int g = 0; g < 5; g++) begin
+      chunk_pad[g] = remaining_pad && beyond;
+      for (int first = 0; first < 5; first++) begin
+        if (first > g) begin
+          chunk_pad[g] = chunk_pad[g] | (remaining_pad && first_at[first]);
+        end else begin
+          chunk_pad[g] = chunk_pad[g] | (held_pads[first][g] && first_at[first]);
+        end
+      end
+    end
+
+    if (is_descriptor[4]) begin
+      remaining_next = held_rest[4];
+    end else if (is_descriptor[3]) begin
+      remaining_next = held_rest[3];
+    end else if (is_descriptor[2]) begin
+      remaining_next = held_rest[2];
+    end else if (is_descriptor[1]) begin
+      remaining_next = held_rest[1];
+    end else if (is_descriptor[0]) begin
+      remaining_next = held_rest[0];
+    end else begin
+      remaining_next = remaining - 6'd5;
+    end
+
+    keep = ~chunk_pad;
+    last = is_descriptor[5:1] & keep;
+  end
+
+  // a row of pad granules only is taken like any row, but never presented
+  assign commit_next = held_row + 8'd1;
+  assign row_valid = held && (held_marker || keep != 5'd0);
+  assign row_data = held_data;
+  assign row_keep = held_marker ? 5'b00001 : keep;
+  assign row_desc = held_marker ? 5'b00001 : is_descriptor[4:0] & keep;
+  assign row_last = held_marker ? 5'b00001 : last;
 
 endmodule

@@ -1,14 +1,14 @@
 // Crossing FIFO write side, S9-S10.
 // The aligner's granules (up to eight in allocation order, plus one descriptor for an older slot)
-// go into a short queue per macro in S9, and each queue writes its head in S10, so a descriptor and
-// data for one macro never collide. A row is published through the Gray row pointer once all five
+// are registered in S9 and go into a short queue per macro, and each queue writes its head in S10,
+// so a descriptor and data for one macro never collide. A row is published through the Gray row pointer once all five
 // of its granules are written, one row per cycle at most. After a fabric reset we discard and count
 // chunks until both sides are out of reset, the abort sweep has run and each side has seen the other.
 module leduc_mrx_fifo_write
   import leduc_mrx_pkg::*;
 #(
   parameter int LIST = 8,
-  parameter int DEPTH = 5
+  parameter int DEPTH = 6
 ) (
   input  logic clk,
   input  logic rst,
@@ -140,148 +140,297 @@ module leduc_mrx_fifo_write
   assign fifo_drain = mode_drain;
   assign fabric_reset_seen = mode_drain;
 
-  // entries for macro m: list positions j and j+5, and the descriptor
-  function automatic logic [2:0] macro_entries(
-    input int m,
-    input logic valid,
-    input logic [2:0] column,
-    input logic [3:0] count,
-    input logic [LIST-1:0] write,
-    input logic descriptor_valid,
-    input logic [2:0] descriptor_column
-  );
-    logic [2:0] first;
-    logic [2:0] entries;
-    first = 3'((m + 5 - int'(column)) % 5);
-    entries[0] = valid && {1'b0, first} < count && write[first];
-    entries[1] = valid && int'(first) + 5 < LIST && {1'b0, first} + 4'd5 < count && write[(int'(first) + 5) % LIST];
-    entries[2] = valid && descriptor_valid && descriptor_column == 3'(m);
-    return entries;
-  endfunction
+  // S9 list register: the aligner's list lands here as it is, with the entries of each macro queue
+  // and their rows worked out on the way in, and the queues take it in the next cycle. A queue
+  // that is empty writes its first entry straight from this register, so a granule reaches its
+  // macro in the same cycle as it would through the queue. The verdicts come with this cycle too
+  // and go in last, on bit 54 only.
+  logic list_valid;
+  logic [LIST-1:0][63:0] list_granule;
+  logic [LIST-1:0] list_tail_verdict;
+  logic [LIST-1:0] list_head_verdict;
+  logic [6:0] list_descriptor_row;
+  logic [63:0] list_descriptor;
+  logic list_descriptor_verdict;
+  logic [4:0] list_first;
+  logic [4:0] list_second;
+  logic [4:0] list_descriptor_here;
+  logic [4:0][6:0] list_first_row;
+  logic [4:0][6:0] list_second_row;
+  logic [4:0][1:0][4:0] list_first_is;
 
-  // one queue per macro, head in entry 0
-  logic [4:0] pop;
+  // entries of the arriving list for each macro: its first granule in the list, the one five
+  // positions later, and the descriptor
+  logic [4:0] take_first;
+  logic [4:0] take_second;
+  logic [4:0] take_descriptor;
+  logic [4:0][6:0] first_row;
+
+  for (genvar m = 0; m < 5; m++) begin : g_take
+    logic first_listed;
+    logic second_listed;
+
+    always_comb begin
+      first_listed = 1'b0;
+      second_listed = 1'b0;
+      for (int p = 0; p < 5; p++) begin
+        first_listed = first_listed | (in_column == 3'((m + 5 - p) % 5) && 4'(p) < in_count && in_write[p]);
+        if (p + 5 < LIST) begin
+          second_listed = second_listed
+            | (in_column == 3'((m + 5 - p) % 5) && 4'(p + 5) < in_count && in_write[(p + 5) % LIST]);
+        end
+      end
+    end
+
+    assign take_first[m] = in_valid && mode_open && first_listed;
+    assign take_second[m] = in_valid && mode_open && second_listed;
+    assign take_descriptor[m] = in_valid && mode_open && in_descriptor_valid && in_descriptor_column == 3'(m);
+
+    // the first granule lies in the next row when the list starts right of this macro
+    assign first_row[m] = in_row[6:0] + {6'd0, in_column > 3'(m)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_valid <= 1'b0;
+      list_first <= '0;
+      list_second <= '0;
+      list_descriptor_here <= '0;
+    end else begin
+      list_valid <= in_valid && mode_open;
+      list_first <= take_first;
+      list_second <= take_second;
+      list_descriptor_here <= take_descriptor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_granule <= in_granule;
+    list_tail_verdict <= in_tail_verdict;
+    list_head_verdict <= in_head_verdict;
+    list_descriptor_row <= in_descriptor_row;
+    list_descriptor <= in_descriptor;
+    list_descriptor_verdict <= in_descriptor_verdict;
+    for (int m = 0; m < 5; m++) begin
+      list_first_row[m] <= first_row[m];
+      list_second_row[m] <= first_row[m] + 7'd1;
+    end
+  end
+
+  // Where each macro's first granule sits in the list, one-hot, in two copies per macro: each
+  // copy steers the selects of one half of the granule bits.
+  for (genvar m = 0; m < 5; m++) begin : g_position
+    for (genvar half = 0; half < 2; half++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        for (int p = 0; p < 5; p++) begin
+          list_first_is[m][half][p] <= in_column == 3'((m + 5 - p) % 5);
+        end
+      end
+    end
+  end
+
+  // Copies of the open flag, one per macro queue, each loaded from the same next state. A copy
+  // steers its own queue only.
+  logic [4:0] open_copy;
+
+  // one queue per macro: a ring of DEPTH slots with one-hot write and read slots
   logic [4:0] queue_fit;
   logic [4:0] row_written;
   logic [7:0] publish_row;
+  logic [WINDOW-1:0] publish_slot;
   logic publish;
 
   for (genvar m = 0; m < 5; m++) begin : g_queue
     logic [6:0] row [DEPTH];
     logic [63:0] data [DEPTH];
-    logic [1:0] tag [DEPTH];
+    logic [DEPTH-1:0] write_slot;
+    logic [DEPTH-1:0] read_slot;
+    logic [DEPTH-1:0] write_slot_next;
     logic [2:0] count;
-    logic [6:0] row_next [DEPTH];
-    logic [63:0] data_next [DEPTH];
-    logic [1:0] tag_next [DEPTH];
-    logic [63:0] data_checked [DEPTH];
     logic [2:0] count_next;
-    logic [2:0] entries;
-    logic [2:0] first;
-    logic [$clog2(LIST)-1:0] second;
-    logic [6:0] row_base;
-    logic [2:0] base;
-    logic [2:0] pushed;
-    logic [WINDOW-1:0] written;
 
-    assign entries = macro_entries(m, in_valid && mode_open, in_column, in_count, in_write, in_descriptor_valid,
-      in_descriptor_column);
-    assign first = 3'((m + 5 - int'(in_column)) % 5);
-    assign second = $clog2(LIST)'(first + 3'd5);
-    assign row_base = in_row[6:0] + (({1'b0, in_column} + {1'b0, first} >= 4'd5) ? 7'd1 : 7'd0);
-    assign pop[m] = count != 3'd0;
-    assign base = count - {2'd0, pop[m]};
-    assign pushed = 3'(entries[0]) + 3'(entries[1]) + 3'(entries[2]);
-    assign count_next = mode_open ? base + pushed : 3'd0;
+    // the listed entries in order: first granule, second granule, descriptor; each with its
+    // verdict flags (tail, head)
+    logic [63:0] first_granule;
+    logic [63:0] second_granule;
+    logic [1:0] first_flags;
+    logic [1:0] second_flags;
+    logic has_first;
+    logic has_second;
+    logic has_descriptor;
+    logic [2:0][63:0] entry_data;
+    logic [2:0][6:0] entry_row;
+    logic [2:0][1:0] entry_flags;
+    logic [1:0] entries;
 
-    // granules pushed last cycle take their verdict now, which comes with the next list
+    assign has_first = list_first[m];
+    assign has_second = list_second[m];
+    assign has_descriptor = list_descriptor_here[m];
+
     always_comb begin
-      for (int i = 0; i < DEPTH; i++) begin
-        data_checked[i] = data[i];
-        if (tag[i][0]) begin
-          data_checked[i][54] = in_tail_ok;
+      first_granule = '0;
+      second_granule = '0;
+      first_flags = '0;
+      second_flags = '0;
+      for (int p = 0; p < 5; p++) begin
+        for (int half = 0; half < 2; half++) begin
+          first_granule[32 * half +: 32] = first_granule[32 * half +: 32]
+            | ({32{list_first_is[m][half][p]}} & list_granule[p][32 * half +: 32]);
+          if (p + 5 < LIST) begin
+            second_granule[32 * half +: 32] = second_granule[32 * half +: 32]
+              | ({32{list_first_is[m][half][p]}} & list_granule[(p + 5) % LIST][32 * half +: 32]);
+          end
         end
-        if (tag[i][1]) begin
-          data_checked[i][54] = in_head_ok;
+        first_flags = first_flags
+          | ({2{list_first_is[m][1][p]}} & {list_head_verdict[p], list_tail_verdict[p]});
+        if (p + 5 < LIST) begin
+          second_flags = second_flags | ({2{list_first_is[m][1][p]}}
+            & {list_head_verdict[(p + 5) % LIST], list_tail_verdict[(p + 5) % LIST]});
         end
       end
     end
 
     always_comb begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (pop[m] && i + 1 < DEPTH) begin
-          row_next[i] = row[(i + 1) % DEPTH];
-          data_next[i] = data_checked[(i + 1) % DEPTH];
-        end else begin
-          row_next[i] = row[i];
-          data_next[i] = data_checked[i];
+      if (has_first) begin
+        entry_data[0] = first_granule;
+        entry_row[0] = list_first_row[m];
+        entry_flags[0] = first_flags;
+      end else if (has_second) begin
+        entry_data[0] = second_granule;
+        entry_row[0] = list_second_row[m];
+        entry_flags[0] = second_flags;
+      end else begin
+        entry_data[0] = list_descriptor;
+        entry_row[0] = list_descriptor_row;
+        entry_flags[0] = {1'b0, list_descriptor_verdict};
+      end
+      if (has_first && has_second) begin
+        entry_data[1] = second_granule;
+        entry_row[1] = list_second_row[m];
+        entry_flags[1] = second_flags;
+      end else begin
+        entry_data[1] = list_descriptor;
+        entry_row[1] = list_descriptor_row;
+        entry_flags[1] = {1'b0, list_descriptor_verdict};
+      end
+      entry_data[2] = list_descriptor;
+      entry_row[2] = list_descriptor_row;
+      entry_flags[2] = {1'b0, list_descriptor_verdict};
+      for (int k = 0; k < 3; k++) begin
+        if (entry_flags[k][0]) begin
+          entry_data[k][54] = in_tail_ok;
         end
-        tag_next[i] = 2'd0;
-        if (entries[0] && 3'(i) == base) begin
-          row_next[i] = row_base;
-          data_next[i] = in_granule[first];
-          tag_next[i] = {in_head_verdict[first], in_tail_verdict[first]};
-        end
-        if (entries[1] && 3'(i) == base + 3'(entries[0])) begin
-          row_next[i] = row_base + 7'd1;
-          data_next[i] = in_granule[second];
-          tag_next[i] = {in_head_verdict[second], in_tail_verdict[second]};
-        end
-        if (entries[2] && 3'(i) == base + 3'(entries[0]) + 3'(entries[1])) begin
-          row_next[i] = in_descriptor_row;
-          data_next[i] = in_descriptor;
-          tag_next[i] = {1'b0, in_descriptor_verdict};
+        if (entry_flags[k][1]) begin
+          entry_data[k][54] = in_head_ok;
         end
       end
     end
+
+    assign entries = 2'(has_first) + 2'(has_second) + 2'(has_descriptor);
+
+    // An empty queue hands its first entry straight to the macro, and the rest go into the ring
+    // from the write slot on. A list only comes with three free slots there, so those slots load
+    // whenever a list is in, and only the count decides which of them hold entries.
+    logic bypass;
+    logic [1:0] pushed;
+
+    assign bypass = count == 3'd0;
+    assign pushed = (bypass && entries != 2'd0) ? entries - 2'd1 : entries;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (list_valid && write_slot[(i + DEPTH - k) % DEPTH]) begin
+            if (bypass && k < 2) begin
+              row[i] <= entry_row[k + 1];
+              data[i] <= entry_data[k + 1];
+            end else if (!bypass) begin
+              row[i] <= entry_row[k];
+              data[i] <= entry_data[k];
+            end
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        write_slot_next[i] = write_slot[(i + DEPTH - int'(pushed)) % DEPTH];
+      end
+    end
+
+    assign count_next = open_copy[m] ? count - {2'd0, !bypass} + {1'b0, pushed} : 3'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst || !open_copy[m]) begin
         count <= 3'd0;
+        write_slot <= DEPTH'(1);
+        read_slot <= DEPTH'(1);
       end else begin
         count <= count_next;
+        write_slot <= write_slot_next;
+        if (!bypass) begin
+          read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
+    // the ring head, or the first listed entry when the ring is empty, to the macro
+    logic [6:0] head_row;
+    logic [63:0] head_data;
+
+    always_comb begin
+      head_row = '0;
+      head_data = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        row[i] <= row_next[i];
-        data[i] <= data_next[i];
-        tag[i] <= tag_next[i];
+        head_row = head_row | ({7{read_slot[i]}} & row[i]);
+        head_data = head_data | ({64{read_slot[i]}} & data[i]);
+      end
+      if (bypass) begin
+        head_row = entry_row[0];
+        head_data = entry_data[0];
       end
     end
 
-    assign macro_write[m] = pop[m];
-    assign macro_address[m] = row[0];
-    assign macro_data[m] = data_checked[0];
+    assign macro_write[m] = !bypass || entries != 2'd0;
+    assign macro_address[m] = head_row;
+    assign macro_data[m] = head_data;
 
-    // room next cycle for a list of up to three entries per macro
-    assign queue_fit[m] = count_next == 3'd0 || {1'b0, count_next} + 4'd2 <= 4'(DEPTH);
+    // A list is taken only while this queue, with the list in the register, holds at most DEPTH - 3
+    // entries. That leaves room for the list arriving now and the next one, three entries each,
+    // so in_ready does not wait for the arriving list.
+    assign queue_fit[m] = {1'b0, count} + {2'd0, entries} <= 4'(DEPTH - 3);
 
     // granules of the rows ahead of the published pointer that are written
+    logic [WINDOW-1:0] written;
+
     always_ff @(posedge clk) begin
-      if (rst || !mode_open) begin
+      if (rst || !open_copy[m]) begin
         written <= '0;
       end else begin
         if (publish) begin
-          written[publish_row[3:0]] <= 1'b0;
+          written <= written & ~publish_slot;
         end
-        if (pop[m]) begin
-          written[row[0][3:0]] <= 1'b1;
+        if (macro_write[m]) begin
+          written[head_row[3:0]] <= 1'b1;
         end
       end
     end
 
-    assign row_written[m] = written[publish_row[3:0]];
+    assign row_written[m] = |(written & publish_slot);
   end
 
   assign publish = mode_open && row_written == 5'b11111;
 
+  // the published row's place in the written window, one-hot
   always_ff @(posedge clk) begin
     if (rst || !mode_open) begin
       publish_row <= 8'd0;
+      publish_slot <= WINDOW'(1);
     end else if (publish) begin
       publish_row <= publish_row + 8'd1;
+      publish_slot <= {publish_slot[WINDOW-2:0], publish_slot[WINDOW-1]};
     end
   end
 
@@ -333,28 +482,49 @@ module leduc_mrx_fifo_write
   always_ff @(posedge clk) begin
     if (rst) begin
       in_ready <= 1'b0;
+      open_copy <= '0;
     end else begin
       in_ready <= in_ready_next;
+      open_copy <= {5{next_open}};
     end
   end
 
-  // losses at a fabric reset: rows not yet read back, then every chunk closed while draining
-  logic [9:0] loss_pending;
-  logic [7:0] rows_lost;
+  // Losses at a fabric reset: rows not yet read back, then every chunk closed while draining. They
+  // add up in one count, and a second count follows it by one each cycle, giving one event per
+  // loss. The row loss is formed over two cycles and the chunks are registered first, which only
+  // delays the events.
+  logic [7:0] rows_end;
+  logic [7:0] rows_start;
+  logic rows_due;
+  logic [7:0] rows_lost_q;
+  logic [2:0] chunks_lost_q;
+  logic [9:0] losses;
+  logic [9:0] losses_counted;
+  logic loss_due;
 
-  assign rows_lost = in_row + {7'd0, in_column != 3'd0} - read_row;
+  assign loss_due = losses_counted != losses;
+
+  always_ff @(posedge clk) begin
+    rows_end <= in_row + {7'd0, in_column != 3'd0};
+    rows_start <= read_row;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      loss_pending <= 10'd0;
+      rows_due <= 1'b0;
+      rows_lost_q <= 8'd0;
+      chunks_lost_q <= 3'd0;
+      losses <= 10'd0;
+      losses_counted <= 10'd0;
+      fab_reset_loss <= 1'b0;
     end else begin
-      loss_pending <= loss_pending
-        + ((mode_open && !fab_active_sync) ? {2'd0, rows_lost} : 10'd0)
-        + ((mode_drain && in_valid) ? {7'd0, in_closed} : 10'd0)
-        - {9'd0, loss_pending != 10'd0};
+      rows_due <= mode_open && !fab_active_sync;
+      rows_lost_q <= rows_due ? rows_end - rows_start : 8'd0;
+      chunks_lost_q <= (mode_drain && in_valid) ? in_closed : 3'd0;
+      losses <= losses + {2'd0, rows_lost_q} + {7'd0, chunks_lost_q};
+      losses_counted <= losses_counted + {9'd0, loss_due};
+      fab_reset_loss <= loss_due;
     end
   end
-
-  assign fab_reset_loss = loss_pending != 10'd0;
 
 endmodule

@@ -85,6 +85,20 @@ module leduc_mrx_length_parser
     return fields;
   endfunction
 
+  // L plus a signed bias of -128 to 127, with bit 17 the sign: the bias goes into the low byte,
+  // and the high byte is taken as it is or stepped by one from that sum's carry or borrow
+  function automatic logic [17:0] add_bias(logic [15:0] length, logic [7:0] bias);
+    logic [9:0] low;
+    logic [8:0] high;
+    low = {2'b00, length[7:0]} + {{2{bias[7]}}, bias};
+    case (low[9:8])
+      2'b01: high = {1'b0, length[15:8]} + 9'd1;
+      2'b11: high = {1'b0, length[15:8]} - 9'd1;
+      default: high = {1'b0, length[15:8]};
+    endcase
+    return {high[8] & (low[9:8] == 2'b11), high, low[7:0]};
+  endfunction
+
   function automatic logic [1:0] pad_of(logic [1:0] length_low);
     return 2'd2 - length_low;
   endfunction
@@ -115,6 +129,10 @@ module leduc_mrx_length_parser
   endfunction
 
   // S5 input skid
+  // The skid select steers every bit of the beat, so we keep one copy of it for the control
+  // fields and one for each group of four data lanes, with keep so that synthesis leaves them.
+  localparam int GROUPS = LANES / 4;
+
   logic skid_valid;
   stripped_beat_t skid_beat;
   logic arrival_valid;
@@ -123,12 +141,19 @@ module leduc_mrx_length_parser
   logic skid_valid_next;
   logic s5_valid;
   logic finish;
+  logic [GROUPS:0] skid_select;
 
   assign arrival_valid = skid_valid | (in_valid & in_ready);
-  assign arrival = skid_valid ? skid_beat : in_beat;
   assign load = arrival_valid & (~s5_valid | finish);
   assign skid_valid_next = skid_valid ? ~load : (in_valid & in_ready & ~load);
   assign parse_rd_index = arrival.index;
+
+  always_comb begin
+    arrival = skid_select[GROUPS] ? skid_beat : in_beat;
+    for (int group = 0; group < GROUPS; group++) begin
+      arrival.data[32*group +: 32] = skid_select[group] ? skid_beat.data[32*group +: 32] : in_beat.data[32*group +: 32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,6 +162,17 @@ module leduc_mrx_length_parser
     end else begin
       skid_valid <= skid_valid_next;
       in_ready <= ~skid_valid_next;
+    end
+  end
+
+  for (genvar copy = 0; copy <= GROUPS; copy++) begin : g_skid_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        skid_select[copy] <= 1'b0;
+      end else begin
+        skid_select[copy] <= skid_valid_next;
+      end
     end
   end
 
@@ -152,20 +188,23 @@ module leduc_mrx_length_parser
   logic [HEADS-1:0] more;
   logic [HEADS-1:0] too_long;
   logic [15:0] lane_length [HEADS];
-  logic [16:0] lane_end [HEADS];
+  logic [1:0] lane_round [HEADS];
   logic [17:0] lane_relative [HEADS];
 
   logic [255:0] arrival_data;
 
   assign arrival_data = arrival.data;
 
+  // The end, lane + L + 9 rounded down to a multiple of 4, less the count, is L plus a small
+  // bias, because rounding down only takes (L + 1) mod 4 off. A negative end means the next
+  // header lies in this beat, and then the offset is not used.
   always_comb begin
     for (int lane = 0; lane < HEADS; lane++) begin
       lane_length[lane] = {arrival_data[8*lane +: 8], arrival_data[8*(lane+1) +: 8]};
-      lane_end[lane] = {15'((17'(lane_length[lane]) + 17'd9) >> 2), 2'b00} + 17'(lane);
-      lane_relative[lane] = {1'b0, lane_end[lane]} - 18'(arrival.count);
+      lane_round[lane] = lane_length[lane][1:0] + 2'd1;
+      lane_relative[lane] = add_bias(lane_length[lane], 8'(9 + lane) - {2'b00, arrival.count} - {6'd0, lane_round[lane]});
       next_offset[lane] = lane_relative[lane][16:0];
-      next_lane[lane] = lane_end[lane][4:0];
+      next_lane[lane] = lane_length[lane][4:0] + 5'(9 + lane) - {3'd0, lane_round[lane]};
       more[lane] = lane_relative[lane][17];
       too_long[lane] = lane_length[lane] > max_ulpdu;
     end
@@ -182,19 +221,33 @@ module leduc_mrx_length_parser
   logic writer_ahead;
   logic [7:0] split_guess;
   logic [15:0] split_guess_length;
-  logic [16:0] split_end;
+  logic [1:0] split_round;
+  logic [4:0] split_lane;
   logic [17:0] split_relative;
   logic [4:0] arrival_last_lane;
   logic [7:0] arrival_last;
 
+  // Our own field write reaches the cache a cycle late, so a load in that cycle takes it from the
+  // write register.
+  parser_fields_t loaded_fields;
+
   assign opens = (arrival.kind == KIND_CTX_READ) | ((arrival.kind == KIND_DATA) & arrival.seg_first);
   assign writer_ahead = s5_valid & last_writer & (last_index == arrival.index);
-  assign split_guess = (opens & ~writer_ahead) ? parse_rd_fields.len_byte : last_byte;
+  assign loaded_fields = (parse_wr_en & (parse_wr_index == arrival.index)) ? parse_wr_fields : parse_rd_fields;
+  assign split_guess = (opens & ~writer_ahead) ? loaded_fields.len_byte : last_byte;
   assign split_guess_length = {split_guess, arrival_data[7:0]};
-  assign split_end = {15'((17'(split_guess_length) + 17'd9) >> 2), 2'b00} - 17'd1;
-  assign split_relative = {1'b0, split_end} - 18'(arrival.count);
+  assign split_round = split_guess_length[1:0] + 2'd1;
+  assign split_lane = split_guess_length[4:0] + 5'd8 - {3'd0, split_round};
+  assign split_relative = add_bias(split_guess_length, 8'd8 - {2'b00, arrival.count} - {6'd0, split_round});
   assign arrival_last_lane = 5'(arrival.count - 6'd1);
   assign arrival_last = arrival_data[8*arrival_last_lane +: 8];
+
+  // A header's FPDUPTR must be the marker's distance from it, expect_base less the header lane.
+  // We check it per byte: the low byte matches when s5_pointer_lane is the header lane, and the
+  // high byte is expect_base's, less one when the lane borrows from the low byte.
+  logic [15:0] expect_base;
+
+  assign expect_base = arrival.hole.seq[15:0] - arrival.seq0[15:0];
 
   logic [HEADS-1:0][16:0] s5_next_offset;
   logic [HEADS-1:0][4:0] s5_next_lane;
@@ -205,7 +258,10 @@ module leduc_mrx_length_parser
   logic [4:0] s5_split_lane;
   logic s5_split_more;
   logic s5_split_too_long;
-  logic [15:0] s5_expect_base;
+  logic [7:0] s5_expect_low;
+  logic [7:0] s5_pointer_lane;
+  logic s5_pointer_high;
+  logic s5_pointer_high_less;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -217,18 +273,75 @@ module leduc_mrx_length_parser
     end
   end
 
+  // S5 loads as S6 finishes its beat, late in the cycle, so each group of S5 registers has its own
+  // copy of s5_valid and its own load term, and so have S6's state, its header lane and each copy
+  // of the lane select. The copies carry keep.
+  localparam int TABLE_GROUPS = 8;
+  localparam int GROUP_LANES = 4;
+  localparam int DATA_GROUPS = 4;
+  localparam int DATA_GROUP = TABLE_GROUPS;
+  localparam int BEAT_GROUP = DATA_GROUP + DATA_GROUPS;
+  localparam int STATE_GROUP = BEAT_GROUP + 1;
+  localparam int LANE_GROUP = STATE_GROUP + 1;
+  localparam int SELECT_COPIES = 5;
+  localparam int COPIES = LANE_GROUP + SELECT_COPIES + 1;
+
+  logic [COPIES-1:0] s5_valid_copy;
+  logic [COPIES-1:0] beat_done;
+  logic [COPIES-1:0] fire_copy;
+  logic [COPIES-1:0] load_copy;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_s5_valid
+    assign fire_copy[copy] = s5_valid_copy[copy] & (~out_valid | out_ready);
+    assign load_copy[copy] = arrival_valid & (~s5_valid_copy[copy] | (fire_copy[copy] & beat_done[copy]));
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s5_valid_copy[copy] <= 1'b0;
+      end else if (load_copy[copy]) begin
+        s5_valid_copy[copy] <= 1'b1;
+      end else if (fire_copy[copy] & beat_done[copy]) begin
+        s5_valid_copy[copy] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      s5_beat <= arrival;
-      s5_next_offset <= next_offset;
-      s5_next_lane <= next_lane;
-      s5_more <= more;
-      s5_too_long <= too_long;
+    for (int lane = 0; lane < HEADS; lane++) begin
+      if (load_copy[lane / GROUP_LANES]) begin
+        s5_next_offset[lane] <= next_offset[lane];
+        s5_next_lane[lane] <= next_lane[lane];
+        // a header on the last lane is split, so it never has a next header in the beat
+        s5_more[lane] <= more[lane] & (6'(lane + 1) < arrival.count);
+        s5_too_long[lane] <= too_long[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < DATA_GROUPS; group++) begin
+      if (load_copy[DATA_GROUP + group]) begin
+        s5_beat.data[64*group +: 64] <= arrival.data[64*group +: 64];
+      end
+    end
+    if (load_copy[BEAT_GROUP]) begin
+      s5_beat.kind <= arrival.kind;
+      s5_beat.index <= arrival.index;
+      s5_beat.conn <= arrival.conn;
+      s5_beat.seg_first <= arrival.seg_first;
+      s5_beat.seg_last <= arrival.seg_last;
+      s5_beat.seq0 <= arrival.seq0;
+      s5_beat.count <= arrival.count;
+      s5_beat.hole <= arrival.hole;
       s5_split_next_offset <= split_relative[16:0];
-      s5_split_lane <= split_end[4:0];
+      s5_split_lane <= split_lane;
       s5_split_more <= split_relative[17];
       s5_split_too_long <= split_guess_length > max_ulpdu;
-      s5_expect_base <= arrival.hole.seq[15:0] - arrival.seq0[15:0];
+      s5_expect_low <= expect_base[7:0];
+      s5_pointer_lane <= expect_base[7:0] - arrival.hole.bytes[31:24];
+      s5_pointer_high <= arrival.hole.bytes[23:16] == expect_base[15:8];
+      s5_pointer_high_less <= arrival.hole.bytes[23:16] == expect_base[15:8] - 8'd1;
       last_index <= arrival.index;
       last_writer <= (arrival.kind == KIND_DATA) | (arrival.kind == KIND_CTX_WRITE);
       if (arrival.kind == KIND_CTX_WRITE) begin
@@ -259,8 +372,12 @@ module leduc_mrx_length_parser
   assign has_bytes = count != 6'd0;
 
   // header of this emission
+  // The header lane is registered, in binary for the arithmetic and one-hot for the table and
+  // byte selects, so that no wide select hangs on the framing state. The one-hot select has a
+  // copy for the offsets, one for the other table fields, one for each length byte and one for
+  // the S5 load decision.
   logic [4:0] header_lane;
-  logic [4:0] header_lane_next;
+  logic [SELECT_COPIES-1:0][LANES-1:0] lane_select;
   logic has_header;
   logic split_header;
   logic full_header;
@@ -279,8 +396,6 @@ module leduc_mrx_length_parser
 
   assign beat_data = s5_beat.data;
 
-  assign header_lane = state.split ? s5_split_lane : state.offset[4:0];
-  assign header_lane_next = header_lane + 5'd1;
   assign has_header = has_bytes & (state.split ? s5_split_more : (state.offset < 17'(count)));
   assign split_header = has_header & (header_lane == 5'(count - 6'd1));
   assign full_header = has_header & ~split_header;
@@ -290,26 +405,42 @@ module leduc_mrx_length_parser
   assign lane_table = {5'd0, s5_next_lane};
   assign more_table = {1'b0, s5_more};
   assign too_long_table = {1'b0, s5_too_long};
-  assign found_offset = offset_table[header_lane];
-  assign found_lane = lane_table[header_lane];
-  assign found_more = more_table[header_lane];
-  assign found_too_long = too_long_table[header_lane];
-  assign header_length = {beat_data[8*header_lane +: 8], beat_data[8*header_lane_next +: 8]};
+  always_comb begin
+    found_offset = 17'd0;
+    found_lane = 5'd0;
+    found_more = 1'b0;
+    found_too_long = 1'b0;
+    header_length = 16'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      found_offset = found_offset | (offset_table[lane] & {17{lane_select[0][lane]}});
+      found_lane = found_lane | (lane_table[lane] & {5{lane_select[1][lane]}});
+      found_more = found_more | (more_table[lane] & lane_select[1][lane]);
+      found_too_long = found_too_long | (too_long_table[lane] & lane_select[1][lane]);
+      header_length[15:8] = header_length[15:8] | (beat_data[8*lane +: 8] & {8{lane_select[2][lane]}});
+      header_length[7:0] = header_length[7:0] | (beat_data[8*((lane+1)%LANES) +: 8] & {8{lane_select[3][lane]}});
+    end
+  end
+
   assign split_length = {state.split_byte, beat_data[7:0]};
 
   // tail: the FPDU open at lane 0
   part_t tail;
   logic tail_ends_here;
-  logic signed [17:0] tail_payload_end;
   logic tail_payload_ends;
 
   assign tail_ends_here = state.split
     ? (~s5_split_more & (s5_split_next_offset == 17'd0))
     : (state.offset == 17'(count));
-  assign tail_payload_end = $signed({1'b0, state.offset}) - 18'sd4 - $signed({16'd0, state.pad});
+  // The ULPDU ends offset - 4 - pad bytes on, compared against the count as offset <= count + 4 + pad
+  // so that no wide subtract comes first.
+  logic [6:0] tail_reach;
+  logic [2:0] tail_trailer;
+
+  assign tail_trailer = 3'd4 + {1'b0, state.pad};
+  assign tail_reach = {1'b0, count} + {4'd0, tail_trailer};
   assign tail_payload_ends = state.split
     ? ({1'b0, split_length} < 17'(count))
-    : (tail_payload_end <= $signed(18'(count)));
+    : ((state.offset[16:6] == 11'd0) & ({1'b0, state.offset[5:0]} <= tail_reach));
 
   always_comb begin
     tail.valid = has_tail;
@@ -321,7 +452,7 @@ module leduc_mrx_length_parser
     if (state.split) begin
       tail.payload_valid = has_tail & (split_length != 16'd0) & (count > 6'd1);
     end else begin
-      tail.payload_valid = has_tail & (tail_payload_end > 18'sd0);
+      tail.payload_valid = has_tail & (state.offset > 17'(tail_trailer));
     end
     tail.payload_lo = state.split ? 5'd1 : 5'd0;
     if (~tail_payload_ends) begin
@@ -329,7 +460,7 @@ module leduc_mrx_length_parser
     end else if (state.split) begin
       tail.payload_hi = split_length[4:0];
     end else begin
-      tail.payload_hi = 5'(tail_payload_end) - 5'd1;
+      tail.payload_hi = state.offset[4:0] - 5'(tail_trailer) - 5'd1;
     end
     tail.ulpdu_first = tail.payload_valid & (state.split | state.payload_pending);
     tail.ulpdu_last = tail.payload_valid & tail_payload_ends;
@@ -374,7 +505,13 @@ module leduc_mrx_length_parser
   assign hole = s5_beat.hole;
   assign hole_size = 3'(hole.mask[0]) + 3'(hole.mask[1]) + 3'(hole.mask[2]) + 3'(hole.mask[3]);
   assign hole_ahead = hole.valid & (hole.pos != 6'd0) & (hole.pos <= {1'b0, header_lane});
-  assign header_seq_here = s5_beat.seq0[15:0] + 16'(header_lane) + (hole_ahead ? 16'(hole_size) : 16'd0);
+  // the lane and marker bytes make at most 35, so only the low byte is added
+  logic [7:0] header_offset;
+  logic [8:0] header_low;
+
+  assign header_offset = {3'd0, header_lane} + (hole_ahead ? {5'd0, hole_size} : 8'd0);
+  assign header_low = {1'b0, s5_beat.seq0[7:0]} + {1'b0, header_offset};
+  assign header_seq_here = {header_low[8] ? s5_beat.seq0[15:8] + 8'd1 : s5_beat.seq0[15:8], header_low[7:0]};
 
   // which FPDU the marker belongs to
   logic [5:0] hole_pos;
@@ -387,7 +524,9 @@ module leduc_mrx_length_parser
   logic signed [7:0] cover_limit;
   logic head_cover;
   logic tail_cover;
-  logic [15:0] head_expect;
+  logic head_zero;
+  logic head_borrow;
+  logic head_pointer_bad;
   logic [15:0] tail_expect;
 
   assign hole_pos = hole.pos;
@@ -400,7 +539,12 @@ module leduc_mrx_length_parser
 
   assign head_before = hole_pos == {1'b0, header_lane};
   assign head_at_next = full_header & ~found_more & (hole_pos == count) & (found_offset == 17'd0);
-  assign head_expect = (head_before | head_at_next) ? 16'd0 : (s5_expect_base - 16'(header_lane));
+  assign head_zero = head_before | head_at_next;
+  assign head_borrow = {3'd0, header_lane} > s5_expect_low;
+  assign head_pointer_bad = head_zero
+    ? pointer_mismatch(hole.mask[3:2], hole.bytes[31:16], 16'd0)
+    : ((hole.mask[2] & ~(head_borrow ? s5_pointer_high_less : s5_pointer_high))
+       | (hole.mask[3] & (s5_pointer_lane != {3'd0, header_lane})));
 
   always_comb begin
     if (head_before | head_at_next) begin
@@ -445,7 +589,7 @@ module leduc_mrx_length_parser
     & pointer_mismatch(hole.mask[3:2], hole.bytes[31:16], tail_expect)
     & ~(tail_length_bad & (hole_pos != 6'd0));
   assign head_marker_bad = head_owned
-    & pointer_mismatch(hole.mask[3:2], hole.bytes[31:16], head_expect)
+    & head_pointer_bad
     & ~tail_length_bad
     & ~(head_length_bad & (hole_pos > ({1'b0, header_lane} + 6'd1)));
   assign marker_bad = framed_data & (tail_marker_bad | head_marker_bad);
@@ -472,7 +616,7 @@ module leduc_mrx_length_parser
     if (~framed_data | length_bad) begin
       head_out = '0;
     end else if (marker_bad) begin
-      head_out = cut_part(head, hole_pos, {1'b0, header_lane_next});
+      head_out = cut_part(head, hole_pos, {1'b0, 5'(header_lane + 5'd1)});
     end else begin
       head_out = head;
       head_out.hole_covered = head_owned & head_cover;
@@ -514,17 +658,53 @@ module leduc_mrx_length_parser
     end
   end
 
-  assign advance = ~framed_data | ~has_header | split_header | ~found_more;
+  assign advance = ~framed_data | ~has_header | ~found_more;
+
+  // The S5 loads take the same decision from a lane select copy of their own.
+  logic found_more_load;
+  logic advance_load;
+
+  always_comb begin
+    found_more_load = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      found_more_load = found_more_load | (more_table[lane] & lane_select[4][lane]);
+    end
+  end
+
+  assign advance_load = ~framed_data | ~has_header | ~found_more_load;
+  assign beat_done = {{(COPIES-STATE_GROUP){advance}}, {STATE_GROUP{advance_load}}};
+
+  // state and header lane for the next cycle
+  // The lane is either the next header of this beat or the first of a new beat. Each is decoded
+  // on its own, so that the late advance and load terms only meet the last select.
+  state_t state_next;
+  state_t fresh;
+  logic [4:0] fresh_lane;
+
+  always_comb begin
+    if (load_copy[STATE_GROUP] & opens) begin
+      state_next = writer_ahead ? next : from_fields(loaded_fields);
+    end else if (fire_copy[STATE_GROUP]) begin
+      state_next = next;
+    end else begin
+      state_next = state;
+    end
+  end
+
+  assign fresh = (opens & ~writer_ahead) ? from_fields(loaded_fields) : (s5_valid ? next : state);
+  assign fresh_lane = fresh.split ? split_lane : fresh.offset[4:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= '0;
       beat_start <= 1'b1;
+      header_lane <= 5'd0;
     end else begin
-      if (load & opens) begin
-        state <= writer_ahead ? next : from_fields(parse_rd_fields);
-      end else if (fire) begin
-        state <= next;
+      state <= state_next;
+      if (fire_copy[LANE_GROUP] & ~advance) begin
+        header_lane <= found_lane;
+      end else if (load_copy[LANE_GROUP]) begin
+        header_lane <= fresh_lane;
       end
       if (fire) begin
         beat_start <= advance;
@@ -532,9 +712,33 @@ module leduc_mrx_length_parser
     end
   end
 
-  assign parse_wr_en = fire & ((data_beat & s5_beat.seg_last & advance) | (s5_beat.kind == KIND_CTX_WRITE));
-  assign parse_wr_index = s5_beat.index;
-  assign parse_wr_fields = to_fields(next);
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_lane_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_select[copy] <= LANES'(1);
+      end else if (fire_copy[LANE_GROUP + 1 + copy] & ~advance) begin
+        lane_select[copy] <= LANES'(1) << found_lane;
+      end else if (load_copy[LANE_GROUP + 1 + copy]) begin
+        lane_select[copy] <= LANES'(1) << fresh_lane;
+      end
+    end
+  end
+
+  // The save goes to the cache a cycle after the emission, to keep the cache's write decode off
+  // this stage.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parse_wr_en <= 1'b0;
+    end else begin
+      parse_wr_en <= fire & ((data_beat & s5_beat.seg_last & advance) | (s5_beat.kind == KIND_CTX_WRITE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parse_wr_index <= s5_beat.index;
+    parse_wr_fields <= to_fields(next);
+  end
 
   // emission
   emission_t emission;

@@ -23,18 +23,36 @@ module leduc_mrx_marker_stripper
 );
 
   // input skid
+  // The skid select steers every bit of the beat, so we keep one copy of it for the control
+  // fields and one for each group of four data lanes. The copies carry keep, since synthesis
+  // would merge them back into one flop.
+  localparam int GROUPS = LANES / 4;
+
   logic skid_valid;
   raw_beat_t skid_beat;
+  stripper_fields_t skid_fields;
   logic beat_valid;
   raw_beat_t beat;
+  stripper_fields_t fields;
   logic take;
   logic skid_valid_next;
+  logic [GROUPS:0] skid_select;
 
   assign beat_valid = skid_valid | (in_valid & in_ready);
-  assign beat = skid_valid ? skid_beat : in_beat;
   assign take = beat_valid & (~out_valid | out_ready);
   assign skid_valid_next = skid_valid ? ~take : (in_valid & in_ready & ~take);
-  assign strip_index = beat.index;
+
+  // The cache is read for the beat as it arrives, straight from its output register, and a beat
+  // that waits in the skid keeps the fields it arrived with.
+  assign strip_index = in_beat.index;
+  assign fields = skid_select[GROUPS] ? skid_fields : strip_fields;
+
+  always_comb begin
+    beat = skid_select[GROUPS] ? skid_beat : in_beat;
+    for (int group = 0; group < GROUPS; group++) begin
+      beat.data[32*group +: 32] = skid_select[group] ? skid_beat.data[32*group +: 32] : in_beat.data[32*group +: 32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,9 +64,21 @@ module leduc_mrx_marker_stripper
     end
   end
 
+  for (genvar copy = 0; copy <= GROUPS; copy++) begin : g_skid_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        skid_select[copy] <= 1'b0;
+      end else begin
+        skid_select[copy] <= skid_valid_next;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (~skid_valid) begin
       skid_beat <= in_beat;
+      skid_fields <= strip_fields;
     end
   end
 
@@ -66,12 +96,12 @@ module leduc_mrx_marker_stripper
   logic [255:0] data;
 
   assign data = beat.data;
-  assign searching = strip_fields.markers_on & (beat.kind == KIND_DATA);
+  assign searching = fields.markers_on & (beat.kind == KIND_DATA);
 
   always_comb begin
     for (int s = 0; s < STARTS; s++) begin
       candidate[s] = {1'b0, beat.seq[8:0]} + 10'(s) - 10'd3;
-      start_hit[s] = searching & (candidate[s][8:0] == strip_fields.marker_base);
+      start_hit[s] = searching & (candidate[s][8:0] == fields.marker_base);
       wraps_up[s] = (s >= 3) & candidate[s][9];
       wraps_down[s] = (s < 3) & candidate[s][9];
     end
@@ -105,23 +135,37 @@ module leduc_mrx_marker_stripper
 
   assign padded = {32'd0, data};
 
+  // log-depth prefix OR
   function automatic logic [STARTS-1:0] prefix_or(logic [STARTS-1:0] hits);
     logic [STARTS-1:0] result;
-    result[0] = hits[0];
-    for (int s = 1; s < STARTS; s++) begin
-      result[s] = result[s-1] | hits[s];
+    result = hits;
+    for (int span = 1; span < STARTS; span = span * 2) begin
+      result = result | (result << span);
     end
     return result;
   endfunction
 
   assign started = prefix_or(start_hit);
 
+  // at most one start hits, so the lane is an OR of the hits
   always_comb begin
     hole_lane = 5'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       keep[lane] = ~started[lane + 3];
-      if (start_hit[lane + 3]) begin
-        hole_lane = 5'(lane);
+      hole_lane = hole_lane | (start_hit[lane + 3] ? 5'(lane) : 5'd0);
+    end
+  end
+
+  // A marker that began in the last beat shifts every lane, so each lane group tests for one with
+  // its own copy of the compare, fed from the sequence number behind its own skid select.
+  logic [GROUPS-1:0][2:0] early_hit;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [8:0] group_seq;
+      group_seq = skid_select[group] ? skid_beat.seq[8:0] : in_beat.seq[8:0];
+      for (int s = 0; s < 3; s++) begin
+        early_hit[group][s] = searching & (9'(group_seq + 9'(s) - 9'd3) == fields.marker_base);
       end
     end
   end
@@ -130,11 +174,11 @@ module leduc_mrx_marker_stripper
     for (int lane = 0; lane < LANES; lane++) begin
       if (keep[lane]) begin
         stripped[8*lane +: 8] = data[8*lane +: 8];
-      end else if (start_hit[0]) begin
+      end else if (early_hit[lane / 4][0]) begin
         stripped[8*lane +: 8] = padded[8*(lane+1) +: 8];
-      end else if (start_hit[1]) begin
+      end else if (early_hit[lane / 4][1]) begin
         stripped[8*lane +: 8] = padded[8*(lane+2) +: 8];
-      end else if (start_hit[2]) begin
+      end else if (early_hit[lane / 4][2]) begin
         stripped[8*lane +: 8] = padded[8*(lane+3) +: 8];
       end else begin
         stripped[8*lane +: 8] = padded[8*(lane+4) +: 8];
@@ -168,11 +212,11 @@ module leduc_mrx_marker_stripper
     hole.pos = {1'b0, hole_lane};
     hole.mask = marker_mask;
     if (|(start_hit & wraps_up)) begin
-      hole.seq = {seq_high_next, strip_fields.marker_base};
+      hole.seq = {seq_high_next, fields.marker_base};
     end else if (|(start_hit & wraps_down)) begin
-      hole.seq = {seq_high_previous, strip_fields.marker_base};
+      hole.seq = {seq_high_previous, fields.marker_base};
     end else begin
-      hole.seq = {beat.seq[31:9], strip_fields.marker_base};
+      hole.seq = {beat.seq[31:9], fields.marker_base};
     end
     hole.bytes = hole_bytes;
   end

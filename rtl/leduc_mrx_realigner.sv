@@ -21,16 +21,27 @@ module leduc_mrx_realigner
 );
 
   // input skid
+  // The skid select steers every bit of the beat, so we keep one copy of it for the control
+  // fields and one for each group of four data lanes, with keep so that synthesis leaves them.
+  localparam int GROUPS = LANES / 4;
+
   logic skid_valid;
   stripped_beat_t skid_beat;
   logic beat_valid;
   stripped_beat_t beat;
   logic take;
   logic skid_valid_next;
+  logic [GROUPS:0] skid_select;
 
   assign beat_valid = skid_valid | (in_valid & in_ready);
-  assign beat = skid_valid ? skid_beat : in_beat;
   assign skid_valid_next = skid_valid ? ~take : (in_valid & in_ready & ~take);
+
+  always_comb begin
+    beat = skid_select[GROUPS] ? skid_beat : in_beat;
+    for (int group = 0; group < GROUPS; group++) begin
+      beat.data[32*group +: 32] = skid_select[group] ? skid_beat.data[32*group +: 32] : in_beat.data[32*group +: 32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -39,6 +50,17 @@ module leduc_mrx_realigner
     end else begin
       skid_valid <= skid_valid_next;
       in_ready <= ~skid_valid_next;
+    end
+  end
+
+  for (genvar copy = 0; copy <= GROUPS; copy++) begin : g_skid_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        skid_select[copy] <= 1'b0;
+      end else begin
+        skid_select[copy] <= skid_valid_next;
+      end
     end
   end
 
@@ -70,7 +92,13 @@ module leduc_mrx_realigner
   // raw seq of the input lane that lands on accumulator lane 32
   assign split_lane = 6'd32 - {1'b0, fill};
   assign hole_before_split = beat.hole.valid & (beat.hole.pos != 6'd0) & (beat.hole.pos <= split_lane);
-  assign seq_after = beat.seq0 + 32'(split_lane) + (hole_before_split ? 32'(hole_size) : 32'd0);
+  // the lane and marker bytes make at most 36, so only the low byte is added
+  logic [7:0] split_offset;
+  logic [8:0] split_low;
+
+  assign split_offset = {2'd0, split_lane} + (hole_before_split ? {5'd0, hole_size} : 8'd0);
+  assign split_low = {1'b0, beat.seq0[7:0]} + {1'b0, split_offset};
+  assign seq_after = {split_low[8] ? beat.seq0[31:8] + 24'd1 : beat.seq0[31:8], split_low[7:0]};
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
