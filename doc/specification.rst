@@ -180,9 +180,11 @@ so fall in the same macro in the same cycle. S7 stalls only when a queue is full
 A row is published when every granule in it is written and every chunk in it is closed. The
 published pointer is an 8-bit Gray count, bit 7 being the wrap bit of the 128-row ring, and it moves
 by at most one row per clk_core cycle, so exactly one bit changes at a time even when a long chunk
-closes and makes several rows publishable at once. When the write side is idle (no chunk open and
-nothing arriving for 2 cycles) with a row partly filled, it closes the row with a pad chunk whose
-count covers the rest of the row, so that a tail is published within a few cycles. The write side
+closes and makes several rows publishable at once. When the write side is idle with a row partly
+filled, it closes the row with a pad chunk whose count covers the rest of the row, so that a tail is
+published within a few cycles. The write side counts as idle when no chunk is open and nothing that
+writes a granule has arrived for 2 cycles, so the emissions of a discarded segment or an operation beat
+do not hold the pad chunk back. The write side
 stalls when the next row would overwrite a row that the read side has not read.
 
 FIFO read side and DDP port

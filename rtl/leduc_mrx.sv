@@ -7,7 +7,7 @@
 module leduc_mrx
   import leduc_mrx_pkg::*;
 #(
-  parameter int CACHE_ENTRIES = 8
+  parameter int CACHE_ENTRIES = 4
 ) (
   input  logic         clk_core,
   input  logic         clk_fab,

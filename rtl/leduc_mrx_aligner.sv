@@ -328,9 +328,13 @@ module leduc_mrx_aligner
 
   assign merged_bytes = {3'd0, carry_before} + tail_length;
 
+  logic [255:0] beat_data;
+
+  assign beat_data = beat.data;
+
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      tail_kept[8 * p +: 8] = (tail_payload && 5'(p) <= beat.tail.payload_hi) ? beat.data[8 * p +: 8] : 8'd0;
+      tail_kept[8 * p +: 8] = (tail_payload && 5'(p) <= beat.tail.payload_hi) ? beat_data[8 * p +: 8] : 8'd0;
     end
   end
 
@@ -354,7 +358,7 @@ module leduc_mrx_aligner
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      head_kept[8 * p +: 8] = (head_payload && 5'(p) <= beat.head.payload_hi) ? beat.data[8 * p +: 8] : 8'd0;
+      head_kept[8 * p +: 8] = (head_payload && 5'(p) <= beat.head.payload_hi) ? beat_data[8 * p +: 8] : 8'd0;
     end
   end
 
@@ -519,14 +523,19 @@ module leduc_mrx_aligner
   end
 
   // The carry count steers the merge shift of every tail byte, so the shift has copies of its own,
-  // kept apart in synthesis.
+  // kept apart in synthesis. A split's second chunk starts on a granule boundary, so the bytes in
+  // the partial granule are those of the merged bytes, or of the head's.
+  logic [2:0] carry_fill;
+
+  assign carry_fill = open_h_chunk ? head_length[2:0] : merged_bytes[2:0];
+
   for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_carry_shift
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst || fifo_drain) begin
         carry_shift[copy] <= 3'd0;
       end else if (take) begin
-        carry_shift[copy] <= keep_open ? chunk_count_next[2:0] : 3'd0;
+        carry_shift[copy] <= keep_open ? carry_fill : 3'd0;
       end
     end
   end
@@ -612,9 +621,9 @@ module leduc_mrx_aligner
   logic pad;
   logic [2:0] pad_granules;
 
-  // A pad chunk goes out when S8 is empty, nothing came for two cycles, no chunk is open and the
-  // row is partly filled. All of that is known a cycle ahead and kept in pad_ready, so only the
-  // write side's own flags meet it here.
+  // A pad chunk goes out when S8 has nothing for the write side, nothing but quiet emissions came
+  // for two cycles, no chunk is open and the row is partly filled. All of that is known a cycle
+  // ahead and kept in pad_ready, so only the write side's own flags meet it here.
   assign advance = s8_valid && (out_ready || !s8_needs_out);
   assign pad = pad_ready && fifo_open && out_ready;
   assign pad_granules = 3'd4 - alloc_column;
@@ -754,10 +763,18 @@ module leduc_mrx_aligner
     end
   end
 
+  // An emission with no part, no abort chunk and no chunk open (a discarded segment's, or an
+  // operation beat) gives the write side nothing, so we count it as idle and let it share S8 with a
+  // pad. Otherwise a long discarded segment holds back a row that a chunk left part-filled.
+  logic quiet;
+  logic s8_busy_next;
   logic [1:0] idle_count_next;
   logic chunk_open_after;
 
-  assign idle_count_next = (rst || in_valid) ? 2'd0 : ((idle_count != 2'd2) ? idle_count + 2'd1 : idle_count);
+  assign quiet = beat.kind != KIND_ABORT && !beat.marker_error && !tail_on && !head_on && !chunk_open_q;
+  assign s8_busy_next = (take && !quiet) || (s8_valid && !advance);
+  assign idle_count_next = (rst || (in_valid && !quiet)) ? 2'd0
+    : ((idle_count != 2'd2) ? idle_count + 2'd1 : idle_count);
   assign chunk_open_after = !fifo_drain && (take ? keep_open : chunk_open_q);
 
   always_ff @(posedge clk) begin
@@ -768,7 +785,13 @@ module leduc_mrx_aligner
     if (rst) begin
       pad_ready <= 1'b0;
     end else begin
-      pad_ready <= !s8_valid_next && idle_count_next == 2'd2 && !chunk_open_after && alloc_column_next != 3'd0;
+      pad_ready <= !s8_busy_next && idle_count_next == 2'd2 && !chunk_open_after && alloc_column_next != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      pad_alone: assert (!(pad && advance && s8_needs_out));
     end
   end
 

@@ -11,7 +11,7 @@
 module leduc_mrx_context_cache
   import leduc_mrx_pkg::*;
 #(
-  parameter int CACHE_ENTRIES = 8
+  parameter int CACHE_ENTRIES = 4
 ) (
   input  logic                   clk,
   input  logic                   rst,

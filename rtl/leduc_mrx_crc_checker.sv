@@ -311,22 +311,22 @@ module leduc_mrx_crc_checker
   // inject flags one per base byte.
   localparam int QUARTER = FRAME / 4;
 
-  logic [3:0][31:0] base_copy;
-  logic [3:0][FRAME-1:0] inject_copy;
+  logic [4*32-1:0] base_copy;
+  logic [4*FRAME-1:0] inject_copy;
 
   logic [FRAME-1:0] inject_next;
 
-  assign inject_next = in_take ? tail_inject : inject_copy[0];
+  assign inject_next = in_take ? tail_inject : inject_copy[FRAME-1:0];
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_seed_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      base_copy[copy] <= base_next;
+      base_copy[32*copy +: 32] <= base_next;
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-      inject_copy[copy] <= inject_next;
+      inject_copy[FRAME*copy +: FRAME] <= inject_next;
     end
   end
 
@@ -334,8 +334,8 @@ module leduc_mrx_crc_checker
     seed_frame = '0;
     for (int p = 0; p < FRAME; p++) begin
       for (int b = 0; b < 4; b++) begin
-        if (inject_copy[b][p]) begin
-          seed_frame[8 * (p + b) +: 8] = seed_frame[8 * (p + b) +: 8] | base_copy[p / QUARTER][8 * b +: 8];
+        if (inject_copy[FRAME * b + p]) begin
+          seed_frame[8 * (p + b) +: 8] = seed_frame[8 * (p + b) +: 8] | base_copy[32 * (p / QUARTER) + 8 * b +: 8];
         end
       end
     end

@@ -145,7 +145,6 @@ module leduc_mrx_fifo_write
   // that is empty writes its first entry straight from this register, so a granule reaches its
   // macro in the same cycle as it would through the queue. The verdicts come with this cycle too
   // and go in last, on bit 54 only.
-  logic list_valid;
   logic [LIST-1:0][63:0] list_granule;
   logic [LIST-1:0] list_tail_verdict;
   logic [LIST-1:0] list_head_verdict;
@@ -192,12 +191,10 @@ module leduc_mrx_fifo_write
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_valid <= 1'b0;
       list_first <= '0;
       list_second <= '0;
       list_descriptor_here <= '0;
     end else begin
-      list_valid <= in_valid && mode_open;
       list_first <= take_first;
       list_second <= take_second;
       list_descriptor_here <= take_descriptor;
@@ -218,7 +215,11 @@ module leduc_mrx_fifo_write
   end
 
   // Where each macro's first granule sits in the list, one-hot, in two copies per macro: each
-  // copy steers the selects of one half of the granule bits.
+  // copy steers the selects of one half of the granule bits. The list's valid flag has a copy per
+  // macro too, for the slot loads of that queue. The copies carry keep, since synthesis would
+  // merge them back into one flop.
+  logic [4:0] list_here;
+
   for (genvar m = 0; m < 5; m++) begin : g_position
     for (genvar half = 0; half < 2; half++) begin : g_copy
       (* keep *)
@@ -226,6 +227,15 @@ module leduc_mrx_fifo_write
         for (int p = 0; p < 5; p++) begin
           list_first_is[m][half][p] <= in_column == 3'((m + 5 - p) % 5);
         end
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        list_here[m] <= 1'b0;
+      end else begin
+        list_here[m] <= in_valid && mode_open;
       end
     end
   end
@@ -332,20 +342,19 @@ module leduc_mrx_fifo_write
     // An empty queue hands its first entry straight to the macro, and the rest go into the ring
     // from the write slot on. A list only comes with three free slots there, so those slots load
     // whenever a list is in, and only the count decides which of them hold entries.
-    logic bypass;
+    logic empty;
     logic [1:0] pushed;
 
-    assign bypass = count == 3'd0;
-    assign pushed = (bypass && entries != 2'd0) ? entries - 2'd1 : entries;
+    assign pushed = (empty && entries != 2'd0) ? entries - 2'd1 : entries;
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < DEPTH; i++) begin
         for (int k = 0; k < 3; k++) begin
-          if (list_valid && write_slot[(i + DEPTH - k) % DEPTH]) begin
-            if (bypass && k < 2) begin
+          if (list_here[m] && write_slot[(i + DEPTH - k) % DEPTH]) begin
+            if (empty && k < 2) begin
               row[i] <= entry_row[k + 1];
               data[i] <= entry_data[k + 1];
-            end else if (!bypass) begin
+            end else if (!empty) begin
               row[i] <= entry_row[k];
               data[i] <= entry_data[k];
             end
@@ -360,17 +369,19 @@ module leduc_mrx_fifo_write
       end
     end
 
-    assign count_next = open_copy[m] ? count - {2'd0, !bypass} + {1'b0, pushed} : 3'd0;
+    assign count_next = open_copy[m] ? count - {2'd0, !empty} + {1'b0, pushed} : 3'd0;
 
     always_ff @(posedge clk) begin
       if (rst || !open_copy[m]) begin
         count <= 3'd0;
+        empty <= 1'b1;
         write_slot <= DEPTH'(1);
         read_slot <= DEPTH'(1);
       end else begin
         count <= count_next;
+        empty <= count_next == 3'd0;
         write_slot <= write_slot_next;
-        if (!bypass) begin
+        if (!empty) begin
           read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
         end
       end
@@ -387,13 +398,13 @@ module leduc_mrx_fifo_write
         head_row = head_row | ({7{read_slot[i]}} & row[i]);
         head_data = head_data | ({64{read_slot[i]}} & data[i]);
       end
-      if (bypass) begin
+      if (empty) begin
         head_row = entry_row[0];
         head_data = entry_data[0];
       end
     end
 
-    assign macro_write[m] = !bypass || entries != 2'd0;
+    assign macro_write[m] = !empty || entries != 2'd0;
     assign macro_address[m] = head_row;
     assign macro_data[m] = head_data;
 

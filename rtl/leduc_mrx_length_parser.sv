@@ -148,11 +148,19 @@ module leduc_mrx_length_parser
   assign skid_valid_next = skid_valid ? ~load : (in_valid & in_ready & ~load);
   assign parse_rd_index = arrival.index;
 
+  logic [255:0] skid_data;
+  logic [255:0] in_data;
+  logic [255:0] arrival_data;
+
+  assign skid_data = skid_beat.data;
+  assign in_data = in_beat.data;
+
   always_comb begin
-    arrival = skid_select[GROUPS] ? skid_beat : in_beat;
     for (int group = 0; group < GROUPS; group++) begin
-      arrival.data[32*group +: 32] = skid_select[group] ? skid_beat.data[32*group +: 32] : in_beat.data[32*group +: 32];
+      arrival_data[32*group +: 32] = skid_select[group] ? skid_data[32*group +: 32] : in_data[32*group +: 32];
     end
+    arrival = skid_select[GROUPS] ? skid_beat : in_beat;
+    arrival.data = arrival_data;
   end
 
   always_ff @(posedge clk) begin
@@ -190,10 +198,6 @@ module leduc_mrx_length_parser
   logic [15:0] lane_length [HEADS];
   logic [1:0] lane_round [HEADS];
   logic [17:0] lane_relative [HEADS];
-
-  logic [255:0] arrival_data;
-
-  assign arrival_data = arrival.data;
 
   // The end, lane + L + 9 rounded down to a multiple of 4, less the count, is L plus a small
   // bias, because rounding down only takes (L + 1) mod 4 off. A negative end means the next
@@ -284,7 +288,8 @@ module leduc_mrx_length_parser
   localparam int STATE_GROUP = BEAT_GROUP + 1;
   localparam int LANE_GROUP = STATE_GROUP + 1;
   localparam int SELECT_COPIES = 5;
-  localparam int COPIES = LANE_GROUP + SELECT_COPIES + 1;
+  localparam int TEST_GROUP = LANE_GROUP + SELECT_COPIES + 1;
+  localparam int COPIES = TEST_GROUP + 1;
 
   logic [COPIES-1:0] s5_valid_copy;
   logic [COPIES-1:0] beat_done;
@@ -319,12 +324,19 @@ module leduc_mrx_length_parser
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [255:0] s5_data;
+  logic [255:0] s5_data_next;
+
+  assign s5_data = s5_beat.data;
+
+  always_comb begin
     for (int group = 0; group < DATA_GROUPS; group++) begin
-      if (load_copy[DATA_GROUP + group]) begin
-        s5_beat.data[64*group +: 64] <= arrival.data[64*group +: 64];
-      end
+      s5_data_next[64*group +: 64] = load_copy[DATA_GROUP + group] ? arrival_data[64*group +: 64] : s5_data[64*group +: 64];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_beat.data <= s5_data_next;
     if (load_copy[BEAT_GROUP]) begin
       s5_beat.kind <= arrival.kind;
       s5_beat.index <= arrival.index;
@@ -394,9 +406,12 @@ module leduc_mrx_length_parser
   logic [15:0] split_length;
   logic [255:0] beat_data;
 
-  assign beat_data = s5_beat.data;
+  assign beat_data = s5_data;
 
-  assign has_header = has_bytes & (state.split ? s5_split_more : (state.offset < 17'(count)));
+  logic [16:0] test_offset;
+  logic [5:0] test_count;
+
+  assign has_header = (test_count != 6'd0) & (state.split ? s5_split_more : (test_offset < 17'(test_count)));
   assign split_header = has_header & (header_lane == 5'(count - 6'd1));
   assign full_header = has_header & ~split_header;
   assign has_tail = beat_start & has_bytes & (state.split | (state.offset != 17'd0));
@@ -688,6 +703,23 @@ module leduc_mrx_length_parser
       state_next = next;
     end else begin
       state_next = state;
+    end
+  end
+
+  // The header test has its own copies of the offset and count, away from their many other loads.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_offset <= 17'd0;
+    end else begin
+      test_offset <= state_next.offset;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (load_copy[TEST_GROUP]) begin
+      test_count <= arrival.count;
     end
   end
 

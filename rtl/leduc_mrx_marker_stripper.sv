@@ -23,10 +23,12 @@ module leduc_mrx_marker_stripper
 );
 
   // input skid
-  // The skid select steers every bit of the beat, so we keep one copy of it for the control
-  // fields and one for each group of four data lanes. The copies carry keep, since synthesis
-  // would merge them back into one flop.
+  // The skid select steers every bit of the beat, so we keep one copy of it for each group of four
+  // data lanes, one for the sequence number, one for the cache fields and one for the rest. The
+  // copies carry keep, since synthesis would merge them back into one flop.
   localparam int GROUPS = LANES / 4;
+  localparam int SEQ_COPY = GROUPS + 1;
+  localparam int FIELD_COPY = GROUPS + 2;
 
   logic skid_valid;
   raw_beat_t skid_beat;
@@ -36,7 +38,7 @@ module leduc_mrx_marker_stripper
   stripper_fields_t fields;
   logic take;
   logic skid_valid_next;
-  logic [GROUPS:0] skid_select;
+  logic [FIELD_COPY:0] skid_select;
 
   assign beat_valid = skid_valid | (in_valid & in_ready);
   assign take = beat_valid & (~out_valid | out_ready);
@@ -45,13 +47,22 @@ module leduc_mrx_marker_stripper
   // The cache is read for the beat as it arrives, straight from its output register, and a beat
   // that waits in the skid keeps the fields it arrived with.
   assign strip_index = in_beat.index;
-  assign fields = skid_select[GROUPS] ? skid_fields : strip_fields;
+  assign fields = skid_select[FIELD_COPY] ? skid_fields : strip_fields;
+
+  logic [255:0] skid_data;
+  logic [255:0] in_data;
+  logic [255:0] beat_data;
+
+  assign skid_data = skid_beat.data;
+  assign in_data = in_beat.data;
 
   always_comb begin
-    beat = skid_select[GROUPS] ? skid_beat : in_beat;
     for (int group = 0; group < GROUPS; group++) begin
-      beat.data[32*group +: 32] = skid_select[group] ? skid_beat.data[32*group +: 32] : in_beat.data[32*group +: 32];
+      beat_data[32*group +: 32] = skid_select[group] ? skid_data[32*group +: 32] : in_data[32*group +: 32];
     end
+    beat = skid_select[GROUPS] ? skid_beat : in_beat;
+    beat.seq = skid_select[SEQ_COPY] ? skid_beat.seq : in_beat.seq;
+    beat.data = beat_data;
   end
 
   always_ff @(posedge clk) begin
@@ -64,7 +75,7 @@ module leduc_mrx_marker_stripper
     end
   end
 
-  for (genvar copy = 0; copy <= GROUPS; copy++) begin : g_skid_select
+  for (genvar copy = 0; copy <= FIELD_COPY; copy++) begin : g_skid_select
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -158,14 +169,14 @@ module leduc_mrx_marker_stripper
 
   // A marker that began in the last beat shifts every lane, so each lane group tests for one with
   // its own copy of the compare, fed from the sequence number behind its own skid select.
-  logic [GROUPS-1:0][2:0] early_hit;
+  logic [3*GROUPS-1:0] early_hit;
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       logic [8:0] group_seq;
       group_seq = skid_select[group] ? skid_beat.seq[8:0] : in_beat.seq[8:0];
       for (int s = 0; s < 3; s++) begin
-        early_hit[group][s] = searching & (9'(group_seq + 9'(s) - 9'd3) == fields.marker_base);
+        early_hit[3*group + s] = searching & (9'(group_seq + 9'(s) - 9'd3) == fields.marker_base);
       end
     end
   end
@@ -174,11 +185,11 @@ module leduc_mrx_marker_stripper
     for (int lane = 0; lane < LANES; lane++) begin
       if (keep[lane]) begin
         stripped[8*lane +: 8] = data[8*lane +: 8];
-      end else if (early_hit[lane / 4][0]) begin
+      end else if (early_hit[3*(lane / 4) + 0]) begin
         stripped[8*lane +: 8] = padded[8*(lane+1) +: 8];
-      end else if (early_hit[lane / 4][1]) begin
+      end else if (early_hit[3*(lane / 4) + 1]) begin
         stripped[8*lane +: 8] = padded[8*(lane+2) +: 8];
-      end else if (early_hit[lane / 4][2]) begin
+      end else if (early_hit[3*(lane / 4) + 2]) begin
         stripped[8*lane +: 8] = padded[8*(lane+3) +: 8];
       end else begin
         stripped[8*lane +: 8] = padded[8*(lane+4) +: 8];

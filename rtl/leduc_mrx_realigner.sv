@@ -36,11 +36,19 @@ module leduc_mrx_realigner
   assign beat_valid = skid_valid | (in_valid & in_ready);
   assign skid_valid_next = skid_valid ? ~take : (in_valid & in_ready & ~take);
 
+  logic [255:0] skid_data;
+  logic [255:0] in_data;
+  logic [255:0] arrival_data;
+
+  assign skid_data = skid_beat.data;
+  assign in_data = in_beat.data;
+
   always_comb begin
-    beat = skid_select[GROUPS] ? skid_beat : in_beat;
     for (int group = 0; group < GROUPS; group++) begin
-      beat.data[32*group +: 32] = skid_select[group] ? skid_beat.data[32*group +: 32] : in_beat.data[32*group +: 32];
+      arrival_data[32*group +: 32] = skid_select[group] ? skid_data[32*group +: 32] : in_data[32*group +: 32];
     end
+    beat = skid_select[GROUPS] ? skid_beat : in_beat;
+    beat.data = arrival_data;
   end
 
   always_ff @(posedge clk) begin
