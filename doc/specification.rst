@@ -96,8 +96,10 @@ Context cache and store
 
 The store holds the 1,024 contexts in four banks of two ``fakeram_256x64``, 128 bits a word. The
 bank is ``conn[1:0]`` and the row ``conn[9:2]``, with bits 63:0 in the bank's low macro and 127:64 in
-its high one. In front of it sits a fully associative cache of ``CACHE_ENTRIES`` entries (8 planned, 4
-to 12 accepted) with least-recently-used replacement.
+its high one. In front of it sits a fully associative cache of ``CACHE_ENTRIES`` entries with
+least-recently-used replacement. The plan gives 8 and accepts 4 to 12. The block is built with 4, the
+setting nearest the planned size: every setting in range leaves the design at about twice the planned
+48,000 instances, and 4 is the smallest (the run records give the counts).
 
 The first beat of a segment, and every operation beat, looks its connection up. A hit gives the
 entry's index, which the later beats of the segment carry too. A miss stalls S0 and S1 for a fill of

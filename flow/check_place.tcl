@@ -32,7 +32,20 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Supplies, now that every cell is placed
+# Supplies, now that every cell is placed. Buffers that placement added have
+# their supply pins on no net until they are connected again.
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "check_place: $floating supply pins on no net"
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
