@@ -19,8 +19,8 @@ FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place cts route final flow-% model bench early \
-	check-floorplan check-floorplan-bad picture ci clean
+.PHONY: synth floorplan place cts route final gds views flow-% model bench early \
+	check-floorplan check-floorplan-bad clock-tree clock-tree-bad picture ci clean
 
 # Flow stages. The flow reads the constraints once, after synthesis, and
 # OpenSTA only warns about a name that matches nothing, so its log is searched.
@@ -29,8 +29,31 @@ synth floorplan place cts route:
 	@if grep -E "STA-[0-9]+\] ((pin|port|instance|net|clock|cell|lib cell) '.*' not found|no valid objects)" $(LOGS)/1_synth.log; then \
 		echo "a constraint matches nothing"; exit 1; fi
 
-final:
+# Routed database, GDS, netlist and constraints, with a SPEF for each corner
+final gds:
 	$(FLOW) finish
+
+# Hand-off views: GDS, LEF abstract, a Liberty model for each mode and
+# corner, netlist, SPEF, and the constraints with their reasons
+VIEWS := build/views
+MODES := func shift capture
+CORNERS := WC BC
+
+views: final
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/leduc_mrx.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/leduc_mrx.v
+	cp -r constraints $(VIEWS)/constraints
+	for corner in $(CORNERS); do \
+		cp $(RESULTS)/6_final_$$corner.spef $(VIEWS)/leduc_mrx_$$corner.spef || exit 1; \
+		for mode in $(MODES); do \
+			ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final_$$corner.spef VIEWS=$(VIEWS) \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner openroad -no_init -threads 4 -exit flow/final_views.tcl \
+			> $(VIEWS)/views_$${mode}_$$corner.log 2>&1 || exit 1; \
+		done; \
+	done
+	ls $(VIEWS)
 
 # Any other ORFS target, such as flow-gui_place or flow-clean_place
 flow-%:
@@ -63,6 +86,22 @@ check-floorplan-bad: $(PLACED)
 		echo "check_floorplan passed tests/cases/floorplan_bad.tcl"; exit 1; fi
 	grep FAIL $(BUILD)/check_floorplan_bad.log
 
+# Insertion delay and skew of every clock tree in every mode, and the same
+# check seen to fail on the skew of a tree with one register clocked late
+CLOCK_TREE_DB ?= $(RESULTS)/6_final.odb
+CLOCK_TREE_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_TREE_DB)),$(RESULTS)/6_final_WC.spef)
+CLOCK_TREE := ODB=$(CLOCK_TREE_DB) $(if $(CLOCK_TREE_SPEF),SPEF=$(CLOCK_TREE_SPEF)) \
+	openroad -no_init -exit scripts/clock_tree_report.tcl
+
+clock-tree:
+	LOGS=$(BUILD)/clock_tree $(CLOCK_TREE)
+
+clock-tree-bad:
+	@if LOGS=$(BUILD)/clock_tree_bad CASE=tests/cases/clock_tree_bad.tcl $(CLOCK_TREE) \
+		> $(BUILD)/clock_tree_bad.log 2>&1; then \
+		echo "clock_tree_report passed tests/cases/clock_tree_bad.tcl"; exit 1; fi
+	grep "FAIL skew" $(BUILD)/clock_tree_bad.log
+
 # Picture of the placed design
 picture: $(PLACED)
 	ODB=$(PLACED) OUT=$(BUILD)/placed.boxes openroad -no_init -exit scripts/dump_placement.tcl
@@ -83,7 +122,7 @@ CHECKS := build/scripts
 # it simulates the RTL as read_slang elaborates it, written out by Yosys.
 XPROP_FRONTEND ?= slang
 
-.PHONY: scan-shift scan-shift-bad check-targets check-targets-bad \
+.PHONY: occ occ-bad scan-shift scan-shift-bad check-targets check-targets-bad \
 	check-crossings check-crossings-bad xprop xprop-bad
 
 # Scan shift through every chain of the netlist written from the database
@@ -134,3 +173,37 @@ xprop-bad:
 		tests/xprop/run.sh > $(CHECKS)/xprop_bad.log 2>&1; then \
 		echo "four-state simulation passed tests/cases/xprop_no_reset.sed"; exit 1; fi
 	grep "^XPROP FAIL" $(CHECKS)/xprop_bad.log
+
+# Netlist simulation of both clock controllers, and a controller whose pulse
+# gate is held open
+occ:
+	tests/occ/run.sh
+
+occ-bad:
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/occ_gate_open.sed rtl/leduc_mrx_occ.sv > $(CHECKS)/occ_gate_open.sv
+	@if cmp -s rtl/leduc_mrx_occ.sv $(CHECKS)/occ_gate_open.sv; then \
+		echo "tests/cases/occ_gate_open.sed changes nothing"; exit 1; fi
+	@if OCC_RTL=$(CHECKS)/occ_gate_open.sv tests/occ/run.sh > $(CHECKS)/occ_bad.log 2>&1; then \
+		echo "clock controller simulation passed tests/cases/occ_gate_open.sed"; exit 1; fi
+	grep "^FAIL: clock controller" $(CHECKS)/occ_bad.log
+
+# Everything from a clean checkout: the flow to GDS and the hand-off views,
+# the sign-off command, and our own checks on the final database. Every check
+# runs even when an earlier one fails, and the target fails at the end if any
+# did. Hours of work, so outside CI.
+FINAL := $(RESULTS)/6_final.odb
+SIGNOFF_OUT := build/signoff/leduc_mrx
+OWN_CHECKS := occ occ-bad xprop xprop-bad scan-shift scan-shift-bad \
+	check-targets check-targets-bad check-crossings check-crossings-bad \
+	clock-tree clock-tree-bad check-floorplan check-floorplan-bad
+
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD) build/views build/scripts $(SIGNOFF_OUT)
+	$(MAKE) views
+	@mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/leduc_mrx.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) CHECK_DB=$(FINAL) SPEF=$(RESULTS)/6_final_WC.spef || status=1; \
+	exit $$status

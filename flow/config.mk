@@ -67,3 +67,34 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The controllers' move, the trunks and the macro clock pins are in
+# cts_trunks.tcl, which also gives the tree builder its arguments. Timing is
+# repaired in cts_repair.tcl, after the constraints are read again so that
+# the port budgets count from the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunks.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC_FILE = $(SDC_FILE)
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_SPACING = 90
+export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+
+# Repair margins, in ps as the libraries count
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+export ROUTE_ADJUST_M2 = 0.5
+export ROUTE_ADJUST_M3 = 0.3
+export ROUTE_ADJUST_UPPER = 0.2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl

@@ -1,0 +1,2 @@
+# Pulse gate held open: capture then passes every PLL pulse
+s/\.enable(gate_enable)/.enable(1'b1)/
