@@ -6,12 +6,12 @@ source constraints/clocks.tcl
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Both clock controllers held on the PLL side: the PLL leg and the pulse gate
-# open, the scan_clk leg closed. The pulse count itself is checked in the
-# controllers' netlist simulation, not by timing.
-set_case_analysis 1 [get_pins {*u_pll_gate*u_icg/ENA}]
+# Both clock controllers on the PLL side: the scan_clk leg held closed. The
+# PLL leg and the pulse gate are left to their enables rather than held open,
+# because OpenSTA passes no clock through a clock gate whose enable is held at
+# 1. The pulse count itself is checked in the controllers' netlist
+# simulation, not by timing.
 set_case_analysis 0 [get_pins {*u_scan_gate*u_icg/ENA}]
-set_case_analysis 1 [get_pins {*u_pulse_gate*u_icg/ENA}]
 
 source constraints/ports.tcl
 source constraints/crossings.tcl

@@ -3,8 +3,8 @@ Runs
 ====
 
 Every run that decided something, failed ones too. Times are in ps at the slow corner unless a column
-says otherwise; "-" means the stage was not reached or the figure was not read. All flow runs use
-``CACHE_ENTRIES`` = 8 unless the row says otherwise, and NUM_CORES = 8. synth-ce4 and place-2 read the
+says otherwise; "-" means the stage was not reached or the figure was not read. Flow runs up to commit
+d901ccf use ``CACHE_ENTRIES`` = 8 unless the row says otherwise, later ones 4; all use NUM_CORES = 8. synth-ce4 and place-2 read the
 RTL while the aligner and FIFO write side were being changed between commits e1d6a50 and 04a76d5, so
 their figures are of that tree, not of a commit.
 
@@ -101,6 +101,76 @@ their figures are of that tree, not of a commit.
      - -
      - -
      - -
+   * - trial-cts
+     - place-3's database (RTL of commit d7451b2)
+     - clock tree; repair stopped at 40 min
+     - 112,860 placed
+     - -487 / -185 before repair; -123 after 40 min of repair
+     - -1,280,186 before repair; -375,415 after
+     - -60 (FF, func, before repair)
+     - -
+     - -
+     - -
+   * - trial-grt
+     - place-3's database (RTL of commit d7451b2)
+     - global route, no repair
+     - -
+     - -935 / -191
+     - -2,314,089
+     - -70.4
+     - 0 after 14 extra iterations
+     - -
+     - -
+   * - logic-2
+     - commit 460b394 (place-4's database)
+     - logic checks before routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - place-4
+     - commit 460b394
+     - detailed placement
+     - 122,714 (synthesis), 131,646 placed
+     - -235 / met
+     - -65,995
+     - -
+     - -
+     - -
+     - core 48,782 um2, 49.3%
+   * - cts-1
+     - commit 460b394
+     - clock tree; repair_timing stopped after 20 min without a pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench-3
+     - commit d901ccf
+     - testbench, twelve runs, CACHE_ENTRIES = 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - place-5
+     - commit d901ccf
+     - detailed placement, CACHE_ENTRIES = 4
+     - 112,819 (synthesis), 121,537 placed
+     - -241 / +78
+     - -56,029
+     - -
+     - -
+     - -
+     - core 46,393 um2, 49.3%
 
 synth-1: first synthesis
 ========================
@@ -255,3 +325,142 @@ reach scan_out, which is timed on scan_clk. The tester reads those pins only whi
 signoff/leduc_mrx.toml now lists them with scheme ``other`` for capture mode, and the shift-mode scan_en
 entry, which matched nothing because shift mode is not searched, is gone. crossings then passed 12 of 12
 on the same database.
+
+place-4: the RTL after the first round of path cuts
+===================================================
+
+The placed paths of place-3 were wide enables and selects driven by a single flop, priority chains
+in the FIFO write queues, and ddp_tready steering the DDP output register. Commit 460b394 duplicates
+the control flops (with ``(* keep *)``, since Yosys merges equal registers), decodes insert positions,
+selects and shift amounts a stage early, registers ddp_tready behind a two-entry skid buffer and puts a
+register behind the FIFO macros' read data. Placement at SS before any timing repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-3
+     - place-4
+   * - clk_core WNS
+     - -472 ps (current database of place-3's flow)
+     - -235 ps
+   * - clk_fab WNS
+     - -170 ps
+     - met
+   * - TNS
+     - -1,177 ns
+     - -66.0 ns
+   * - cells at synthesis
+     - 110,295
+     - 122,714
+   * - instances placed
+     - 112,860
+     - 131,646 (taps and port buffers included)
+
+The worst endpoint groups of place-4 are all in the front end::
+
+    -235.1   39 parser.out_beat[]
+    -185.1  145 aligner.crc.s8_aligned[]
+    -184.2    1 parser.len_error
+    -145.8    1 parser.s5_split_too_long
+    -124.2   21 aligner.carry_q[]
+
+The copies and one-hot decodes cost about 11% more cells. The 5% bound (-50 ps) is still missed, by the
+length parser's header loop and the aligner's CRC alignment.
+
+cts-1: timing repair after the clock tree does not converge
+===========================================================
+
+On place-4's database the tree built in 88 s (13,638 core sinks, 1,127 fabric, 121 cfg). The repair that
+follows found 1,489 failing endpoints and made no pass in 20 minutes, so we stopped it::
+
+    [INFO RSZ-0094] Found 1489 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 1489 out of 1489 (100.00%) violating endpoints...
+
+On place-3's database (trial-cts) the same repair ran 2,470 iterations in 40 minutes, from -485 to
+-123 ps, and was stopped too. Repair at this size is too slow to close hundreds of picoseconds, so the
+placed netlist must come close to the bound from the RTL before the clock tree stage is worth running.
+
+trial-cts and trial-grt: the back end on place-3's database
+===========================================================
+
+The clock-tree hooks and global routing were first run on place-3's database. Each clock controller is
+moved to the middle of its registers and fed by a buffered trunk from its PLL and scan_clk pins, which
+was 40 to 60 ps faster than a controller beside the pin. Skew and insertion per tree and mode
+(scripts/clock_tree_report.tcl, slow corner, 5% derate, placement parasitics), in
+trial_backend/4_cts_clock_tree_report.txt::
+
+    func     occ_core.u_pulse_gate.u_icg   clk_core   11918   286.2   325.9   347.3   61.2  PASS
+    shift    occ_core.u_pulse_gate.u_icg   scan_clk   11918   296.4   336.1   357.5   61.2  FAIL insertion
+    func     occ_fab.u_pulse_gate.u_icg    clk_fab      398   199.1   204.9   231.3   32.3  PASS
+
+The core tree in shift misses the 350 ps insertion bound by 7.5 ps, because the scan_clk leg is longer
+than the PLL leg. Global routing with the layer adjustments of route_layers.tcl needed 14 extra
+iterations to clear its overflow (157 overflowed gcells after 5, 10 after 10) and took 56 minutes at 4
+threads. The congestion lies in a band at x = 140 to 180 um, where the aligner's rotators sit:
+
+.. image:: trial_backend/5_grt_congestion.png
+
+Without any repair, setup at global route was 450 ps worse than at the clock tree stage (-935 ps,
+parser.out_beat into aligner.carry_q), so the placed figures are optimistic for these paths. Hold before
+repair at FF was -60 ps in func; in shift and capture the flow never repairs hold, because it reads only
+the functional constraints (trial_backend/hold_before_repair.txt). Detailed routing was not started:
+timing was far from met.
+
+The trial also showed that with the shift and capture constraints holding the controllers' clock-gate
+enables at 1, OpenSTA carried no clock through those gates, so the budgets' reference and the trees
+behind the gates went untimed there. Those case settings were removed; the enables at 0 stay.
+
+bench-2 and bench-3: coverage, mutants and the latency miss
+===========================================================
+
+With new phases in four runs (a fabric reset with the FIFO full, a context write dropped by a cfg reset,
+markers split across the 512-byte wrap, an eight-granule emission), the bench reached 100% of lines
+(1,684) and 99.86% of branches (713 of 714), and caught 28 of 30 mutants with the control draw passed,
+on the working tree just before commit 460b394. The survivors are the victim register's pending flag
+(its stuck value only rewrites the word the store already holds) and the aligner's context-write decode
+(a write beat carries no parts, so nothing reaches the FIFO either way). The bench was also run at
+seeds 1 to 40, which found three faults of the bench itself, now fixed.
+
+A review of the bench found the latency bound broken behind a discarded segment. A chunk that ends
+part-way through a row waits for a pad chunk, which waited for two idle cycles that the discarded
+emissions never gave. The latency run now has nine such cases. On the old aligner it failed::
+
+    BENCH FAIL latency: row 5, whose last chunk was closed by the beat accepted at 1779.300 ns,
+    was presented at 1836.350 ns, bound 1797.845 ns (0 rows ahead)
+
+The aligner now counts emissions that write no granule and open or close no chunk as idle; the worst of
+the nine cases is 17.39 ns against 18.545 ns. With this fix and ``CACHE_ENTRIES`` = 4 (commit d901ccf)
+all twelve runs pass, with 32.000 bytes and 1.001 FPDUs a cycle (bench-3).
+
+place-5: CACHE_ENTRIES = 4 and the second round of path cuts
+=============================================================
+
+Commit d901ccf sets ``CACHE_ENTRIES`` to 4 and carries the second round of front-end cuts and the
+pad-chunk fix. Synthesis gives 112,819 cells (122,714 at place-4 with 8 entries), and placement 121,537
+instances, taps and port buffers included, on a core of 46,393 um2 at 49.3%:
+
+.. image:: place5_placed.png
+
+Placed timing at SS before repair: clk_core -241 ps, TNS -56.0 ns; clk_fab met with 78 ps. The worst
+endpoint groups::
+
+    -241.5   38 parser.out_beat[]
+    -189.7    3 aligner.s8_open_position[]
+    -174.8    1 parser.len_error
+    -173.9  133 parser.lane_select[]
+    -167.7    3 aligner.s8_granules_a[]
+    -167.0   56 aligner.carry_q[]
+
+The length parser's header loop (the 32:1 select of the length bytes, the add and the beat-end compare
+that the requirements name as a known risk) and the aligner's S8 layout remain 120 to 190 ps over the
+5% bound. TNS fell by 15% from place-4, WNS did not move: the worst paths are the same loop.
+
+On the same database ``signoff run --early`` passes lock, placement, exceptions, constrained (26 items) and
+sdc (35 items), with 103,960 timed endpoints and 29 exceptions, under the shift and capture constraints
+that no longer hold the controllers' gate enables at 1. Our floorplan and scan check passes every item
+(16 chains: 13 of 1,001 flops on the core controller, 2 of 553 on the fabric one, 1 of 117 on the cfg
+clock) and fails as it should on tests/cases/floorplan_bad.tcl. scripts/check_targets.tcl gives 12.8% SLVT
+(14,780 of 115,678 cells), a core of 254.93 x 181.98 um (1.4009:1) and 49.3% utilisation.
+scripts/check_crossing_paths.tcl, with placement parasitics and ideal clocks, gives 84 to 152 ps on the 16
+Gray pointer bits (limit 700 ps) and 61.05 ps on every one of the 29 synchroniser pairs (limit 60 ps).
