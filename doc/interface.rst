@@ -431,7 +431,7 @@ no later than this after the clk_core edge that accepts the ingress beat closing
 * 12 clk_core cycles (ingress register to FIFO write),
 * plus 2 clk_core cycles (publishing),
 * plus 1 clk_core cycle for every further unpublished row ahead of it,
-* plus 5 clk_fab cycles (pointer synchroniser, row read, output register).
+* plus 5 clk_fab cycles (pointer synchroniser, row read, read-data register, output register).
 
 
 Register port

@@ -195,8 +195,12 @@ FIFO read side and DDP port
 The read side synchronises the write pointer and reads one row per clk_fab cycle, all five macros at
 one address. It walks the chunk chain from descriptor to descriptor (each count gives the number of
 data granules to skip), which gives ``ddp_tdesc``, ``ddp_tlast`` and, through the pad flag,
-``ddp_tkeep``. The beat goes into the output register and is held until ``ddp_tready``. The read pointer
-goes back to the write side as an 8-bit Gray count.
+``ddp_tkeep``. A register behind the macros' read data takes the row first, because the macros' clock to
+output is 240 ps at SS. The beat then goes into the output register and is held until ``ddp_tready``,
+with a skid register behind it so that the read side sees ``ddp_tready`` only through a register. In the
+port itself ``ddp_tready`` selects only whether the output and skid registers hold or load, which
+AXI4-Stream needs on the edge that takes a beat. The read pointer goes back to the write side as an 8-bit
+Gray count.
 
 The FIFO holds 640 granules, 128 cycles of writing at the full rate of five a cycle. The pointer
 round trip (publishing, two synchroniser stages each way and the row read) is under ten cycles, so
