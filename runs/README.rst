@@ -171,6 +171,16 @@ their figures are of that tree, not of a commit.
      - -
      - -
      - core 46,393 um2, 49.3%
+   * - cts-2
+     - commit d901ccf (place-5's database)
+     - clock tree, no repair
+     - -
+     - -277 / +47
+     - -89,331
+     - -54.8 (FF, func)
+     - -
+     - -
+     - -
 
 synth-1: first synthesis
 ========================
@@ -464,3 +474,21 @@ clock) and fails as it should on tests/cases/floorplan_bad.tcl. scripts/check_ta
 (14,780 of 115,678 cells), a core of 254.93 x 181.98 um (1.4009:1) and 49.3% utilisation.
 scripts/check_crossing_paths.tcl, with placement parasitics and ideal clocks, gives 84 to 152 ps on the 16
 Gray pointer bits (limit 700 ps) and 61.05 ps on every one of the 29 synchroniser pairs (limit 60 ps).
+
+cts-2: the clock trees of place-5
+=================================
+
+The clock-tree hooks were run on place-5's database without the timing repair (which cts-1 showed does
+not converge), to measure the trees of the current netlist. scripts/clock_tree_report.tcl, slow corner,
+5% derate, placement parasitics::
+
+    func     occ_core.u_pulse_gate.u_icg   clk_core   13043   302.4   320.7   342.5   40.2  PASS
+    func     occ_fab.u_pulse_gate.u_icg    clk_fab     1132   203.3   213.8   265.2   61.9  PASS
+    func     _208968_                      clk_cfg      121   167.4   176.1   180.3   12.8  PASS
+    shift    occ_core.u_pulse_gate.u_icg   scan_clk   13043   315.7   334.1   355.9   40.2  FAIL insertion
+    shift    occ_fab.u_pulse_gate.u_icg    scan_clk    1132   254.6   265.1   316.5   61.9  PASS
+
+Skew is within 80 ps everywhere. The core tree's insertion in shift is 5.9 ps over 350 ps, because the
+scan_clk pin sits on the south edge further from the core controller than the PLL pin; moving that pin
+towards the controller is the next change. Before repair, setup is -277 ps on clk_core (parser.out_beat
+into the aligner) and +47 ps on clk_fab, and hold at FF is -55 ps.

@@ -30,7 +30,7 @@ sign-off run have not been made. signoff/pending lists every open target with it
 | clk_fab at 1.1 GHz, SS | slack >= 0; -45 ps after placement | +78 ps after placement, no clock tree | place-5 (d901ccf) |
 | synchroniser stage to stage | at most 60 ps | 61.05 ps, every pair (placement parasitics, ideal clocks) | place-5 (d901ccf) |
 | Gray pointer data path | at most 0.7 ns | 152 ps worst bit (placement parasitics) | place-5 (d901ccf) |
-| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew 61 ps; core insertion 347 ps in func and capture, 358 ps in shift | trial-cts (place-3's database) |
+| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 62 ps; core insertion 343 ps in func and capture, 356 ps in shift (placement parasitics) | cts-2 (place-5's database, d901ccf) |
 | static IR drop | 3% per rail | not run (no routed database) | - |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | commit 5227932 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | commit 5227932 |
@@ -58,7 +58,7 @@ Open (each in signoff/pending with its figure):
 - Size. About 2.3 times the planned 48,000 instances at every `CACHE_ENTRIES` in range; `CACHE_ENTRIES` is
   4, the nearest. The datapath sets the size; it is reported, not padded or cut.
 - Synchronisers. Every pair is 1.05 ps over the 60 ps stage-to-stage bound with the plan's SLVT DFFHQNx1.
-- Clock trees. The core tree's insertion is 358 ps in shift mode (350 allowed); skew is within 80 ps.
+- Clock trees. The core tree's insertion is 356 ps in shift mode (350 allowed); skew is within 80 ps.
 - Not built yet: detailed routing, GDS, hand-off views and the full sign-off run. Hold in shift and capture
   is not repaired by the flow, which reads only the functional constraints.
 - `ddp_tready` reaches only the hold select of the DDP output and skid registers, as AXI4-Stream needs on
