@@ -492,3 +492,8 @@ Skew is within 80 ps everywhere. The core tree's insertion in shift is 5.9 ps ov
 scan_clk pin sits on the south edge further from the core controller than the PLL pin; moving that pin
 towards the controller is the next change. Before repair, setup is -277 ps on clk_core (parser.out_beat
 into the aligner) and +47 ps on clk_fab, and hold at FF is -55 ps.
+
+The scan shift simulation (``make scan-shift``) on place-5's netlist passes: 16 chains of 117 to 1,001
+flops, 14,228 flops in all, shifted 2,002 times at 100 MHz, every pattern out as shifted in with each
+chain's inversion. On place-3's database it could not build, because of the two drivers on each scan_out
+that logic-1 found.

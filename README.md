@@ -36,6 +36,7 @@ sign-off run have not been made. signoff/pending lists every open target with it
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | commit 5227932 |
 | controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains (controller synthesised to cells) | `make occ`, 5227932 |
 | no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | `make xprop`, 5227932 |
+| scan shift through every chain | every chain | 16 chains, 14,228 flops, pattern out as shifted in | `make scan-shift`, place-5 (d901ccf) |
 
 ## What is closed and what is open
 
