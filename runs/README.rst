@@ -497,3 +497,23 @@ The scan shift simulation (``make scan-shift``) on place-5's netlist passes: 16 
 flops, 14,228 flops in all, shifted 2,002 times at 100 MHz, every pattern out as shifted in with each
 chain's inversion. On place-3's database it could not build, because of the two drivers on each scan_out
 that logic-1 found.
+
+mutants-3: the draw on the current RTL
+======================================
+
+On commit 5227932 the draw caught 26 of 30 (the bar) and 19 of 20 in control. A new phase of the
+segments run holds a chunk open across a row while its descriptor slot moves through every granule of
+the row; it catches the mutant that counted the reserved slot as written (fifo_write.sv:179), and the
+draw on commit 34e607d catches 27 of 30 and 19 of 20. For the survivors no input sequence at the ports
+was found:
+
+* fifo_write.sv:357 (macro 4's queue) matters only when a list brings that macro three entries while its
+  queue holds a backlog. The list before such a list always skips the macro, so the backlog drains
+  first. This is an argument, not a proof; a probe saw about 200 three-entry lists over every run and
+  15,000 rounds of targeted streams, none with a backlog.
+* victim_register.sv:38 (pending never clears) rewrites the word that the store already holds, only in
+  the bank's free cycles.
+* aligner.sv:171 (a context write not decoded as an operation): a write beat carries no parts, so the
+  write side gets nothing either way, and the returned data is read only for context reads.
+* aligner.sv:544 in control (take stuck at 1 in the closed-chunk flags) changes only the count of
+  discarded chunks in FAB_RESET_LOSS, by 0 to 2, where the interface leaves the count loosely bounded.

@@ -32,8 +32,8 @@ sign-off run have not been made. signoff/pending lists every open target with it
 | Gray pointer data path | at most 0.7 ns | 152 ps worst bit (placement parasitics) | place-5 (d901ccf) |
 | skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 62 ps; core insertion 343 ps in func and capture, 356 ps in shift (placement parasitics) | cts-2 (place-5's database, d901ccf) |
 | static IR drop | 3% per rail | not run (no routed database) | - |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | commit 5227932 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | commit 5227932 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | commit 34e607d |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | commit 34e607d |
 | controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains (controller synthesised to cells) | `make occ`, 5227932 |
 | no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | `make xprop`, 5227932 |
 | scan shift through every chain | every chain | 16 chains, 14,228 flops, pattern out as shifted in | `make scan-shift`, place-5 (d901ccf) |
@@ -64,8 +64,10 @@ Open (each in signoff/pending with its figure):
   is not repaired by the flow, which reads only the functional constraints.
 - `ddp_tready` reaches only the hold select of the DDP output and skid registers, as AXI4-Stream needs on
   the edge that takes a beat; everything else sees it through a register.
-- Two mutants in the FIFO write queues and two known ones (the victim register's pending flag, the
-  aligner's context-write decode) survive; the draw is at its bar.
+- Three of the thirty mutants survive (a FIFO write queue's backlog on macro 4, the victim register's
+  pending flag, the aligner's context-write decode), and one of the twenty in control (the discarded-chunk
+  count at a fabric reset, which the interface bounds only loosely). runs/README.rst gives why no test at
+  the ports reaches each.
 - RTL freeze is not declared.
 
 ## Building
