@@ -94,7 +94,9 @@ First review
      - Synchroniser stage to stage fails 60 ps with RVT flops (75 to 85 ps clock to Q at SS) and with
        scan flops (65 to 73 ps).
      - serious
-     - A wrapper of two abutted SLVT ``DFFHQNx1`` (46 to 50 ps), off the chains, placed by script.
+     - A wrapper of two abutted SLVT flops, off the chains, placed by script. A ``DFFHQNx1`` pair
+       needs 61 ps with its 18.4 ps setup, so the second stage is sized up to ``DFFHQNx3``
+       (13.2 ps setup) at placement.
      - Synchroniser-pair timing script at SS, signoff crossings check
    * - R12
      - RVT controllers at the south pins and a stock tree give about 404 ps of insertion against

@@ -221,7 +221,7 @@ Infrastructure
 SRAMs, clock gates and synchronisers are used only through their wrappers:
 ``leduc_mrx_context_sram`` (``fakeram_256x64``), ``leduc_mrx_regfile_sram`` (``fakeregfile_128x64``),
 ``leduc_mrx_clock_gate`` (the kit's SLVT ICG) and ``leduc_mrx_synchronizer`` (two abutted SLVT
-``DFFHQNx1``). The kit gives only views of the two-clock register file, so simulation uses our own
+flops, ``DFFHQNx1`` in the RTL, with the second stage sized up to ``DFFHQNx3`` at placement). The kit gives only views of the two-clock register file, so simulation uses our own
 model of it (sim/fakeregfile_128x64.sv). ``leduc_mrx_reset_sync`` synchronises each reset and is
 bypassed in test mode. ``leduc_mrx_occ`` is the on-chip clock controller of a fast domain, and
 ``leduc_mrx_cfg_clock_mux`` replaces clk_cfg by scan_clk in test mode.
@@ -556,8 +556,10 @@ part on set_max_delay for asynchronous paths, recommends.
      - The FIFO block abuts the fabric strip, so the wire is a few micrometres.
    * - synchroniser first stage to second stage
      - 60 ps
-     - SLVT ``DFFHQNx1`` clock to Q is 46 to 50 ps at SS, which leaves 10 to 14 ps for the abutted
-       connection. RVT flops (75 to 85 ps) and scan flops (65 to 73 ps) would not fit.
+     - SLVT ``DFFHQNx1`` clock to QN into an abutted D pin is 40.3 ps at SS (42.3 ps with the 5%
+       derate), and its setup is 18.4 ps, so a pair of them needs 61 ps. The second stage is
+       therefore a ``DFFHQNx3``, whose setup is 13.2 ps, for about 56 ps in all. RVT flops (75 to
+       85 ps) and scan flops (65 to 73 ps) would not fit.
    * - register handshake (request, address, data, acknowledge, read data)
      - 1.0 ns
      - The lower of the two periods. Address and data are held for at least two core cycles before
@@ -620,8 +622,9 @@ Data flows from west to east:
   micrometres. The 337 DDP pins spread over the east edge, 0.43 um apart on average.
 * The 75 register pins and 35 test pins sit near the centre of the south edge, with the register
   handshake between them and the core register file. The four clock pins and three reset pins are on the
-  south edge too. Each clock pin sits as near as the macros allow to the centre of its domain's sinks,
-  and its controller at the root of that domain's tree.
+  south edge too. Each clock pin sits as near as the macros allow to its domain's controller, which
+  is moved to the centre of the domain's sinks at the root of its tree. clk_core and scan_clk enter
+  side by side right below the core's controller, so that each reaches it through one trunk buffer.
 
 Signals and clocks route on M1 to M7.
 

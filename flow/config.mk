@@ -88,6 +88,11 @@ export CTS_CLUSTER_DIAMETER = 40
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# After the tree and at global route, repair works on the worst fifth of the
+# failing endpoints. With all of them, repair after the tree made no pass in
+# 20 minutes (cts-1).
+export TNS_END_PERCENT = 20
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl

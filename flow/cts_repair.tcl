@@ -1,6 +1,28 @@
 # After the tree: constraints read again, macro clock pins on the register tree, timing repair
 
 set block [ord::get_db_block]
+
+# Synchroniser pairs on one leaf
+# The builder may hang the two stages of a pair on different leaf nets. The
+# skew between leaves then comes straight off the pair's hold, which no
+# buffer may mend, so the second stage joins the first stage's leaf.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *u_first [$inst getName]]} continue
+  set second [$block findInst [regsub {u_first$} [$inst getName] u_second]]
+  if {$second eq "NULL"} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  set clock_pin [$second findITerm CLK]
+  if {[$clock_pin getNet] eq $leaf} continue
+  set held [$second isDoNotTouch]
+  $second setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  $second setDoNotTouch $held
+  incr moved
+}
+puts "cts_repair: $moved synchroniser second stages moved to their first stage's leaf"
+
 foreach name $::released_sinks {
   [$block findInst $name] setDoNotTouch 1
 }
@@ -133,8 +155,16 @@ estimate_parasitics -placement
 # The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67
 # among them. Freed, they take a fakeram input's 50 ps of hold in about
 # half as many cells as BUFx2.
+#
+# scan_en is freed meanwhile, so that the chains' Q to SI paths get their
+# hold repaired too. Below the controllers the shift clock takes the same
+# tree as clk_core, so the hold of a chain link at clk_core is its hold in
+# shift. scan_en itself has no budget in the functional constraints, so its
+# own paths stay untimed here.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_case_analysis [get_ports scan_en]
 repair_timing_helper
+set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose

@@ -6,6 +6,11 @@
 set block [ord::get_db_block]
 set synchroniser_master DFFHQNx1_ASAP7_75t_SL
 
+# The second stage is sized up to DFFHQNx3. Its setup time at SS is 13.2 ps
+# against the DFFHQNx1's 18.4, which takes stage to stage from 61.05 ps
+# (place-5) to about 56, while its D pin loads the first stage no more.
+set second_master [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_SL]
+
 proc second_stage {inst master} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
@@ -66,21 +71,26 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $synchroniser_master} continue
   set second [second_stage $inst $synchroniser_master]
   if {$second eq ""} continue
+  set held [$second isDoNotTouch]
+  $second setDoNotTouch 0
+  $second swapMaster $second_master
+  $second setDoNotTouch $held
 
   set width [[$inst getMaster] getWidth]
+  set pair_width [expr {$width + [$second_master getWidth]}]
   lassign [$inst getLocation] x y
   lassign [row_at $rows $x $y $width] row_y row_x0 row_x1 orient site
   set x [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
-  set limit [expr {$row_x1 - 2 * $width}]
+  set limit [expr {$row_x1 - $pair_width}]
   set x [expr {min(max($x, $row_x0), $limit)}]
-  while {$x <= $limit && ![free $taken $x $row_y [expr {$x + 2 * $width}]]} {
+  while {$x <= $limit && ![free $taken $x $row_y [expr {$x + $pair_width}]]} {
     incr x $site
   }
   if {$x > $limit} {
     puts "synchronizers: no room in the row of [$inst getName], left to the placer"
     continue
   }
-  lappend taken [list $x $row_y [expr {$x + 2 * $width}]]
+  lappend taken [list $x $row_y [expr {$x + $pair_width}]]
 
   foreach stage [list $inst $second] offset [list 0 $width] {
     $stage setPlacementStatus PLACED

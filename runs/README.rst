@@ -517,3 +517,48 @@ was found:
   write side gets nothing either way, and the returned data is read only for context reads.
 * aligner.sv:544 in control (take stuck at 1 in the closed-chunk flags) changes only the count of
   discarded chunks in FAB_RESET_LOSS, by 0 to 2, where the interface leaves the count loosely bounded.
+
+trial-repair: timing repair at placement
+========================================
+
+cts-1 showed that repair after the tree makes no pass when it works on every failing endpoint. As a
+trial, ``repair_timing -setup -repair_tns 0`` was run on place-5's placed database with placement
+parasitics and the functional constraints, then the cells were legalised. In 467 s it took clk_core from
+-241 to -10.1 ps (TNS -56.0 ns to -40.6 ps), with 453 cells resized (385 of them a Vt swap), 5 buffers
+and 11 pin swaps. After legalisation it read -10.65 ps. The first 170 moves reached -50 ps in five
+minutes; the last of the 870 moves, a Vt pass over the critical cells, did the rest. The remaining worst
+endpoints are the CRC checker's S8 aligned bytes, which come from the parser's output register through
+24 levels of the marker shift::
+
+    -36.5 -> -10.1  aligner.crc.s8_aligned[]   (parser.out_beat to the shifted frame)
+
+The same repair then went into the flow, in flow/resize_post.tcl, so that the placed database carries
+it (place-6).
+
+A trial of the tree on that database (trial-cts-2, with the worst fifth of failing endpoints repaired)
+met setup (+0.008 ps, no failing endpoint) in 711 s of repair, and took hold at FF from -51.8 ps on 1,648
+endpoints to one synchroniser pair at -2.1 ps, which no buffer may enter.
+
+gatesim-1: the bench on the placed netlist
+==========================================
+
+``signoff run --only gatesim`` on place-5's synthesised and placed netlists passed 47 of the 48 runs.
+test=reset_cfg failed on the placed netlist only, from every start (11 min in all)::
+
+    BENCH FAIL kept descriptor with pad, reset marker or upper bits set: f5ffffffffffffff (at 11759.903 ns)
+
+The netlist is right and the bench was wrong. The last step of test=reset_cfg raised scan_mode and
+scan_en and expected the register port to answer. With scan flops every register loads its chain
+neighbour while scan_en is high, and the fabric clock still runs for a few PLL cycles before its
+controller switches to scan_clk, so ddp_tvalid rose with chain data. The synthesised netlist has no scan
+flops, which is why it passed. The step now holds every domain in reset with the monitors off through
+shift mode, releases them as at power-on and then checks the register port. The fixed bench passes on
+the RTL and, rebuilt from signoff's command line, on place-5's placed netlist from seeds 1 to 3 and all
+ones.
+
+Without the register access in shift the draw let one more mutant through (26 of 30): the cfg clock
+select with scan_clk stuck at 0 (cfg_clock_mux.sv:10). Before shift the step now leaves cfg_ack high
+under a held request, raises scan_mode with scan_en low and asserts rst_cfg_n, which must drop cfg_ack
+within three scan_clk cycles, since in test mode the cfg domain runs on scan_clk and takes the pin as its
+synchronous reset. With that, all twelve runs pass, coverage is 99.78% of lines and 99.74% of branches,
+and the draw catches 27 of 30 and 19 of 20 again, with the same survivors as mutants-3 (bench-5).
