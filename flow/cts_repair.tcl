@@ -168,6 +168,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # Figures for the run record

@@ -562,3 +562,96 @@ under a held request, raises scan_mode with scan_en low and asserts rst_cfg_n, w
 within three scan_clk cycles, since in test mode the cfg domain runs on scan_clk and takes the pin as its
 synchronous reset. With that, all twelve runs pass, coverage is 99.78% of lines and 99.74% of branches,
 and the draw catches 27 of 30 and 19 of 20 again, with the same survivors as mutants-3 (bench-5).
+
+place-6: repair at placement, clock pins and the synchroniser's second stage
+============================================================================
+
+The RTL of commit d901ccf, unchanged, with three changes to the flow (commit f949b11): setup repair
+after ``repair_design`` in the placement stage (trial-repair), clk_core and scan_clk moved to the south
+edge right below the core's clock controller, and the second stage of every synchroniser sized up to
+``DFFHQNx3``. Synthesis gives 112,819 cells as before; placement gives 121,538 instances (13 macros and
+5,846 taps included), with 15,835 um2 of cells and 7,022 um2 of macros on a core of 254.93 x 181.98 um
+(1.4009:1) at 49.3%, and 13.0% SLVT.
+
+.. image:: place6_placed.png
+
+The repair took clk_core from -231 ps to met in 20 minutes of the 3_4 step (333 cells resized, 270 of
+them a Vt swap, 12 buffers). Placed timing at SS after legalisation, with scan flops, clock gates, 5% OCV
+and uncertainty, ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - place-5 (before repair)
+     - place-6
+     - bound
+   * - clk_core
+     - -241 ps, TNS -56.0 ns
+     - -4.15 ps, TNS -33 ps
+     - -50 ps
+   * - clk_fab
+     - +78 ps
+     - +79.3 ps
+     - -45 ps
+
+The worst endpoints are in the aligner: carry_q[2] -4.15, chunk_seq_q[30] -2.66, crc.base_copy[] and
+crc.s8_aligned[] about -2.3 ps. scripts/check_crossing_paths.tcl gives 55.83 ps on all 29 synchroniser
+pairs (42.64 ps clock to D and 13.19 ps setup, limit 60) and 81 to 151 ps on the 16 Gray pointer bits (limit 700).
+``signoff run --early`` passes lock, placement, constrained, exceptions and sdc; our floorplan and scan
+check passes every item and fails on tests/cases/floorplan_bad.tcl; scripts/check_targets.tcl passes.
+
+cts-3: the clock trees and repair on place-6
+============================================
+
+The tree hooks as in cts-2, with repair after the tree limited to the worst fifth of the failing
+endpoints (``TNS_END_PERCENT`` = 20) and scan_en freed during repair, so that the chains' Q to SI links
+get hold repair too. Two synchroniser pairs had their stages on different leaf nets, which trial-cts-2
+showed costs a pair its hold; cts_repair.tcl now moves each second stage to its first stage's leaf. The
+stage took 19 minutes.
+
+Setup after repair is met on every clock (WNS 0, +0.07 ps on the worst endpoint), with 417 cells
+resized and 22 buffers. Hold at FF went from about -52 ps to +3.2 ps in func with 1,733 hold buffers.
+scripts/clock_tree_report.tcl on the database, placement parasitics, slow corner with 5% derate::
+
+    mode     root                           clock      sinks   min ps  mean ps   max ps    skew
+    func     occ_core.u_pulse_gate.u_icg    clk_core   13043    296.8    314.2    337.9    41.1
+    func     occ_fab.u_pulse_gate.u_icg     clk_fab     1132    221.1    231.7    257.9    36.8
+    func     _208968_                       clk_cfg      121    172.8    179.6    193.1    20.4
+    shift    occ_core.u_pulse_gate.u_icg    scan_clk   13043    302.7    320.0    343.8    41.1
+    shift    occ_fab.u_pulse_gate.u_icg     scan_clk    1132    304.1    314.6    340.8    36.8
+    shift    _208968_                       scan_clk     121    263.2    270.0    283.5    20.4
+
+With clk_core and scan_clk right below the core controller, each trunk to it is one buffer, and the
+core tree's insertion in shift fell from 355.9 ps (cts-2) to 343.8 ps. The fabric tree's scan trunk is
+now three buffers over 184 um and reaches 340.8 ps in shift, within the bound but with the least margin.
+
+A logic trial of signoff on this database (``--only size,equiv,structure,crossings,macros,grid -D
+stage=4_cts``) passes size, equiv, structure, crossings and macros. grid failed on 3,510 supply pins of
+cells that the repair added, since nothing ran global_connect after it; cts_repair.tcl now does, and the
+final report stage does so again before the final database is written.
+
+grt-1: global route of place-6
+==============================
+
+Global routing of cts-3's database on M2 to M7, with the layer adjustments of the flow (0.5 on M2, 0.3
+on M3, 0.2 above) and 14 threads. Pin access took 9 minutes, the route 3, and the stage 42 minutes with
+its repairs. The route ends with no overflow after five extra iterations::
+
+    Layer   Resource   Demand   Usage (%)   Overflow
+    M2        700971   348061      49.65%          0
+    M3       1316180   546142      41.49%          0
+    M4       1105127   424963      38.45%          0
+    M5       1130836   206940      18.30%          0
+    M6        892649   193269      21.65%          0
+    M7        904286    17267       1.91%          0
+    Total: 1,236,485 um of wire on 119,221 nets
+
+.. image:: grt1_congestion.png
+
+The crowded band is the aligner and CRC checker, east of the middle, and the mouths of the FIFO block.
+With global-route parasitics, setup before repair was -83.8 ps on clk_core (aligner.crc.base_copy[]),
+against +0.07 after the tree: far from the 450 ps gap of trial-grt on place-3, which had no repair at
+placement. Repair of the worst fifth of the failing endpoints took it to -0.06 ps on 2 synchroniser
+endpoints, and hold to +2.7 ps with 320 more buffers; after the last hold pass WNS reads -2.8 ps and TNS
+-5.1 ps. Antenna repair found no violation. This met the conditions for detailed routing.

@@ -2,6 +2,9 @@
 include = "signoff/leduc_mrx.limits.toml"
 design = "design.json"
 
+# A flat block of 120,000 instances: every tool gets three times its usual time
+patience = 3
+
 # The database under judgement: -D stage=3_place times a trial of the logic
 # checks on the placed database before routing
 [vars]
