@@ -181,6 +181,66 @@ their figures are of that tree, not of a commit.
      - -
      - -
      - -
+   * - trial-repair
+     - commit d901ccf (place-5's database)
+     - setup repair at placement
+     - -
+     - -10.65 / met
+     - -68
+     - -
+     - -
+     - -
+     - -
+   * - gatesim-1
+     - commit d901ccf (place-5's netlists)
+     - gate simulation, 47 of 48 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench-5
+     - commit f949b11
+     - testbench, coverage, mutants 27 of 30, 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - place-6
+     - commit f949b11 (RTL of d901ccf)
+     - detailed placement, repair
+     - 112,819 (synthesis), 121,538 placed
+     - -4.15 / +79.3
+     - -33
+     - -
+     - -
+     - -
+     - core 46,393 um2, 49.3%
+   * - cts-3
+     - commit f949b11
+     - clock tree and repair
+     - -
+     - met / met
+     - 0
+     - +3.2 (FF, func)
+     - -
+     - -
+     - -
+   * - grt-1
+     - commit f949b11
+     - global route and repair
+     - -
+     - -2.8 (worst group)
+     - -5.1
+     - +2.7 (FF, func)
+     - 0
+     - -
+     - -
 
 synth-1: first synthesis
 ========================
