@@ -20,7 +20,7 @@ FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile \
 export TMPDIR := /tmp
 
 .PHONY: synth floorplan place cts route final gds views flow-% model bench early \
-	check-floorplan check-floorplan-bad clock-tree clock-tree-bad picture ci clean
+	check-floorplan check-floorplan-bad clock-tree clock-tree-bad picture layout-picture ci clean
 
 # Flow stages. The flow reads the constraints once, after synthesis, and
 # OpenSTA only warns about a name that matches nothing, so its log is searched.
@@ -107,6 +107,11 @@ picture: $(PLACED)
 	ODB=$(PLACED) OUT=$(BUILD)/placed.boxes openroad -no_init -exit scripts/dump_placement.tcl
 	python3 scripts/placement_picture.py $(BUILD)/placed.boxes $(BUILD)/placed.png
 
+# Picture of the routed database, macros, cells and wires of every layer
+layout-picture: $(RESULTS)/6_final.odb
+	ODB=$(RESULTS)/6_final.odb OUT=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_picture.tcl
+
 ci: bench place early check-floorplan check-floorplan-bad
 
 clean:
@@ -152,13 +157,14 @@ check-targets-bad: $(CHECK_DB)
 		echo "check_targets passed tests/cases/targets_outline.tcl"; exit 1; fi
 	grep "^FAIL aspect_ratio" $(CHECKS)/targets_outline.log
 
-# Gray pointer data paths and synchroniser stage to stage at SS (SPEF= once routed)
+# Gray pointer data paths and synchroniser stage to stage at SS (SPEF= once routed).
+# The bad case moves cells, so it estimates wires from placement, never a SPEF.
 check-crossings: $(CHECK_DB)
 	ODB=$(CHECK_DB) SPEF=$(SPEF) openroad -no_init -exit scripts/check_crossing_paths.tcl
 
 check-crossings-bad: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
-	@if ODB=$(CHECK_DB) CASE=tests/cases/crossing_far_gray.tcl openroad -no_init -exit scripts/check_crossing_paths.tcl \
+	@if SPEF= ODB=$(CHECK_DB) CASE=tests/cases/crossing_far_gray.tcl openroad -no_init -exit scripts/check_crossing_paths.tcl \
 		> $(CHECKS)/crossings_bad.log 2>&1; then \
 		echo "check_crossing_paths passed tests/cases/crossing_far_gray.tcl"; exit 1; fi
 	grep -E "^FAIL publish_gray\[0\]" $(CHECKS)/crossings_bad.log
