@@ -101,5 +101,12 @@ export ROUTE_ADJUST_M3 = 0.3
 export ROUTE_ADJUST_UPPER = 0.2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# ECO on the routed database (flow/eco.tcl): setup and hold repair with
+# extracted parasitics and incremental routing, as a hook of the final stage.
+# Off unless ECO = 1 while its first run (eco-1) has not been signed off.
+ifeq ($(ECO),1)
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+endif
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl
