@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something, failed ones too. Times are in ps at the slow corner unless a column
 says otherwise; "-" means the stage was not reached or the figure was not read. Flow runs up to commit
-d901ccf use ``CACHE_ENTRIES`` = 8 unless the row says otherwise, later ones 4; all use NUM_CORES = 8. synth-ce4 and place-2 read the
+d901ccf use ``CACHE_ENTRIES`` = 8 unless the row says otherwise, later ones 4; the runs up to place-5 use NUM_CORES = 8, and grt-1, route-1 and route-2 use 14. synth-ce4 and place-2 read the
 RTL while the aligner and FIFO write side were being changed between commits e1d6a50 and 04a76d5, so
 their figures are of that tree, not of a commit.
 
@@ -239,6 +239,46 @@ their figures are of that tree, not of a commit.
      - -5.1
      - +2.7 (FF, func)
      - 0
+     - -
+     - -
+   * - route-1
+     - commit f949b11 (grt-1's database)
+     - detailed route, lost with its machine in iteration 5
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 4 at iteration 5
+     - -
+   * - route-2
+     - commit c920511 (RTL of d901ccf)
+     - final database and GDS
+     - 124,546 instances
+     - -33.01 / +41.81
+     - -1,149.9
+     - -3.74 (FF)
+     - 0
+     - 0
+     - 23,096 um2 with macros
+   * - signoff-1
+     - route-2
+     - full sign-off, SIGNOFF FAIL (rtl, slack, electrical)
+     - -
+     - -33.0 / met (func); -349 shift, -5,524 capture
+     - -
+     - -0.05 (FF, func); -64 (shift)
+     - -
+     - -
+     - -
+   * - eco-1
+     - route-2, flow/eco.tcl
+     - repair done, detailed route killed by the kernel (out of memory)
+     - -
+     - +0.23 (repair's estimate) / -
+     - -
+     - -
+     - -
      - -
      - -
 
@@ -715,3 +755,133 @@ against +0.07 after the tree: far from the 450 ps gap of trial-grt on place-3, w
 placement. Repair of the worst fifth of the failing endpoints took it to -0.06 ps on 2 synchroniser
 endpoints, and hold to +2.7 ps with 320 more buffers; after the last hold pass WNS reads -2.8 ps and TNS
 -5.1 ps. Antenna repair found no violation. This met the conditions for detailed routing.
+
+route-2: the whole flow on a new machine, to GDS
+================================================
+
+The machine that held route-1 (detailed routing of grt-1) was replaced while that run was in its fifth
+iteration, so nothing of it survives. route-2 is the flow from an empty build folder on the flow of
+commit c920511 (RTL of d901ccf), with ``make route NUM_CORES=14`` and ``make final NUM_CORES=14``: 3 h
+56 min to the GDS. Synthesis gives 112,819 cells as before. Placed timing (3_5, ideal clocks) is -4.83
+ps on clk_core, TNS -21 ps, and about +79 ps on clk_fab (its minimum period 829.8 ps against 909), so
+the figures of place-6 repeat within a picosecond; the tree step resized 332 cells, added 16 buffers
+and 1,729 hold buffers in 14 minutes.
+
+Global route: no overflow, 1,240,150 um of wire (M2 49.79%, M3 41.67%, M4 38.51%, M5 18.32%, M6 21.53%,
+M7 1.97%); after its repair WNS -0.6 ps, TNS -1.9 ps and hold +2.4 ps, with 371 more hold buffers,
+in 42 minutes.
+
+Detailed route on M2 to M7, 14 threads, 1 h 41 min and 44.2 GB at its peak::
+
+    iteration          0        1        2        3        4        5
+    violations    41,953    7,360    5,894      245        3        0
+
+The final database holds 124,546 instances besides 171,666 fillers: 13 macros, 5,846 taps, 14,304
+flops, 6 clock gates, 766 clock buffers and inverters, 4,799 repair buffers, 11,227 other buffers,
+7,024 inverters and 80,240 other logic cells; 16,074 um2 of cells and 7,022 um2 of macros on the core
+of 46,393 um2 (50.2%). SLVT is 13.9% of the cells (scripts/check_targets.tcl).
+
+.. image:: route2_final.png
+
+The flow's final report, with the one extraction read for both corners, gives at SS::
+
+    clk_core  setup -33.01 ps  (TNS -1,149.9 ps)  hold at FF -3.74 ps
+    clk_fab   setup +41.81 ps                     hold at FF +2.81 ps
+    clk_cfg   setup met                           hold at FF +2.94 ps
+
+The worst setup path runs from parser.out_beat[301] through 19 cells of the CRC checker's alignment
+into aligner.crc.s8_aligned[42]; two AO21x1 on it drive routed loads of about 10 fF with slews of 150
+to 164 ps (89 and 93 ps of delay each), where the global route's estimate had met the path. The worst
+hold is cache.victim.write_conn[1] into the write enable of the cache SRAM g_bank[3].g_half[1], whose
+50 ps hold requirement the fast corner misses by 3.7 ps. Read with each corner's own copy of the
+extraction (flow/eco.tcl), the worst hold at FF is -0.05 ps.
+
+Our own checks on the final database, with its slow-corner SPEF: synchroniser stage to stage 56.4 to
+59.14 ps on all 29 pairs (register_file.request_sync the worst; limit 60), Gray pointer data paths 92
+to 166 ps on all 16 bits (limit 700), scan shift through all 16 chains (14,228 flops), outline 1.4009:1
+and utilisation 50.2%.
+
+signoff-1: the full sign-off run on route-2
+===========================================
+
+``signoff run signoff/leduc_mrx.toml --record -j 12`` on route-2's final database, GDS and netlists, all
+checks in all three modes, at the same time as our own checks (``make -k`` with every own check and its
+bad case, ``CHECK_DB`` the final database and ``SPEF`` its slow-corner copy). ``make signoff`` does the
+same after rebuilding everything; this run was made step by step on the build of route-2, not through
+that target. The pending list then held only the size row, so every failing check below made the verdict
+SIGNOFF FAIL (25 passed; failed: rtl, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record) after 75 minutes; the items now stand in signoff/pending with these figures.
+
+Each check and the items it passed::
+
+    PASS  lock          2 of 2        PASS  parasitics    3 of 3
+    PASS  size          2 of 2        FAIL  electrical    7 of 19
+    PASS  design       14 of 14       FAIL  slack        36 of 54
+    PASS  placement     4 of 4        PASS  corners      14 of 14
+    PASS  structure     6 of 6        PASS  power         6 of 6 (123.05 mW)
+    PASS  bench        18 of 18       PASS  drc           3 of 3
+    PASS  coverage      3 of 3        PASS  mutants       2 of 2
+    PASS  grid          7 of 7        FAIL  rtl           4 of 6
+    PASS  equiv         6 of 6        PASS  ir            2 of 2
+    PASS  crossings    12 of 12       PASS  exceptions    3 of 3
+    PASS  lvs           7 of 7        PASS  constrained  26 of 26
+    PASS  macros       11 of 11       PASS  clocks       27 of 27
+    PASS  gatesim      24 of 24       PASS  sdc          35 of 35
+    PASS  routing       6 of 6        PASS  goals         2 of 2
+    N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults, record
+
+runs/signoff.csv holds the run's figures, written by ``--record`` (generated; not edited by hand).
+
+Slack, per mode (worst item, endpoints that miss)::
+
+    func     setup SS    -33.0 ps   168 endpoints, parser.out_beat[301] to aligner.crc.s8_aligned[42]
+    func     hold  FF     -0.05 ps    1 endpoint, cache.victim.write_conn[1] to a cache SRAM's we_in
+    shift    setup SS   -349 ps       2 endpoints, occ_fab.scan_enable (clk_fab) to occ_fab.u_scan_gate ENA (scan_clk)
+    shift    hold  SS    -58 ps      24 endpoints, cfg_port.request_level to register_file.request_sync first stage
+    shift    hold  FF    -64 ps      78 endpoints, the same path
+    shift    output hold FF  -8 ps   32 cfg_rdata ports
+    capture  setup SS  -4.39 ns     183 endpoints, scan_in[15] to ddp_port.ddp_tdata[204] SI (15 at TT and FF)
+    capture  output setup SS -5.52 ns  15 scan_out ports
+    capture  hold  SS    -24 ps       1 endpoint, scan_in[2] to cfg_port.cfg_rdata[20] SI (2 at FF)
+
+The functional misses are those of the flow's own final report (route-2). The shift and capture misses
+are paths that the flow never repairs, since it reads only the functional constraints: in shift mode
+every domain runs on scan_clk, so crossings between the cfg tree (241 to 256 ps of insertion) and the
+core tree (288 to 344 ps) become hold paths; the fabric controller's enables cross from clk_fab into
+gates on scan_clk, which the shift constraints time at edges 1 ps apart; and in capture the scan ports
+are timed against the capture clocks though scan_en is held at 0 there.
+
+Electrical: 585 pins over 320 ps of slew at SS (worst 401 ps) and one to four outputs over 23.04 fF (worst
+24.57 fF), the same in every mode. rtl: 6,448 of 14,083 registers fail, 171 of them because their next
+states differ and 6,277 because their cones hold some of the 690 RTL and 485 netlist registers that it
+could not pair; ``equiv`` proves the final netlist equal to
+the synthesised one, and ``gatesim`` passes all 24 runs on both netlists. The cause is not yet analysed.
+
+Static IR drop (ideal supplies on the 24 M7 pin shapes of each rail): VDD 7.69 mV (1.10%), VSS 9.07 mV
+(1.30%).
+
+Our own checks on the final database all pass, and each fails on its bad case: clock-tree report (skew at
+most 56.0 ps, insertion at most 343.6 ps in shift, routed SPEF), scan shift (16 chains, 2,002 shifts),
+SLVT 13.9%, outline 1.4009:1, utilisation 50.2%, synchroniser stage to stage 59.14 ps worst, Gray data
+paths 165.8 ps worst, both controllers' netlist simulation, four-state simulation, floorplan and scan.
+The bad case of the crossing-path check first passed here, since ``make`` handed the routed SPEF to it
+and the SPEF does not see the cells that the case moves; the target now clears ``SPEF`` for the case,
+which then fails as it should (publish_gray[0] at 1,376 ps).
+
+eco-1: ECO on route-2's routed database (failed)
+================================================
+
+flow/eco.tcl, run as the hook of the final stage on a copy of route-2's build (4 threads), beside
+signoff-1. It extracts the routed wires, reads the extraction for each corner, repairs setup and then
+hold, legalises, destroys the wires of every net whose cells changed and routes again incrementally.
+Before repair it read clk_core setup -33.01 ps and hold -0.05 ps at FF, as signoff-1 did. Setup repair
+resized 134 cells (95 of them a Vt swap) and swapped pins on 5, and reached +0.23 ps by its own estimate;
+hold repair with the flow's 10 ps margin found 199 endpoints and inserted 172 buffers, and stopped on a
+synchroniser's second stage (fifo_write.read_pointer_sync.g_bit[0], 2.7 ps of hold against the margin),
+where no buffer may enter. 447 instances were added or changed; of the 1,128 signal nets on them only
+364 had wires to destroy, which is not yet explained.
+
+Detailed routing then ran at about 7 minutes for each tenth of its first iteration, and the kernel
+killed it for want of memory at 10% (26.3 GB at its peak, with signoff-1's timing and routing checks
+running alongside). Nothing of it reached a database. The stage is committed but off unless ``ECO=1``;
+its next run needs the machine to itself, and ``repair_design`` for the slew misses that signoff-1
+found.
