@@ -24,13 +24,37 @@ export TMPDIR := /tmp
 
 # Flow stages. The flow reads the constraints once, after synthesis, and
 # OpenSTA only warns about a name that matches nothing, so its log is searched.
-synth floorplan place cts route:
+synth floorplan place:
 	$(FLOW) $@
 	@if grep -E "STA-[0-9]+\] ((pin|port|instance|net|clock|cell|lib cell) '.*' not found|no valid objects)" $(LOGS)/1_synth.log; then \
 		echo "a constraint matches nothing"; exit 1; fi
 
+# The tree, then hold in each test mode in a session of its own
+# (flow/modes_hold.tcl), since the flow's repair reads the functional
+# constraints only. The test modes' database replaces 4_cts.odb.
+TEST_HOLD_MARGIN ?= 10
+HOLD_DONE := $(RESULTS)/4_2_hold.done
+HOLD_RUN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/modes_hold.tcl TEST_HOLD_MARGIN=$(TEST_HOLD_MARGIN)
+
+cts:
+	$(FLOW) cts
+	$(MAKE) $(HOLD_DONE)
+
+$(HOLD_DONE): $(RESULTS)/4_1_cts.odb flow/modes_hold.tcl constraints/shift.sdc constraints/capture.sdc \
+		constraints/clocks.tcl constraints/ports.tcl constraints/crossings.tcl
+	$(HOLD_RUN) HOLD_MODE=shift RUN_LOG_NAME_STEM=4_2_hold_shift \
+		HOLD_INPUT=$(CURDIR)/$(RESULTS)/4_1_cts.odb HOLD_OUTPUT=$(CURDIR)/$(RESULTS)/4_2_hold_shift.odb
+	$(HOLD_RUN) HOLD_MODE=capture RUN_LOG_NAME_STEM=4_2_hold_capture \
+		HOLD_INPUT=$(CURDIR)/$(RESULTS)/4_2_hold_shift.odb HOLD_OUTPUT=$(CURDIR)/$(RESULTS)/4_2_hold_capture.odb
+	cp $(RESULTS)/4_2_hold_capture.odb $(RESULTS)/4_cts.odb
+	grep -h "^modes_hold:" $(LOGS)/4_2_hold_shift.log $(LOGS)/4_2_hold_capture.log
+	touch $@
+
+route: cts
+	$(FLOW) route
+
 # Routed database, GDS, netlist and constraints, with a SPEF for each corner
-final gds:
+final gds: route
 	$(FLOW) finish
 
 # Hand-off views: GDS, LEF abstract, a Liberty model for each mode and
@@ -194,13 +218,39 @@ occ-bad:
 		echo "clock controller simulation passed tests/cases/occ_gate_open.sed"; exit 1; fi
 	grep "^FAIL: clock controller" $(CHECKS)/occ_bad.log
 
+.PHONY: occ-protocol-bad occ-final occ-final-bad
+
+# The tester protocol check, seen to fire on scan_clk held high across scan_en
+occ-protocol-bad:
+	@mkdir -p $(CHECKS)
+	sed -f tests/cases/occ_scan_clk_high.sed tests/occ/occ_tb.sv > $(CHECKS)/occ_scan_clk_high.sv
+	@if cmp -s tests/occ/occ_tb.sv $(CHECKS)/occ_scan_clk_high.sv; then \
+		echo "tests/cases/occ_scan_clk_high.sed changes nothing"; exit 1; fi
+	@if OCC_TB=$(CHECKS)/occ_scan_clk_high.sv OCC_BUILD=build/occ_protocol_bad tests/occ/run.sh \
+		> $(CHECKS)/occ_protocol_bad.log 2>&1; then \
+		echo "clock controller simulation passed tests/cases/occ_scan_clk_high.sed"; exit 1; fi
+	grep -m 4 "^ERROR.*while scan_clk is high" $(CHECKS)/occ_protocol_bad.log
+
+# Both controllers as the routed database has them, with its SDF at SS and
+# FF, and the same run seen to fail with the core pulse gate held open. The
+# two openroad sessions of the extraction run again only for a new database.
+occ-final:
+	RESULTS=$(RESULTS) tests/occ/final.sh
+
+occ-final-bad:
+	@mkdir -p $(CHECKS)
+	@if RESULTS=$(RESULTS) OCC_BUILD=build/occ_final_bad CASE=tests/cases/occ_final_gate_open.sed \
+		tests/occ/final.sh > $(CHECKS)/occ_final_bad.log 2>&1; then \
+		echo "controllers of the routed database passed tests/cases/occ_final_gate_open.sed"; exit 1; fi
+	grep -m 4 "^ERROR.*core: capture: " $(CHECKS)/occ_final_bad.log
+
 # Everything from a clean checkout: the flow to GDS and the hand-off views,
 # the sign-off command, and our own checks on the final database. Every check
 # runs even when an earlier one fails, and the target fails at the end if any
 # did. Hours of work, so outside CI.
 FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/leduc_mrx
-OWN_CHECKS := occ occ-bad xprop xprop-bad scan-shift scan-shift-bad \
+OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad scan-shift scan-shift-bad \
 	check-targets check-targets-bad check-crossings check-crossings-bad \
 	clock-tree clock-tree-bad check-floorplan check-floorplan-bad
 

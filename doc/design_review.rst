@@ -165,3 +165,45 @@ Second review
      - A fabric reset sets an abort bit in every context (cache, victim register and store) once the
        pipeline has drained, in place of the epoch bit. The bit clears when a new ULPDU starts.
      - ``test=reset_fab`` (two fabric resets with an idle connection between)
+
+Closure cases
+=============
+
+The first full sign-off (signoff-1) raised three cases about the flow and the test protocol rather
+than the RTL. Each is fixed in the flow or the constraints, and the run that covers it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 35 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With a setup margin of 0 at placement, after the tree and at global route, repair stopped at
+       paths that met at global route and then missed once routed: -33.0 ps at SS on 168 endpoints
+       (route-2), where the global-route estimate read +14.2 ps on the worst of them.
+     - serious
+     - The drift from the global-route estimate to the extraction was measured on route-2's 200
+       worst endpoints (median 13 ps, 90th percentile 23.5 ps, worst 47 ps), and the flow repairs
+       to a setup margin of 25 ps at placement, after the tree and at global route.
+     - drift-1, route-3 and signoff-2
+   * - C2
+     - The flow repaired timing against the functional constraints alone, so hold missed in the two
+       test modes: -58 to -64 ps from the cfg tree into the core's synchronisers and -8 ps of output
+       hold on ``cfg_rdata`` in shift, and -24 ps from ``scan_in[2]`` into an SI pin in capture.
+     - serious
+     - After the tree, hold is repaired in shift and then in capture, each with its own constraints
+       in a session of its own (make cts), before the functional repair at global route.
+     - route-3 and signoff-2
+   * - C3
+     - The controllers' scan-leg and pulse-gate enables move on the PLL clock while their gates run
+       on scan_clk in shift. If scan_clk rose while an enable moved, a gate could pass a short pulse.
+       Sign-off timed the paths at edges 1 ps apart (-349 ps).
+     - serious
+     - The tester holds scan_clk low around every ``scan_en`` edge, which the integration notes
+       state. The paths are bounded as a crossing, and the controllers' netlist simulation asserts
+       that neither enable moves while scan_clk is high.
+     - ``make occ`` and ``make occ-protocol-bad``, signoff-2

@@ -101,6 +101,11 @@ Modes
    ten PLL cycles of the fall. Keep ``scan_en`` low for at least 20 ns.
 #. Raise ``scan_en``, wait at least 20 ns, and shift the result out while the next pattern shifts in.
 
+scan_clk must stay low from 20 ns before to 20 ns after every ``scan_en`` edge. Each controller moves
+the enables of its scan_clk gates on its PLL clock in the ten cycles after such an edge, and a scan_clk
+edge in that window could pass a short pulse. The constraints bound these enables as a crossing, and
+the controllers' netlist simulation fails if one of them moves while scan_clk is high.
+
 The cfg domain captures on a scan_clk pulse given while ``scan_en`` is low, in patterns of its own.
 The 20 ns windows are twice the controllers' sequence, which the netlist simulation of the controllers
 checks.

@@ -11,7 +11,14 @@ export DESIGN_NICKNAME = leduc_mrx
 # Design
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers named by their index, as the RTL names them.
+# With memory inference, Yosys's memory mapping renumbered the counters and the
+# write queues' slots, and the rtl check (signoff-1) could not pair 1,175 of
+# their registers with the RTL's.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PROJECT_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export FLOW_DIR
 
 # Macros: context store and crossing FIFO
 export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x64.lef \
@@ -84,9 +91,22 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 
-# Repair margins, in ps as the libraries count
+# Repair margins, in ps as the libraries count. Routing took back what repair
+# won at global route: on route-2's 200 worst routed endpoints, slack fell by
+# 13 ps at the median, 23.5 ps at the 90th percentile and 47 ps at most from
+# the global-route estimate to the extraction (drift-1). Placement, the tree
+# and global route repair to 25 ps, and the ECO stage takes the tail.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 25
+# The flow clears its own variables outside their stages, so the repair at
+# placement (resize_post.tcl) reads the margin under a name of ours
+export PLACEMENT_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
+# Slew and capacitance margins, in percent of the libraries' limits. With
+# none, route-2 ended with 585 pins over the 320 ps slew limit at SS, up to
+# 401 ps, and a few outputs over 23.04 fF (signoff-1).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # After the tree and at global route, repair works on the worst fifth of the
 # failing endpoints. With all of them, repair after the tree made no pass in

@@ -6,7 +6,15 @@ module occ_tb;
   localparam real FABRIC_PERIOD = 0.909;
   localparam real SCAN_PERIOD = 10.0;
   localparam real TOLERANCE = 0.001;
+`ifdef OCC_FINAL
+  // Path delays of the routed block. Rise and fall differ along the clock
+  // path, so a phase may come out some picoseconds short of half the period.
+  localparam real LATENCY = 0.3;
+  localparam real WIDTH_TOLERANCE = 0.02;
+`else
   localparam real LATENCY = 0.2;
+  localparam real WIDTH_TOLERANCE = TOLERANCE;
+`endif
   localparam real SETTLE = 40.0;
   localparam int MAX_EDGES = 512;
   localparam int MAX_SOURCE_EDGES = 4096;
@@ -44,6 +52,37 @@ module occ_tb;
     forever #(FABRIC_PERIOD / 2.0) pll_clk[1] = !pll_clk[1];
   end
 
+  // scan_clk and the enables at the pins of the two gates that scan_clk clocks
+  wire [1:0] scan_gate_clk;
+  wire [1:0] scan_gate_enable;
+  wire [1:0] pulse_gate_enable;
+
+`ifdef OCC_FINAL
+  // Both controllers as they stand in the routed block
+  leduc_mrx_occ_final u_final (
+    .clk_core(pll_clk[0]),
+    .clk_fab(pll_clk[1]),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_occ_sel(scan_occ_sel),
+    .occ_core_clk(domain_clk[0]),
+    .occ_fab_clk(domain_clk[1])
+  );
+
+`ifdef OCC_SDF
+  initial begin
+    $sdf_annotate(`OCC_SDF, u_final);
+  end
+`endif
+
+  assign scan_gate_clk[0] = u_final.occ_core_u_scan_gate_u_icg.CLK;
+  assign scan_gate_enable[0] = u_final.occ_core_u_scan_gate_u_icg.ENA;
+  assign pulse_gate_enable[0] = u_final.occ_core_u_pulse_gate_u_icg.ENA;
+  assign scan_gate_clk[1] = u_final.occ_fab_u_scan_gate_u_icg.CLK;
+  assign scan_gate_enable[1] = u_final.occ_fab_u_scan_gate_u_icg.ENA;
+  assign pulse_gate_enable[1] = u_final.occ_fab_u_pulse_gate_u_icg.ENA;
+`else
   // Controllers under test
   leduc_mrx_occ u_core (
     .pll_clk(pll_clk[0]),
@@ -63,6 +102,14 @@ module occ_tb;
     .domain_clk(domain_clk[1])
   );
 
+  assign scan_gate_clk[0] = u_core.\u_scan_gate.u_icg .CLK;
+  assign scan_gate_enable[0] = u_core.\u_scan_gate.u_icg .ENA;
+  assign pulse_gate_enable[0] = u_core.\u_pulse_gate.u_icg .ENA;
+  assign scan_gate_clk[1] = u_fabric.\u_scan_gate.u_icg .CLK;
+  assign scan_gate_enable[1] = u_fabric.\u_scan_gate.u_icg .ENA;
+  assign pulse_gate_enable[1] = u_fabric.\u_pulse_gate.u_icg .ENA;
+`endif
+
   // Source edges of the whole run, output edges of the current window
   int errors = 0;
   int window_kind = -1;
@@ -75,6 +122,7 @@ module occ_tb;
   int window_scan_pulses = 0;
 
   real out_rise [2][MAX_EDGES];
+  real out_high [2][MAX_EDGES];
   int out_source [2][MAX_EDGES];
   int out_count [2];
 
@@ -84,6 +132,12 @@ module occ_tb;
   real capture_gap [2];
   real capture_delay [2];
   real narrowest [2];
+  real capture_high_min [2];
+  real capture_high_max [2];
+
+  // Delay from the source edge to the output, index 0 PLL, 1 scan_clk
+  real delay_min [2][2];
+  real delay_max [2][2];
 
   initial begin
     for (int c = 0; c < 2; c++) begin
@@ -95,6 +149,12 @@ module occ_tb;
       capture_gap[c] = 0.0;
       capture_delay[c] = -1.0;
       narrowest[c] = 1.0e9;
+      capture_high_min[c] = 1.0e9;
+      capture_high_max[c] = 0.0;
+      for (int s = 0; s < 2; s++) begin
+        delay_min[c][s] = 1.0e9;
+        delay_max[c][s] = -1.0;
+      end
     end
   end
 
@@ -123,16 +183,41 @@ module occ_tb;
           last_rise = $realtime;
           if (window_kind >= 0 && out_count[c] < MAX_EDGES) begin
             out_rise[c][out_count[c]] = $realtime;
+            out_high[c][out_count[c]] = -1.0;
             out_count[c]++;
           end
         end else if (domain_clk[c] === 1'b0) begin
           if (last_rise >= 0.0) begin
             check_width(c, "high", $realtime - last_rise);
+            if (out_count[c] > 0 && out_rise[c][out_count[c] - 1] == last_rise) begin
+              out_high[c][out_count[c] - 1] = $realtime - last_rise;
+            end
           end
           last_fall = $realtime;
         end else begin
           fail(c, $sformatf("output is %b", domain_clk[c]));
         end
+      end
+    end
+  end
+
+  // Tester protocol. Both enables move on the PLL clock, so the latch in a
+  // gate clocked by scan_clk could close on a moving enable. The tester must
+  // hold scan_clk low while they move.
+  int enable_changes [2] = '{0, 0};
+
+  for (genvar c = 0; c < 2; c++) begin : g_protocol
+    always @(scan_gate_enable[c]) begin
+      enable_changes[c]++;
+      if (scan_gate_clk[c] === 1'b1) begin
+        fail(c, $sformatf("scan_enable went %b while scan_clk is high", scan_gate_enable[c]));
+      end
+    end
+
+    always @(pulse_gate_enable[c]) begin
+      enable_changes[c]++;
+      if (scan_gate_clk[c] === 1'b1) begin
+        fail(c, $sformatf("gate_enable went %b while scan_clk is high", pulse_gate_enable[c]));
       end
     end
   end
@@ -146,7 +231,7 @@ module occ_tb;
     if (width < narrowest[c]) begin
       narrowest[c] = width;
     end
-    if (width < period[c] / 2.0 - TOLERANCE) begin
+    if (width < period[c] / 2.0 - WIDTH_TOLERANCE) begin
       fail(c, $sformatf("%s phase of %0.4f ns, under half the PLL period", phase, width));
     end
   endtask
@@ -157,16 +242,19 @@ module occ_tb;
 
   // Sources of an output rise within the path latency: bit 0 PLL, bit 1
   // scan_clk. Both bits set means the two clocks rose too close to tell.
-  function automatic int source_of(input int c, input real t);
-    int found = 0;
+  // The delay is that of the latest source edge when only one clock rose.
+  task automatic source_of(input int c, input real t, output int found, output real delay);
     real age;
+    found = 0;
+    delay = -1.0;
     for (int j = pll_count[c] - 1; j >= 0 && j > pll_count[c] - MAX_SOURCE_EDGES; j--) begin
       age = t - pll_rise[c][j % MAX_SOURCE_EDGES];
       if (age >= LATENCY) begin
         break;
       end
-      if (age > -TOLERANCE) begin
-        found = found | 1;
+      if (age > -TOLERANCE && found == 0) begin
+        found = 1;
+        delay = age;
       end
     end
     for (int j = scan_count - 1; j >= 0 && j > scan_count - MAX_SOURCE_EDGES; j--) begin
@@ -174,12 +262,15 @@ module occ_tb;
       if (age >= LATENCY) begin
         break;
       end
-      if (age > -TOLERANCE) begin
+      if (age > -TOLERANCE && (found & 2) == 0) begin
         found = found | 2;
+        delay = age;
       end
     end
-    return found;
-  endfunction
+    if (found == 3) begin
+      delay = -1.0;
+    end
+  endtask
 
   // Output rises from first to last form one unbroken PLL train
   task automatic check_train(input int c, input string phase, input int first, input int last);
@@ -199,6 +290,9 @@ module occ_tb;
     int scan_like = 0;
     int pll_like = 0;
     int lead = 0;
+    int source;
+    int found;
+    real delay;
     bit selected = (c == 0) ? !scan_occ_sel : scan_occ_sel;
     real now = $realtime;
     int last = out_count[c] - 1;
@@ -208,7 +302,17 @@ module occ_tb;
     end
 
     for (int i = 0; i < out_count[c]; i++) begin
-      out_source[c][i] = source_of(c, out_rise[c][i]);
+      source_of(c, out_rise[c][i], found, delay);
+      out_source[c][i] = found;
+      if (delay >= 0.0) begin
+        source = out_source[c][i] - 1;
+        if (delay < delay_min[c][source]) begin
+          delay_min[c][source] = delay;
+        end
+        if (delay > delay_max[c][source]) begin
+          delay_max[c][source] = delay;
+        end
+      end
       if (out_source[c][i] == 0) begin
         fail(c, $sformatf("rise at %0.4f ns follows neither clock", out_rise[c][i]));
       end
@@ -276,6 +380,18 @@ module occ_tb;
             fail(c, $sformatf("capture: %0d pulses, %0d from the PLL, two PLL pulses expected", out_count[c], pll_like));
           end else begin
             capture_gap[c] = out_rise[c][1] - out_rise[c][0];
+            for (int i = 0; i < 2; i++) begin
+              if (out_high[c][i] < 0.0) begin
+                fail(c, $sformatf("capture: pulse at %0.4f ns still high at the window's end", out_rise[c][i]));
+              end else begin
+                if (out_high[c][i] < capture_high_min[c]) begin
+                  capture_high_min[c] = out_high[c][i];
+                end
+                if (out_high[c][i] > capture_high_max[c]) begin
+                  capture_high_max[c] = out_high[c][i];
+                end
+              end
+            end
             if (capture_delay[c] < 0.0 || out_rise[c][0] - window_start < capture_delay[c]) begin
               capture_delay[c] = out_rise[c][0] - window_start;
             end
@@ -348,7 +464,8 @@ module occ_tb;
     #20.0;
 
     for (int pass = 0; pass < 2; pass++) begin
-      scan_occ_sel = pass[0];
+      // the other domain first, changed in functional mode
+      scan_occ_sel = !scan_occ_sel;
       #10.0;
 
       // function to shift
@@ -377,6 +494,11 @@ module occ_tb;
         next_window(SHIFT);
         scan_en = 1'b1;
         #20.0;
+
+        // the other domain from the fourth pattern on, changed in shift
+        if (capture == 2) begin
+          scan_occ_sel = !scan_occ_sel;
+        end
         scan_pulses(6);
       end
 
@@ -397,6 +519,17 @@ module occ_tb;
                name[c], period[c], captures[c], fewest_pulses[c], most_pulses[c], capture_gap[c], capture_delay[c], narrowest[c]);
       if (captures[c] != 6) begin
         fail(c, $sformatf("%0d captures judged, 6 expected", captures[c]));
+      end
+      $display("%s controller: capture pulses high %0.4f to %0.4f ns, PLL to output %0.4f to %0.4f ns, scan_clk to output %0.4f to %0.4f ns",
+               name[c], capture_high_min[c], capture_high_max[c], delay_min[c][0], delay_max[c][0], delay_min[c][1], delay_max[c][1]);
+`ifdef OCC_SDF
+      if (delay_min[c][0] < 0.01 || delay_min[c][1] < 0.01) begin
+        fail(c, "under 10 ps from a source clock to the output, the SDF has not taken effect");
+      end
+`endif
+      $display("%s controller: %0d enable changes at the scan_clk gates", name[c], enable_changes[c]);
+      if (enable_changes[c] < 4 * captures[c]) begin
+        fail(c, "too few enable changes at the scan_clk gates, the protocol check sees no switching");
       end
     end
 

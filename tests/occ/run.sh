@@ -5,9 +5,11 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 : "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}"
-# OCC_RTL points at another copy of the controller, a broken one to see the check fail
+# OCC_RTL and OCC_TB point at other copies of the controller or the
+# testbench, broken ones to see the check fail
 occ_rtl=${OCC_RTL:-rtl/leduc_mrx_occ.sv}
-build=build/occ
+occ_tb=${OCC_TB:-tests/occ/occ_tb.sv}
+build=${OCC_BUILD:-build/occ}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 model_dir=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
@@ -74,7 +76,7 @@ for delays in zero delayed; do
   fi
 
   iverilog -g2012 $specify -o "$build/occ_tb_$delays.vvp" -s occ_tb \
-    tests/occ/occ_tb.sv "$build/leduc_mrx_occ.v" "${models[@]}" \
+    "$occ_tb" "$build/leduc_mrx_occ.v" "${models[@]}" \
     2> >(grep -v -E "sorry: ifnone with an edge-sensitive path|Timing checks are not supported" >&2)
 
   echo "== cell delays: $delays"
