@@ -75,56 +75,19 @@ if {$mode eq "shift"} {
   foreach {controller period} {occ_core 1000 occ_fab 909} {
     set enables [get_cells "$controller.scan_enable* $controller.gate_enable*"]
     set gates [get_pins "$controller.u_scan_gate*u_icg/ENA $controller.u_pulse_gate*u_icg/ENA"]
+    # Enables settle within one PLL period while scan_clk is held low
     set_max_delay $period -ignore_clock_latency -from $enables -to $gates
+    # No hold check against scan_clk, which is low while they move
     set_false_path -hold -from $enables -to $gates
   }
 }
 
-# Scan pins in capture mode
-# scan_en is 0, so no SI pin is selected, and the tester strobes scan_out
-# only while shifting (the integration notes' tester protocol). Setup is
-# therefore not checked from scan_in into the SI pins that it reaches in the
-# two PLL domains, nor from those domains' last chain flops to scan_out. The
-# exceptions name exactly those pins, found from the ports at each run, since
-# the chains are stitched by location. Hold stays checked on both, as on any
-# clocked port. In the cfg domain, which captures on scan_clk itself, these
-# paths stay timed in full.
-proc pll_captured {cell} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} continue
-    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    return [expr {[llength $clocks] > 0 && "scan_clk" ni $clocks}]
-  }
-  return 0
-}
-
-if {$mode eq "capture"} {
-  set pll_si {}
-  foreach pin [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat] {
-    if {[get_property $pin lib_pin_name] eq "SI" && [pll_captured [get_cells -of_objects $pin]]} {
-      lappend pll_si $pin
-    }
-  }
-  if {[llength $pll_si] == 0} {
-    error "capture: scan_in reaches no SI pin in a PLL domain"
-  }
-  set_false_path -setup -from [get_ports {scan_in[*]}] -to $pll_si
-  set pll_last {}
-  foreach cell [get_cells -quiet -of_objects [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -flat]] {
-    if {[pll_captured $cell]} {
-      lappend pll_last $cell
-    }
-  }
-  if {[llength $pll_last] == 0} {
-    error "capture: no chain of a PLL domain ends on scan_out"
-  }
-  set_false_path -setup -from $pll_last -to [get_ports {scan_out[*]}]
-}
-
-# Scan pins in functional mode
+# Scan pins in functional and capture mode
 # scan_en is low, so these carry no data, and each path is only held to the
-# bound that an asynchronous pin into the fastest domain gets.
-if {$mode eq "func"} {
+# bound that an asynchronous pin into the fastest domain gets. In capture the
+# tester strobes scan_out only while shifting, so the value that a capture
+# pulse leaves in a chain's last flop is first read a scan_clk period later.
+if {$mode ne "shift"} {
   set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
   set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -55,18 +55,17 @@ set_input_delay {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max 5000 $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
-# Scan chains, south. In functional mode scan_en is low, so the SI pins that
-# scan_in reaches ignore it and nothing samples the chain ends on scan_out.
-# There the pins are bounded with the crossings, like asynchronous pins,
-# rather than timed against the clock of whichever domain a chain runs in.
-if {$mode ne "func"} {
+# Scan chains, south. In functional and capture mode scan_en is low, so the
+# SI pins that scan_in reaches ignore it and nothing samples the chain ends on
+# scan_out. There the pins are bounded with the crossings, like asynchronous
+# pins, rather than timed against the clock of whichever domain a chain runs
+# in.
+if {$mode eq "shift"} {
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
   set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-}
-if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 5000 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

@@ -196,7 +196,8 @@ than the RTL. Each is fixed in the flow or the constraints, and the run that cov
        hold on ``cfg_rdata`` in shift, and -24 ps from ``scan_in[2]`` into an SI pin in capture.
      - serious
      - After the tree, hold is repaired in shift and then in capture, each with its own constraints
-       in a session of its own (make cts), before the functional repair at global route.
+       in a session of its own (make cts), before the functional repair at global route. In capture
+       ``scan_en`` is 0, so the scan ports are bounded there as in function, without a hold check.
      - route-3 and signoff-2
    * - C3
      - The controllers' scan-leg and pulse-gate enables move on the PLL clock while their gates run

@@ -9,7 +9,9 @@ descriptor, into a crossing FIFO that the DDP layer reads on its own clock. The 
 RFC 5044 (Marker PDU Aligned Framing for TCP Specification), and the CRC is the CRC32c of RFC 3720,
 section 12.1 (HeaderDigest and DataDigest).
 
-The block is one flat level, ``leduc_mrx``, of about 48,000 instances and 13 SRAM macros on ASAP7.
+The block is one flat level, ``leduc_mrx``, with 13 SRAM macros on ASAP7. The first estimate was
+about 48,000 instances. The frozen RTL measures about 117,000 cells at synthesis and about 125,000
+instances once routed, fillers aside, with ``CACHE_ENTRIES`` = 4 (section Size below).
 It runs at 1.0 GHz and closes in three modes (functional, scan shift and at-speed capture) on one
 routed database. What it shows at its ports and registers is specified in the interface
 specification (doc/interface.rst). Here we describe how the design does it.
@@ -572,12 +574,52 @@ Synchronisers are placed by script as abutted pairs and kept off the scan chains
 controllers' flops.
 
 
+Size
+====
+
+The first estimate was about 48,000 instances. The frozen RTL gives 116,874 cells at synthesis and
+about 125,000 instances in the routed database, fillers aside, with ``CACHE_ENTRIES`` = 4. The
+datapath sets the size, not the cache. A hierarchical synthesis of the same RTL to generic gates
+(103,201 in all) shows where the cells go:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - generic gates
+     - share
+   * - aligner with its CRC checker
+     - 32,052
+     - 31%
+   * - FIFO write side with its five write queues
+     - 28,150
+     - 27%
+   * - length parser
+     - 14,054
+     - 14%
+   * - context cache, store controller and victim register
+     - 8,231
+     - 8%
+   * - marker stripper
+     - 7,617
+     - 7%
+   * - realigner
+     - 6,072
+     - 6%
+   * - register file, ingress, DDP port, FIFO read side and the rest
+     - 7,025
+     - 7%
+
+The aligner's S8 layout and CRC lanes and the write queues' 64-bit slots are wide by design (32 bytes
+a cycle at one FPDU a cycle), so no setting in range brings the block near the first estimate.
+
 Floorplan
 =========
 
 The core is a rectangle 1.4 times as wide as it is high at 48% utilisation, taken as cells and
-macros over the core area. The first estimate is about 7,000 um\ :sup:`2` of standard cells for about
-48,000 instances. The macros add up to 7,022 um\ :sup:`2`:
+macros over the core area. The first estimate was about 7,000 um\ :sup:`2` of standard cells for about
+48,000 instances. The frozen RTL needs about 16,000 um\ :sup:`2` of cells at placement, so the core is
+sized from the measured netlist (257 x 184 um). The macros add up to 7,022 um\ :sup:`2`:
 
 .. list-table::
    :header-rows: 1

@@ -44,14 +44,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set margin $::env(TEST_HOLD_MARGIN)
+# Stage-to-stage hold of the synchronisers is left out of this session's
+# repair, since no buffer may enter there. Sign-off still times it.
+set_false_path -hold -to [get_pins *u_second/D]
+
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Delay cells right at a pin
-# On route-2's tree the resizer fixed 1,456 of 1,457 endpoints in shift, then
-# added a buffer an iteration without end while the cfg-to-core
-# synchroniser's first stage stayed at -20.9 ps. The synchronisers' first
-# stages therefore get delay cells at their D pins before the resizer runs,
-# and so does whatever it leaves.
+# On route-2's tree the resizer worked through 1,456 of the 1,457 endpoints
+# in shift but left the cfg-to-core synchroniser's first stage at -20.9 ps,
+# however many iterations it ran. The synchronisers' first stages therefore
+# get delay cells at their D pins before the resizer runs, and so does
+# whatever it leaves.
 set delay_cell [lindex [get_lib_cells HB4xp67_ASAP7_75t_R] 0]
 set added 0
 proc delay_at_pins {pattern margin} {
@@ -78,7 +82,7 @@ proc delay_at_pins {pattern margin} {
 }
 
 delay_at_pins *u_first/D $margin
-repair_timing -hold -hold_margin $margin -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $margin -skip_buffer_removal -max_buffer_percent 3 -verbose
 delay_at_pins * $margin
 
 set_placement_padding -global \

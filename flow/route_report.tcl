@@ -1,3 +1,7 @@
+# Synchroniser stages back under their bound (route_layers.tcl)
+unset_path_exceptions -to [get_pins {*u_second/D}]
+set_max_delay 60 -ignore_clock_latency -from [get_cells {*u_first}] -to [get_pins {*u_second/D}]
+
 # Figures at global route: timing per clock, clock skew and the congestion map
 
 set report $::env(REPORTS_DIR)/5_global_route_clocks.rpt
