@@ -2,6 +2,7 @@
 
 NUM_CORES ?= 8
 BUILD := build/flow
+GLOBAL_ONLY ?= 0
 RESULTS := $(BUILD)/results/asap7/leduc_mrx/base
 LOGS := $(BUILD)/logs/asap7/leduc_mrx/base
 PLACED := $(RESULTS)/3_place.odb
@@ -19,7 +20,7 @@ FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place cts route final gds views flow-% model bench early \
+.PHONY: synth floorplan place cts route final gds views flow-% model bench early global-place \
 	check-floorplan check-floorplan-bad clock-tree clock-tree-bad picture layout-picture ci clean
 
 # Flow stages. The flow reads the constraints once, after synthesis, and
@@ -58,12 +59,18 @@ final gds: route
 	$(FLOW) finish
 
 # Hand-off views: GDS, LEF abstract, a Liberty model for each mode and
-# corner, netlist, SPEF, and the constraints with their reasons
-VIEWS := build/views
+# corner, netlist, SPEF, and the constraints with their reasons. views-only
+# writes them from a database that exists, such as RESULTS=build/route2/...
+VIEWS ?= build/views
 MODES := func shift capture
 CORNERS := WC BC
 
+.PHONY: views-only views-check views-check-bad
+
 views: final
+	$(MAKE) views-only
+
+views-only:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/leduc_mrx.gds
@@ -73,11 +80,38 @@ views: final
 		cp $(RESULTS)/6_final_$$corner.spef $(VIEWS)/leduc_mrx_$$corner.spef || exit 1; \
 		for mode in $(MODES); do \
 			ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final_$$corner.spef VIEWS=$(VIEWS) \
-			VIEW_MODE=$$mode VIEW_CORNER=$$corner openroad -no_init -threads 4 -exit flow/final_views.tcl \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner openroad -no_init -threads 2 -exit flow/final_views.tcl \
 			> $(VIEWS)/views_$${mode}_$$corner.log 2>&1 || exit 1; \
 		done; \
 	done
 	ls $(VIEWS)
+
+# Every view read back, with the functional models' port arcs beside flat
+# timing on the database (FLAT=logs takes the flat figures of an earlier
+# run), and the same check seen to fail on a model without the arcs of one
+# port and on an abstract with a pin and an obstruction missing
+FLAT ?= run
+VIEWS_CHECK = RESULTS=$(RESULTS) openroad -no_init -exit scripts/check_views.tcl
+
+views-check:
+	VIEWS=$(VIEWS) LOGS=$(VIEWS)_check FLAT=$(FLAT) $(VIEWS_CHECK)
+
+views-check-bad:
+	rm -rf $(VIEWS)_bad_arcs $(VIEWS)_bad_lef
+	mkdir -p $(VIEWS)_bad_arcs $(VIEWS)_bad_lef
+	ln -s $(abspath $(VIEWS))/* $(VIEWS)_bad_arcs/
+	ln -s $(abspath $(VIEWS))/* $(VIEWS)_bad_lef/
+	rm $(VIEWS)_bad_arcs/leduc_mrx_func_WC.lib $(VIEWS)_bad_lef/leduc_mrx.lef
+	sed -f tests/cases/views_arcs_removed.sed $(VIEWS)/leduc_mrx_func_WC.lib > $(VIEWS)_bad_arcs/leduc_mrx_func_WC.lib
+	sed -f tests/cases/views_lef_broken.sed $(VIEWS)/leduc_mrx.lef > $(VIEWS)_bad_lef/leduc_mrx.lef
+	@if VIEWS=$(VIEWS)_bad_arcs LOGS=$(VIEWS)_bad_arcs FLAT=0 $(VIEWS_CHECK) > $(VIEWS)_bad_arcs/check.log 2>&1; then \
+		echo "check_views passed tests/cases/views_arcs_removed.sed"; exit 1; fi
+	grep "^FAIL arcs .*leduc_mrx_func_WC.lib .*in_tdata\[0\] setup" $(VIEWS)_bad_arcs/check.log
+	grep "^FAIL compare .*in_tdata\[0\]" $(VIEWS)_bad_arcs/check.log
+	@if VIEWS=$(VIEWS)_bad_lef LOGS=$(VIEWS)_bad_lef FLAT=0 $(VIEWS_CHECK) > $(VIEWS)_bad_lef/check.log 2>&1; then \
+		echo "check_views passed tests/cases/views_lef_broken.sed"; exit 1; fi
+	grep "^FAIL lef .*missing in_tready" $(VIEWS)_bad_lef/check.log
+	grep "^FAIL lef .*obstruction on M4" $(VIEWS)_bad_lef/check.log
 
 # Any other ORFS target, such as flow-gui_place or flow-clean_place
 flow-%:
@@ -102,10 +136,10 @@ $(PLACED):
 # Floorplan and scan targets on the placed database, and the same check seen
 # to fail on a placement that breaks them
 check-floorplan: $(PLACED)
-	PLACED=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
+	PLACED=$(PLACED) GLOBAL_ONLY=$(GLOBAL_ONLY) openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(PLACED)
-	@if PLACED=$(PLACED) CASE=tests/cases/floorplan_bad.tcl openroad -no_init -exit scripts/check_floorplan.tcl \
+	@if PLACED=$(PLACED) GLOBAL_ONLY=$(GLOBAL_ONLY) CASE=tests/cases/floorplan_bad.tcl openroad -no_init -exit scripts/check_floorplan.tcl \
 		> $(BUILD)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed tests/cases/floorplan_bad.tcl"; exit 1; fi
 	grep FAIL $(BUILD)/check_floorplan_bad.log
@@ -136,7 +170,19 @@ layout-picture: $(RESULTS)/6_final.odb
 	ODB=$(RESULTS)/6_final.odb OUT=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl
 
-ci: bench place early check-floorplan check-floorplan-bad
+# CI: the bench and its mutants beside synthesis and global placement, then
+# the early sign-off and the floorplan check on the globally placed database,
+# where cells are not yet legalised and only the rows are held to the keep-outs
+GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
+
+global-place:
+	$(FLOW) $(CURDIR)/$(GLOBAL_PLACED)
+	@if grep -E "STA-[0-9]+\] ((pin|port|instance|net|clock|cell|lib cell) '.*' not found|no valid objects)" $(LOGS)/1_synth.log; then \
+		echo "a constraint matches nothing"; exit 1; fi
+
+ci:
+	$(MAKE) -j2 bench global-place
+	$(MAKE) early check-floorplan check-floorplan-bad PLACED=$(GLOBAL_PLACED) GLOBAL_ONLY=1
 
 clean:
 	rm -rf $(BUILD)
@@ -252,7 +298,7 @@ FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/leduc_mrx
 OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad scan-shift scan-shift-bad \
 	check-targets check-targets-bad check-crossings check-crossings-bad \
-	clock-tree clock-tree-bad check-floorplan check-floorplan-bad
+	clock-tree clock-tree-bad check-floorplan check-floorplan-bad views-check views-check-bad
 
 .PHONY: signoff
 signoff:

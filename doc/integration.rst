@@ -2,12 +2,14 @@
 LEDUC-MRX integration notes
 ==============================
 
-LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, about 202 x 144 um by the first estimate
-(the size is set from the measured area at RTL freeze and given in the LEF). One copy serves each
-200 GbE port. Its west edge abuts the TCP receive engine and its east edge the DDP layer, and its
-register, test, clock and reset pins are on the south edge. The port behaviour is specified in the
-interface specification (doc/interface.rst), and the design in the specification
-(doc/specification.rst).
+LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 259.3 x 186.4 um in route-2 (the
+LEF gives the exact outline). One copy serves each 200 GbE port. Its west edge abuts the TCP receive
+engine and its east edge the DDP layer, and its register, test, clock and reset pins are on the south
+edge. The port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX
+specification.
+
+route-2 is not signed off. Its open items are listed in the run records, and every figure below names
+the run that gave it.
 
 
 Clocks
@@ -40,10 +42,144 @@ Clocks
 
 None of the ports is on a divided clock. Inside the block each domain has at most 350 ps of insertion
 delay and 80 ps of skew in every mode, measured from its pin, and the neighbours balance their own
-trees to that insertion delay so that the port budgets below hold. The measured insertion per domain
-and mode is given in the run records. Both PLL clocks must run in test mode
-too, because each clock controller takes its decisions on its PLL clock, in shift as well as in
+trees to that insertion delay so that the port budgets below hold. Both PLL clocks must run in test
+mode too, because each clock controller takes its decisions on its PLL clock, in shift as well as in
 capture.
+
+The trees of route-2 at SS, from the clock-tree report on its routed extraction, are given below. The
+arrivals are late ones with the 5% OCV derate, in ps from the clock pin. Each controller's own flops
+(13 on each PLL clock) sit ahead of its gate, at 92 to 94 ps on clk_core and 63 ps on clk_fab in
+every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 10 10 10 10 10
+
+   * - mode
+     - domain
+     - clock
+     - sinks
+     - min
+     - mean
+     - max
+     - skew
+   * - func
+     - core
+     - clk_core
+     - 13,043
+     - 282.8
+     - 310.9
+     - 338.7
+     - 56.0
+   * - func
+     - fabric
+     - clk_fab
+     - 1,132
+     - 206.3
+     - 213.4
+     - 234.2
+     - 27.9
+   * - func
+     - cfg
+     - clk_cfg
+     - 121
+     - 150.4
+     - 155.6
+     - 165.1
+     - 14.6
+   * - shift
+     - core
+     - scan_clk
+     - 13,043
+     - 287.7
+     - 315.8
+     - 343.6
+     - 56.0
+   * - shift
+     - fabric
+     - scan_clk
+     - 1,132
+     - 303.1
+     - 310.2
+     - 331.0
+     - 27.9
+   * - shift
+     - cfg
+     - scan_clk
+     - 121
+     - 240.8
+     - 246.0
+     - 255.5
+     - 14.6
+   * - capture
+     - core
+     - clk_core
+     - 13,043
+     - 282.8
+     - 310.9
+     - 338.7
+     - 56.0
+   * - capture
+     - fabric
+     - clk_fab
+     - 1,132
+     - 206.3
+     - 213.4
+     - 234.2
+     - 27.9
+   * - capture
+     - cfg
+     - scan_clk
+     - 121
+     - 240.8
+     - 246.0
+     - 255.5
+     - 14.6
+
+The report does not measure FF. There the Liberty models of route-2 give the latest clock-tree path
+(rising edge, without derate) of each clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - model
+     - ``clk_core``
+     - ``clk_fab``
+     - ``clk_cfg``
+     - ``scan_clk``
+   * - func, SS
+     - 294.3
+     - 208.4
+     - 146.1
+     - not a clock
+   * - func, FF
+     - 207.8
+     - 141.3
+     - 93.0
+     - not a clock
+   * - shift, SS
+     - 65.0
+     - 45.3
+     - not a clock
+     - 290.1
+   * - shift, FF
+     - 51.3
+     - 33.7
+     - not a clock
+     - 203.1
+   * - capture, SS
+     - 294.3
+     - 208.4
+     - not a clock
+     - 206.9
+   * - capture, FF
+     - 207.8
+     - 141.3
+     - not a clock
+     - 125.9
+
+In shift the PLL clocks reach only the controllers' flops, and scan_clk carries every tree.
 
 
 Resets
@@ -51,9 +187,9 @@ Resets
 
 The three resets, ``rst_core_n``, ``rst_fab_n`` and ``rst_cfg_n``, are asynchronous and active low,
 and each is synchronised in its own domain. Each domain can be reset alone at any time, and the
-outcome at the ports is given in the interface specification, section Where requests meet. The registers
+outcome at the ports is given in the section Where requests meet of LEDUC-MRX interface. The registers
 have synchronous resets, so a reset must be held low with its clock running, for at least the time
-given in the interface specification, section Clocks and resets.
+given in the section Clocks and resets of LEDUC-MRX interface.
 
 At power-up we expect the clocks to start with all three resets low, and the resets to be released in
 any order. After the release of ``rst_core_n`` the block clears every context in 256 clk_core cycles
@@ -139,57 +275,14 @@ any chain, and the SRAM enables are held off while ``scan_en`` is high. The numb
 chain is given in the run records, and the scan shift simulation checks every chain end to end.
 
 
-Hand-off views
-==============
-
-``make handoff`` builds every view from the routed database into build/handoff/. They are made by
-the flow and never committed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 38 46
-
-   * - view
-     - file
-     - notes
-   * - GDS
-     - ``leduc_mrx.gds``
-     - The kit has no layout for ``fakeram_256x64`` and ``fakeregfile_128x64``, so they stay empty
-       cells, to be replaced by the chip's memories.
-   * - LEF
-     - ``leduc_mrx.lef``
-     - Abstract with the pins, the M7 supply straps and the blockages up to M7.
-   * - Liberty
-     - ``leduc_mrx_MODE_ss.lib`` and ``leduc_mrx_MODE_ff.lib`` for MODE func, shift and capture
-     - One timing model per mode and corner (SS for setup, FF for hold), from the routed database
-       with its parasitics. Figures that rest on the typical-only SRAM views are estimates.
-   * - netlist
-     - ``leduc_mrx.v``
-     - The final netlist with the scan chains stitched.
-   * - SPEF
-     - ``leduc_mrx.spef``
-     - Extracted parasitics of the routed block.
-   * - SDC
-     - ``leduc_mrx_MODE.sdc`` for MODE func, shift and capture
-     - The constraints by mode, with the reason for every exception written beside it.
-
-
-Power
-=====
-
-The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to
-them from above. The block's static IR drop stays within 3% per rail, measured from these pins, with
-1.2 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_128x64`` (17.1 mW in all). The
-drop in the chip grid down to the pins adds to ours, so the chip's own budget must allow for it. The
-power and the drop found are given in the run records.
-
-
 Port budgets
 ============
 
 The west and east budgets hold in both directions, because the neighbours abut and balance their
-clocks to ours. The inside budget is the period less the outside budget and the setup uncertainty
-(3% of the period). The minimum outside delay is 0 in every case, so hold is met inside the block.
+clocks to ours. Each outside delay counts from the mean clock arrival at the block's port registers,
+not from the clock pin, at every corner. The inside budget is the period less the outside budget and
+the setup uncertainty (3% of the period). The minimum outside delay is 0 in every case, so hold is met
+inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +324,280 @@ clocks to ours. The inside budget is the period less the outside budget and the 
      - 5 ns
      - 4.7 ns
 
-In the test modes every other port is held to the tester's 5 ns budget. Every output is driven by a
-flip-flop, and every input lands in a flip-flop, so the neighbours see no path through the block. The
-LEF gives the pins' layers and exact positions.
+The constraints drive every input from a BUFx2_ASAP7_75t_R. They load ``in_tready`` and the DDP
+outputs with 4 fF, and the register and scan outputs with 10 fF. In shift every interface runs on
+scan_clk with the tester's 5 ns budget, the resets and ``scan_en`` included, and every output carries
+10 fF. In capture the ingress and DDP ports keep their functional budgets, and the register port runs
+on scan_clk with 5 ns. The scan ports have the tester's budget in shift only. In func and capture
+``scan_en`` is 0, so ``scan_in`` and ``scan_out`` are bounded there as asynchronous pins (section Timing
+exceptions). Every output is driven by a flip-flop, and every input lands in a flip-flop, so
+the neighbours see no path through the block. The LEF gives the pins' layers and exact positions.
+
+
+Timing exceptions
+=================
+
+Every exception of the constraints is listed here with its reason, which also stands beside it in
+the constraint files. The crossings are bounded on the data path alone (``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``), never by clock groups. Each bound is the
+lower of the two periods unless a tighter one is named.
+
+Crossing bounds of every mode
+-----------------------------
+
+While shifting, both ends of every synchroniser run on scan_clk, so the hold checks of the first four
+rows stay in that mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - paths
+     - bound
+     - reason
+   * - into the first stage of the Gray row pointer synchronisers (``*pointer_sync*u_first/D``)
+     - 700 ps
+     - The bits of one pointer value must reach their synchronisers well inside one period of
+       either clock.
+   * - into the first stage of the FIFO's reset notice synchronisers (``*notice_sync_cells*``)
+     - 909 ps
+     - Reset notices between the FIFO's write and read sides.
+   * - into the first stage of the register handshake synchronisers (``*request_sync*``,
+       ``*ack_sync*``)
+     - 1 ns
+     - Request and acknowledge levels between the register port and the core.
+   * - from every synchroniser's first stage to its second stage
+     - 60 ps
+     - The first stage keeps nearly a whole period to resolve. Hold stays checked, since both stages
+       share a clock.
+   * - from ``scan_occ_sel``
+     - 909 ps
+     - The capture domain is static through a test, and the pin reaches each controller's gate enable
+       without a synchroniser.
+
+func
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - exception
+     - reason
+   * - ``scan_mode``, ``scan_en`` and ``scan_clk`` held at 0
+     - Test logic is off and the tester clock is idle.
+   * - both controllers' scan_clk gate enables (``*u_scan_gate*u_icg/ENA``) held at 0
+     - With ``scan_mode`` low the controllers keep their scan_clk leg closed. The PLL leg and the
+       pulse gate are left free, because OpenSTA passes no rising edge through a clock gate whose
+       enable is held at 1.
+   * - 1 ns from the cfg clock to clk_core and back, no hold
+     - Address, data and read data of the register handshake are held stable while the synchronised
+       level that qualifies them is high, so they need only settle within one core period.
+   * - 1 ns from the reset pins, no hold
+     - Each reset pin only reaches its own domain's synchroniser.
+   * - 909 ps from ``scan_in`` and to ``scan_out``, no hold
+     - ``scan_en`` is low, so these pins carry no data, and they are held to the bound of an
+       asynchronous pin into the fastest domain.
+
+shift
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - exception
+     - reason
+   * - ``scan_mode`` held at 1, ``scan_en`` free
+     - Test mode, with the paths from ``scan_en`` to the SE pins timed.
+   * - both controllers' PLL gate enables (``*u_pll_gate*u_icg/ENA``) held at 0
+     - The controllers run on the shift side. ``scan_en`` reaches them only through their
+       synchronisers, so the port alone cannot set them. The scan_clk leg and the pulse gate are left
+       to their enables, because OpenSTA passes no clock through a clock gate whose enable is held at
+       1 and the trees behind them would go untimed.
+   * - each controller's mode synchroniser input (``*u_mode_sync*g_bit[0]*u_first/D``) held at 1
+     - ``scan_en`` is high there throughout shift. Its transitions are timed at the SE pins, and the
+       controllers' response to them is covered by their netlist simulation.
+   * - 1 ns (core) and 909 ps (fabric) from each controller's ``scan_enable`` and ``gate_enable``
+       registers to its scan_clk gates, no hold
+     - The enables move only in the ten PLL cycles after a ``scan_en`` edge, while the tester
+       protocol (section Modes) holds scan_clk low, so the gates' latches are transparent then. The
+       controllers' netlist simulation asserts that neither enable moves while scan_clk is high.
+
+capture
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - exception
+     - reason
+   * - ``scan_mode`` held at 1, ``scan_en`` held at 0
+     - Test mode, capturing.
+   * - both controllers' scan_clk gate enables (``*u_scan_gate*u_icg/ENA``) held at 0
+     - The controllers run on the PLL side. The PLL leg and the pulse gate are left to their enables,
+       because OpenSTA passes no clock through a clock gate whose enable is held at 1. The two pulses
+       are checked by the controllers' netlist simulation, not by timing.
+   * - 1 ns from scan_clk to clk_core and back, no hold
+     - The register handshake data, as in func. The cfg domain runs on scan_clk in this mode.
+   * - 1 ns from the reset pins, no hold
+     - With the synchronisers bypassed the pins reach the PLL domains, so every path from them is
+       bounded as a crossing.
+   * - 909 ps from ``scan_in`` and to ``scan_out``, no hold
+     - ``scan_en`` is 0, so no SI pin takes ``scan_in``, and the tester strobes ``scan_out`` only while
+       shifting. The pins are bounded as in func, as asynchronous pins into the fastest domain.
+
+Only one PLL domain is pulsed in a pattern, so core-to-fabric paths are never launched and captured
+together. The only such paths are the FIFO's crossings, already bounded above with no hold check, so
+nothing more is removed in capture.
+
+
+Power
+=====
+
+The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
+from above. Sign-off run signoff-1 on route-2 gives 123.05 mW at the typical corner, with 1.2 mW for
+each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_128x64`` (17.1 mW in all).
+
+Static IR drop in signoff-1, with ideal supplies on the 24 M7 pin shapes of each rail, is 7.69 mV on
+VDD (1.10%) and 9.07 mV on VSS (1.30%). The drop in the chip grid down to these pins adds to ours, so of
+a 3% budget per rail the block takes 1.10% on VDD and 1.30% on VSS. The chip grid from the bumps to
+the block's M7 pins must therefore stay within 1.90% (13.3 mV) on VDD and 1.70% (11.9 mV) on VSS.
+The block's own sign-off limit is the whole 3% at its pins, so a later run that drops more takes a
+larger share.
+
+
+Estimates
+=========
+
+The kit's views of ``fakeram_256x64`` and ``fakeregfile_128x64`` are typical only (0.7 V, 25 C), and
+the flow reads them at every corner with a 10% derate each way. The following figures rest on them and
+are estimates:
+
+* The timing of every path into or out of an SRAM, at every corner and in every mode.
+* The arrival at the SRAM clock pins, which load the core and fabric trees with the typical pin
+  capacitance, and with it the trees' insertion and skew above.
+* The block's power and the IR drop, where the macros count with the fixed 1.2 mW and 1.5 mW.
+
+Every input lands in a flip-flop and every output leaves one, so the port arcs of the Liberty models
+rest on the SRAM views only through the clock trees.
+
+
+Hand-off views
+==============
+
+``make views`` runs the flow to the final database and builds every view from it into build/views/.
+``make views-only RESULTS=...`` builds them from a final database that exists, and ``make
+views-check`` reads each back. The views are made by the flow and never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - view
+     - file
+     - notes
+   * - GDS
+     - ``leduc_mrx.gds``
+     - The kit has no layout for ``fakeram_256x64`` and ``fakeregfile_128x64``, so they stay empty
+       cells, to be replaced by the chip's memories.
+   * - LEF
+     - ``leduc_mrx.lef``
+     - Abstract with the signal pins on their layers (M4 and M5), ``VDD`` and ``VSS`` on the M7
+       straps, and obstructions over the whole block on M1 to M7.
+   * - Liberty
+     - ``leduc_mrx_MODE_WC.lib`` and ``leduc_mrx_MODE_BC.lib`` for MODE func, shift and capture
+     - One timing model per mode and corner, WC at SS for setup and BC at FF for hold, each written
+       in an openroad session of its own from the routed database and its extraction.
+   * - netlist
+     - ``leduc_mrx.v``
+     - The final netlist with the scan chains stitched.
+   * - SPEF
+     - ``leduc_mrx_WC.spef`` and ``leduc_mrx_BC.spef``
+     - Extracted parasitics of the routed block. ASAP7 has one extraction rule set, so the two are
+       identical.
+   * - SDC
+     - ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``
+     - The constraints by mode, with clocks.tcl, ports.tcl and crossings.tcl that they source from
+       the folder above, and the reason for every exception beside it.
+
+ports.tcl takes ``at_mean_arrival`` from the sign-off tool's sdc.tcl, so the constraints are read
+where that tool is installed. The Liberty models already hold the budgets.
+
+The models are written without the constraints' driving cells, because the neighbours' own drivers
+count again at the top. They also leave out the OCV derates (5% on cells and nets, 10% on the SRAMs),
+since write_timing_model does not apply set_timing_derate. Against flat timing of the same paths in
+route-2 (the functional mode, the same corner, the same constraints without driving cells), the
+models are optimistic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 15 15
+
+   * - pin
+     - arc
+     - SS model
+     - SS flat
+     - FF model
+     - FF flat
+   * - ``in_tdata[0]``
+     - setup
+     - -77.4
+     - -57.8
+     - -90.9
+     - -78.9
+   * - ``in_tdata[0]``
+     - hold
+     - 130.4
+     - 149.7
+     - 118.5
+     - 131.1
+   * - ``in_tready``
+     - clock to output
+     - 456.1
+     - 409.3 to 495.4
+     - 280.0
+     - 255.3 to 301.5
+   * - ``ddp_tready``
+     - setup
+     - 192.5
+     - 218.3
+     - 80.3
+     - 94.7
+   * - ``ddp_tready``
+     - hold
+     - 48.5
+     - 64.0
+     - 48.2
+     - 57.8
+   * - ``ddp_tdata[0]``
+     - clock to output
+     - 316.2
+     - 268.1 to 323.9
+     - 184.0
+     - 159.4 to 189.5
+   * - ``cfg_wdata[0]``
+     - setup
+     - 30.0
+     - 43.0
+     - -4.2
+     - 2.7
+   * - ``cfg_wdata[0]``
+     - hold
+     - 22.0
+     - 33.9
+     - 24.8
+     - 31.9
+   * - ``cfg_rdata[0]``
+     - clock to output
+     - 289.4
+     - 238.0 to 287.8
+     - 157.4
+     - 135.3 to 157.8
+
+Times are in ps from the block's pins. A model has one clock-to-output arc at each corner, shown
+against the earliest and the latest flat arrival. The setup and hold arcs are 7 to 26 ps short of the
+flat figures, and the clock-to-output arcs lie up to 39 ps below the latest and up to 51 ps above the
+earliest arrival. Until the models carry the derates, the top must be timed across the block flat,
+with its netlist and SPEF, or add these differences as margin to the models' arcs.

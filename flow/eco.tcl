@@ -79,7 +79,11 @@ foreach inst [$::eco_block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Setup first, then hold with the same margin as the flow's other passes.
+# Slew and capacitance first, with the flow's margins, since routed wires
+# on small drivers were what broke the slew limit in signoff-1 (slew-1)
+repair_design -slew_margin [eco_env SLEW_MARGIN 20] -cap_margin [eco_env CAP_MARGIN 10] -verbose
+
+# Setup, then hold with the same margin as the flow's other passes.
 # Buffers are not removed, so that no net loses a driver it was routed to.
 repair_timing -setup -setup_margin [eco_env SETUP_SLACK_MARGIN 0] \
   -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose

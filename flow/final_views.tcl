@@ -20,7 +20,6 @@ read_spef $::env(SPEF)
 
 # The model would count the constraints' driving cells into every arc, and
 # the neighbour's own drivers count again at the top, so they are left out.
-rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -29,7 +28,7 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name leduc_mrx_${mode}_$corner -cell_name leduc_mrx $views/leduc_mrx_${mode}_$corner.lib
 puts "views: leduc_mrx_${mode}_$corner.lib"
 
-if {[info exists ::env(VIEW_LEF)]} {
+if {$mode eq "func" && $corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $views/leduc_mrx.lef
   puts "views: leduc_mrx.lef"
 }

@@ -133,25 +133,44 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend zones [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-set intruders 0
-foreach inst $cells {
-  set box [$inst getBBox]
-  set cx0 [um [$box xMin]]
-  set cy0 [um [$box yMin]]
-  set cx1 [um [$box xMax]]
-  set cy1 [um [$box yMax]]
+proc overlaps {box zone} {
+  lassign $zone zx0 zy0 zx1 zy1
+  return [expr {[um [$box xMin]] < $zx1 - 0.001 && $zx0 < [um [$box xMax]] - 0.001 &&
+                [um [$box yMin]] < $zy1 - 0.001 && $zy0 < [um [$box yMax]] - 0.001}]
+}
+
+# Rows: none may reach into a keep-out, at any stage
+set row_intruders 0
+foreach row [$block getRows] {
   foreach zone $zones {
-    lassign $zone zx0 zy0 zx1 zy1
-    if {$cx0 < $zx1 - 0.001 && $zx0 < $cx1 - 0.001 && $cy0 < $zy1 - 0.001 && $zy0 < $cy1 - 0.001} {
-      incr intruders
-      if {$intruders <= 5} {
-        puts "  [$inst getName] at [format %.2f,%.2f $cx0 $cy0] lies in a keep-out"
-      }
+    if {[overlaps [$row getBBox] $zone]} {
+      incr row_intruders
       break
     }
   }
 }
-result [expr {$intruders == 0}] keep_outs "$intruders cells in macro halos or narrow channels, [llength [$block getBlockages]] channel blockages"
+result [expr {$row_intruders == 0}] keep_out_rows "$row_intruders rows reach into macro halos or narrow channels"
+
+# Cells: judged once they are legalised, since global placement may leave
+# some across a halo's edge for the legaliser to move
+if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
+  puts "keep_outs: cells not judged on a globally placed database"
+} else {
+  set intruders 0
+  foreach inst $cells {
+    foreach zone $zones {
+      if {[overlaps [$inst getBBox] $zone]} {
+        incr intruders
+        if {$intruders <= 5} {
+          set box [$inst getBBox]
+          puts "  [$inst getName] at [format %.2f,%.2f [um [$box xMin]] [um [$box yMin]]] lies in a keep-out"
+        }
+        break
+      }
+    }
+  }
+  result [expr {$intruders == 0}] keep_outs "$intruders cells in macro halos or narrow channels, [llength [$block getBlockages]] channel blockages"
+}
 
 # Pin sides: ingress west, DDP port east, everything else south
 set die [$block getDieArea]
