@@ -290,6 +290,13 @@ occ-final-bad:
 		echo "controllers of the routed database passed tests/cases/occ_final_gate_open.sed"; exit 1; fi
 	grep -m 4 "^ERROR.*core: capture: " $(CHECKS)/occ_final_bad.log
 
+# The rtl check on the length parser synthesised alone with the block's
+# settings, the smallest case of its unexplained differences (rtl-2)
+rtl-parser-case:
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/tests/rtlcheck/config.mk \
+		WORK_HOME=$(CURDIR)/build/rtlcheck/case NUM_CORES=2 synth
+	signoff run tests/rtlcheck/parser.toml --only rtl --out build/rtlcheck/case/signoff
+
 # Everything from a clean checkout: the flow to GDS and the hand-off views,
 # the sign-off command, and our own checks on the final database. Every check
 # runs even when an earlier one fails, and the target fails at the end if any
