@@ -71,9 +71,11 @@ proc delay_at_pins {pattern margin} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    # Cells and nets numbered apart, since a net named like an instance
+    # breaks the SPEF (route-3: nine hold_delay nets read as pins)
     for {set count 0} {$count < 8 && [get_property $pin slack_min] < $margin} {incr count} {
       insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $delay_cell \
-        -location $location -buffer_name hold_delay -net_name hold_delay
+        -location $location -buffer_name hold_delay -net_name hold_delay_net
       incr added
     }
     puts "modes_hold: $name [format %.2f [get_property $pin slack_min]] ps after $count delay cells"
