@@ -57,6 +57,7 @@ route: cts
 # Routed database, GDS, netlist and constraints, with a SPEF for each corner
 final gds: route
 	$(FLOW) finish
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/unique_names.tcl RUN_LOG_NAME_STEM=6_2_unique_names
 
 # Hand-off views: GDS, LEF abstract, a Liberty model for each mode and
 # corner, netlist, SPEF, and the constraints with their reasons. views-only

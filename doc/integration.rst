@@ -2,13 +2,13 @@
 LEDUC-MRX integration notes
 ==============================
 
-LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 259.3 x 186.4 um in route-2 (the
+LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 261.50 x 188.02 um in route-3 (the
 LEF gives the exact outline). One copy serves each 200 GbE port. Its west edge abuts the TCP receive
 engine and its east edge the DDP layer, and its register, test, clock and reset pins are on the south
 edge. The port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX
 specification.
 
-route-2 is not signed off. Its open items are listed in the run records, and every figure below names
+route-3 is not signed off. Its open items are listed in the run records, and every figure below names
 the run that gave it.
 
 
@@ -46,10 +46,10 @@ trees to that insertion delay so that the port budgets below hold. Both PLL cloc
 mode too, because each clock controller takes its decisions on its PLL clock, in shift as well as in
 capture.
 
-The trees of route-2 at SS, from the clock-tree report on its routed extraction, are given below. The
+The trees of route-3 at SS, from the clock-tree report on its routed extraction, are given below. The
 arrivals are late ones with the 5% OCV derate, in ps from the clock pin. Each controller's own flops
-(13 on each PLL clock) sit ahead of its gate, at 92 to 94 ps on clk_core and 63 ps on clk_fab in
-every mode.
+(13 on each PLL clock) sit ahead of its gate, at 100.1 to 100.5 ps on clk_core and 63.7 to 65.2 ps on
+clk_fab in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -66,75 +66,75 @@ every mode.
    * - func
      - core
      - clk_core
-     - 13,043
-     - 282.8
-     - 310.9
-     - 338.7
-     - 56.0
+     - 13,042
+     - 298.2
+     - 322.6
+     - 349.8
+     - 51.6
    * - func
      - fabric
      - clk_fab
      - 1,132
-     - 206.3
-     - 213.4
-     - 234.2
-     - 27.9
+     - 185.4
+     - 222.9
+     - 242.7
+     - 57.3
    * - func
      - cfg
      - clk_cfg
      - 121
-     - 150.4
-     - 155.6
-     - 165.1
-     - 14.6
+     - 194.0
+     - 199.7
+     - 202.4
+     - 8.4
    * - shift
      - core
      - scan_clk
-     - 13,043
-     - 287.7
-     - 315.8
-     - 343.6
-     - 56.0
+     - 13,042
+     - 279.7
+     - 304.0
+     - 331.3
+     - 51.6
    * - shift
      - fabric
      - scan_clk
      - 1,132
-     - 303.1
-     - 310.2
-     - 331.0
-     - 27.9
+     - 263.2
+     - 300.8
+     - 320.6
+     - 57.3
    * - shift
      - cfg
      - scan_clk
      - 121
-     - 240.8
-     - 246.0
-     - 255.5
-     - 14.6
+     - 277.0
+     - 282.6
+     - 285.4
+     - 8.4
    * - capture
      - core
      - clk_core
-     - 13,043
-     - 282.8
-     - 310.9
-     - 338.7
-     - 56.0
+     - 13,042
+     - 298.2
+     - 322.6
+     - 349.8
+     - 51.6
    * - capture
      - fabric
      - clk_fab
      - 1,132
-     - 206.3
-     - 213.4
-     - 234.2
-     - 27.9
+     - 185.4
+     - 222.9
+     - 242.7
+     - 57.3
    * - capture
      - cfg
      - scan_clk
      - 121
-     - 240.8
-     - 246.0
-     - 255.5
-     - 14.6
+     - 277.0
+     - 282.6
+     - 285.4
+     - 8.4
 
 The report does not measure FF. There the Liberty models of route-2 give the latest clock-tree path
 (rising edge, without derate) of each clock pin:
@@ -457,13 +457,13 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
-from above. Sign-off run signoff-1 on route-2 gives 123.05 mW at the typical corner, with 1.2 mW for
-each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_128x64`` (17.1 mW in all).
+from above. Sign-off run signoff-2 on route-3 gives 122.74 mW at the typical corner, 68.7 mW of it in
+the macros by their Liberty views (an estimate, see below).
 
-Static IR drop in signoff-1, with ideal supplies on the 24 M7 pin shapes of each rail, is 7.69 mV on
-VDD (1.10%) and 9.07 mV on VSS (1.30%). The drop in the chip grid down to these pins adds to ours, so of
-a 3% budget per rail the block takes 1.10% on VDD and 1.30% on VSS. The chip grid from the bumps to
-the block's M7 pins must therefore stay within 1.90% (13.3 mV) on VDD and 1.70% (11.9 mV) on VSS.
+Static IR drop in signoff-2, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.81 mV on
+VDD (1.40%) and 9.92 mV on VSS (1.42%). The drop in the chip grid down to these pins adds to ours, so of
+a 3% budget per rail the block takes 1.40% on VDD and 1.42% on VSS. The chip grid from the bumps to
+the block's M7 pins must therefore stay within 1.60% (11.2 mV) on VDD and 1.58% (11.1 mV) on VSS.
 The block's own sign-off limit is the whole 3% at its pins, so a later run that drops more takes a
 larger share.
 
@@ -528,7 +528,7 @@ where that tool is installed. The Liberty models already hold the budgets.
 The models are written without the constraints' driving cells, because the neighbours' own drivers
 count again at the top. They also leave out the OCV derates (5% on cells and nets, 10% on the SRAMs),
 since write_timing_model does not apply set_timing_derate. Against flat timing of the same paths in
-route-2 (the functional mode, the same corner, the same constraints without driving cells), the
+route-3 (the functional mode, the same corner, the same constraints without driving cells), the
 models are optimistic:
 
 .. list-table::
@@ -543,61 +543,61 @@ models are optimistic:
      - FF flat
    * - ``in_tdata[0]``
      - setup
-     - -77.4
-     - -57.8
-     - -90.9
-     - -78.9
+     - -83.4
+     - -62.2
+     - -92.3
+     - -79.5
    * - ``in_tdata[0]``
      - hold
-     - 130.4
-     - 149.7
-     - 118.5
-     - 131.1
+     - 134.4
+     - 155.4
+     - 119.2
+     - 132.4
    * - ``in_tready``
      - clock to output
-     - 456.1
-     - 409.3 to 495.4
-     - 280.0
-     - 255.3 to 301.5
+     - 440.9
+     - 398.2 to 482.7
+     - 274.3
+     - 250.6 to 297.1
    * - ``ddp_tready``
      - setup
-     - 192.5
-     - 218.3
-     - 80.3
-     - 94.7
+     - 162.6
+     - 187.3
+     - 51.9
+     - 65.7
    * - ``ddp_tready``
      - hold
-     - 48.5
-     - 64.0
-     - 48.2
-     - 57.8
+     - 62.1
+     - 78.8
+     - 60.4
+     - 70.1
    * - ``ddp_tdata[0]``
      - clock to output
-     - 316.2
-     - 268.1 to 323.9
-     - 184.0
-     - 159.4 to 189.5
+     - 329.5
+     - 277.9 to 335.2
+     - 193.2
+     - 167.0 to 198.0
    * - ``cfg_wdata[0]``
      - setup
-     - 30.0
-     - 43.0
-     - -4.2
-     - 2.7
+     - -4.1
+     - 11.4
+     - -20.4
+     - -12.3
    * - ``cfg_wdata[0]``
      - hold
-     - 22.0
-     - 33.9
-     - 24.8
-     - 31.9
+     - 55.6
+     - 70.1
+     - 41.5
+     - 49.9
    * - ``cfg_rdata[0]``
      - clock to output
-     - 289.4
-     - 238.0 to 287.8
-     - 157.4
-     - 135.3 to 157.8
+     - 441.4
+     - 349.7 to 440.9
+     - 226.6
+     - 189.5 to 227.5
 
 Times are in ps from the block's pins. A model has one clock-to-output arc at each corner, shown
-against the earliest and the latest flat arrival. The setup and hold arcs are 7 to 26 ps short of the
-flat figures, and the clock-to-output arcs lie up to 39 ps below the latest and up to 51 ps above the
-earliest arrival. Until the models carry the derates, the top must be timed across the block flat,
+against the earliest and the latest flat arrival. The setup and hold arcs are 8 to 21 ps short of the
+flat figures, and the clock-to-output arcs lie up to 42 ps below the latest and up to 92 ps above the
+earliest arrival (``cfg_rdata[0]`` at SS). Until the models carry the derates, the top must be timed across the block flat,
 with its netlist and SPEF, or add these differences as margin to the models' arcs.

@@ -82,19 +82,9 @@ scheme = "synchroniser"
 from = ["*core_active", "*core_echo", "*fab_active", "*fab_echo"]
 reason = "Reset notice and echo levels between the FIFO's write and read sides."
 
-# Chain ends in capture. The tester strobes scan_out only while shifting, on
-# scan_clk, so the value that a capture pulse leaves in a chain's last flop is
-# first read a whole scan_clk period after shifting starts. The chains' last
-# flops are chosen by location at each run, so the entry names the pins.
 # The controllers' own scan_en synchronisers act only in shift mode, which
-# the crossing search leaves out, so they need no entry.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-modes = ["capture"]
-reason = "In capture the chain outputs are not observed. They are strobed by the tester only in shift mode, on scan_clk, at least one scan_clk period after the capture pulses."
-
+# the crossing search leaves out, so they need no entry. In capture the scan
+# ports are bounded as asynchronous pins, as in function.
 [[crossing]]
 scheme = "static"
 from = ["scan_occ_sel"]
