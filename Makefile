@@ -12,7 +12,10 @@ PLACED := $(RESULTS)/3_place.odb
 # and DFFHQx4 and DFFLQx4, which have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
-FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile \
+# -j1: the flow's own Makefile is serial (2_floorplan.sdc has no rule of its
+# own and fails when a parallel make reaches it before 2_1_floorplan.odb), and
+# under `make -jN` a sub-make would otherwise share the jobserver
+FLOW := $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD) \
 	NUM_CORES=$(NUM_CORES) \
