@@ -57,10 +57,56 @@ $(HOLD_DONE): $(RESULTS)/4_1_cts.odb flow/modes_hold.tcl constraints/shift.sdc c
 route: cts
 	$(FLOW) route
 
-# Routed database, GDS, netlist and constraints, with a SPEF for each corner
+# Routed database, GDS, netlist and constraints, with a SPEF for each corner,
+# then the ECO on it (6_2_pre_eco.odb keeps the database before the ECO)
 final gds: route
 	$(FLOW) finish
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/unique_names.tcl RUN_LOG_NAME_STEM=6_2_unique_names
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_2_pre_eco.odb
+	cp $(RESULTS)/6_final_WC.spef $(RESULTS)/6_2_pre_eco.spef
+	$(MAKE) eco
+
+# ECO by flavor swaps on the routed database (flow/eco_vt.tcl): no wire
+# changes. One session a mode and a corner finds the swaps, each after the
+# swaps of those before it; the swaps are applied, the netlist, DEF,
+# extraction and GDS written again, and every mode and corner verified, nine
+# sessions side by side at one thread each (pinned). The corners share one
+# extraction, as signoff's SS, TT and FF do here. A miss that no swap can
+# mend is printed and left to signoff.
+ECO_DONE := $(RESULTS)/6_3_eco.done
+ECO_SWAPS := $(RESULTS)/6_3_eco_swaps.txt
+ECO_FIND_ORDER := func:SS func:TT func:FF capture:SS capture:TT capture:FF shift:SS shift:TT shift:FF
+ECO_SESSION = ECO_SWAPS=$(CURDIR)/$(ECO_SWAPS) ECO_CONSTRAINTS=$(CURDIR)/constraints \
+	openroad -no_init -threads 1 -exit flow/eco_vt.tcl
+
+.PHONY: eco eco-find eco-verify
+eco: $(ECO_DONE)
+
+$(ECO_DONE): $(RESULTS)/6_2_pre_eco.odb flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc \
+		constraints/capture.sdc constraints/clocks.tcl constraints/ports.tcl constraints/crossings.tcl
+	$(MAKE) eco-find
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_3_eco_apply ECO_STEP=apply \
+		ECO_SWAPS=$(CURDIR)/$(ECO_SWAPS) ECO_DB=$(CURDIR)/$(RESULTS)/6_2_pre_eco.odb ECO_RESULTS=$(CURDIR)/$(RESULTS)
+	$(FLOW) do-gds
+	$(MAKE) eco-verify || echo "eco: misses remain after the swaps (above), left to signoff"
+	touch $@
+
+eco-find:
+	rm -f $(ECO_SWAPS)
+	echo "# instance old_master new_master reason: written by flow/eco_vt.tcl" > $(ECO_SWAPS)
+	for pair in $(ECO_FIND_ORDER); do \
+		mode=$${pair%:*}; corner=$${pair#*:}; \
+		ECO_STEP=find ECO_MODE=$$mode ECO_CORNER=$$corner ECO_DB=$(RESULTS)/6_2_pre_eco.odb \
+		ECO_SPEF=$(RESULTS)/6_2_pre_eco.spef $(ECO_SESSION) > $(LOGS)/6_3_eco_find_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/6_3_eco_find_$${mode}_$$corner.log; exit 1; }; \
+		grep "^eco:" $(LOGS)/6_3_eco_find_$${mode}_$$corner.log; \
+	done
+
+eco-verify:
+	echo $(ECO_FIND_ORDER) | tr ' ' '\n' | xargs -P 9 -I{} sh -c 'pair={}; mode=$${pair%:*}; corner=$${pair#*:}; \
+		ECO_STEP=verify ECO_MODE=$$mode ECO_CORNER=$$corner ECO_DB=$(RESULTS)/6_final.odb \
+		ECO_SPEF=$(RESULTS)/6_final_WC.spef $(ECO_SESSION) > $(LOGS)/6_3_eco_verify_$${mode}_$$corner.log 2>&1'; \
+	status=$$?; grep -h "^eco verify:" $(LOGS)/6_3_eco_verify_*.log; exit $$status
 
 # Hand-off views: GDS, LEF abstract, a Liberty model for each mode and
 # corner, netlist, SPEF, and the constraints with their reasons. views-only

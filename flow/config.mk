@@ -95,7 +95,8 @@ export CTS_CLUSTER_DIAMETER = 40
 # won at global route: on route-2's 200 worst routed endpoints, slack fell by
 # 13 ps at the median, 23.5 ps at the 90th percentile and 47 ps at most from
 # the global-route estimate to the extraction (drift-1). Placement, the tree
-# and global route repair to 25 ps, and the ECO stage takes the tail.
+# and global route repair to 25 ps, and the ECO stage (flow/eco_vt.tcl, run
+# by make after the final stage) takes the tail by flavor swaps.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 25
 # The flow clears its own variables outside their stages, so the repair at
@@ -120,13 +121,6 @@ export ROUTE_ADJUST_M2 = 0.5
 export ROUTE_ADJUST_M3 = 0.3
 export ROUTE_ADJUST_UPPER = 0.2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-
-# ECO on the routed database (flow/eco.tcl): setup and hold repair with
-# extracted parasitics and incremental routing, as a hook of the final stage.
-# Off unless ECO = 1 while its first run (eco-1) has not been signed off.
-ifeq ($(ECO),1)
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-endif
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl
