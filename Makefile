@@ -347,6 +347,46 @@ rtl-parser-case:
 		WORK_HOME=$(CURDIR)/build/rtlcheck/case NUM_CORES=2 synth
 	signoff run tests/rtlcheck/parser.toml --only rtl --out build/rtlcheck/case/signoff
 
+.PHONY: rtl-parser-cosim rtl-parser-cosim-bad rtl-constant-case
+
+# Random co-simulation of that netlist against the parser's RTL from reset,
+# our own check in place of the rtl check on the parser, and the same run seen
+# to fail on a netlist with one register loaded inverted
+PARSER_CASE := build/rtlcheck/case
+PARSER_NETLIST := $(PARSER_CASE)/results/asap7/parser/base/1_2_yosys.v
+
+$(PARSER_NETLIST): rtl/leduc_mrx_pkg.sv rtl/leduc_mrx_length_parser.sv tests/rtlcheck/config.mk tests/rtlcheck/parser.sdc
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/tests/rtlcheck/config.mk \
+		WORK_HOME=$(CURDIR)/$(PARSER_CASE) NUM_CORES=2 synth
+
+rtl-parser-cosim: $(PARSER_NETLIST)
+	NETLIST=$(PARSER_NETLIST) tests/rtlcheck/parser_cosim.sh
+
+rtl-parser-cosim-bad: $(PARSER_NETLIST)
+	@mkdir -p build/rtlcheck
+	@if NETLIST=$(PARSER_NETLIST) COSIM_BUILD=build/rtlcheck/cosim_parser_bad SEEDS=1 CYCLES=200000 \
+		CASE=tests/cases/parser_netlist_flop_flipped.sed tests/rtlcheck/parser_cosim.sh \
+		> build/rtlcheck/cosim_parser_bad.log 2>&1; then \
+		echo "parser co-simulation passed tests/cases/parser_netlist_flop_flipped.sed"; exit 1; fi
+	grep -m 4 "^MISMATCH" build/rtlcheck/cosim_parser_bad.log
+	grep "^PARSER COSIM FAIL" build/rtlcheck/cosim_parser_bad.log
+
+# The constant entry case passes only if the rtl check reports its false difference at found and the co-simulation shows none.
+CONSTANT_CASE := build/rtlcheck/constant_entry
+CONSTANT_NETLIST := $(CONSTANT_CASE)/results/asap7/constant_entry/base/1_2_yosys.v
+
+rtl-constant-case:
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/tests/rtlcheck/constant_entry.mk \
+		WORK_HOME=$(CURDIR)/$(CONSTANT_CASE) NUM_CORES=2 synth
+	signoff run tests/rtlcheck/constant_entry.toml --only rtl --out $(CONSTANT_CASE)/signoff \
+		> $(CONSTANT_CASE)/signoff.log 2>&1 || true
+	cat $(CONSTANT_CASE)/signoff.log
+	tests/rtlcheck/constant_entry_sim.sh $(CONSTANT_NETLIST) $(CONSTANT_CASE)/sim > $(CONSTANT_CASE)/sim.log 2>&1 \
+		|| { cat $(CONSTANT_CASE)/sim.log; exit 1; }
+	cat $(CONSTANT_CASE)/sim.log
+	grep -E "registers' next states differ from the RTL: (.*, )?found(,|$$)" $(CONSTANT_CASE)/signoff.log
+	grep -E "^compared [1-9][0-9]* cycles, .* 0 mismatches$$" $(CONSTANT_CASE)/sim.log
+
 # Everything from a clean checkout: the flow to GDS and the hand-off views,
 # the sign-off command, and our own checks on the final database. Every check
 # runs even when an earlier one fails, and the target fails at the end if any
