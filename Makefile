@@ -79,7 +79,7 @@ ECO_FIND_ORDER := func:SS func:TT func:FF capture:SS capture:TT capture:FF shift
 ECO_SESSION = ECO_SWAPS=$(CURDIR)/$(ECO_SWAPS) ECO_CONSTRAINTS=$(CURDIR)/constraints \
 	openroad -no_init -threads 1 -exit flow/eco_vt.tcl
 
-.PHONY: eco eco-find eco-verify
+.PHONY: eco eco-find eco-verify eco-route
 eco: $(ECO_DONE)
 
 $(ECO_DONE): $(RESULTS)/6_2_pre_eco.odb flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc \
@@ -101,6 +101,16 @@ eco-find:
 			|| { tail -20 $(LOGS)/6_3_eco_find_$${mode}_$$corner.log; exit 1; }; \
 		grep "^eco:" $(LOGS)/6_3_eco_find_$${mode}_$$corner.log; \
 	done
+
+# A capacitance miss at FF that no swap mends: its net split by a buffer and
+# routed again (flow/eco_route.tcl), at the cost of a detailed route over the
+# whole die. Not yet part of make final, since no sign-off run has read its
+# result (eco-route-1).
+eco-route:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_4_eco_route ECO_RESULTS=$(CURDIR)/$(RESULTS) \
+		ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final_BC.spef ECO_CONSTRAINTS=$(CURDIR)/constraints
+	$(FLOW) do-gds
+	$(MAKE) eco-verify
 
 eco-verify:
 	echo $(ECO_FIND_ORDER) | tr ' ' '\n' | xargs -P 9 -I{} sh -c 'pair={}; mode=$${pair%:*}; corner=$${pair#*:}; \

@@ -10,7 +10,7 @@ leduc_mrx,die_area_um2,49167.8
 leduc_mrx,die_aspect,1.39078
 leduc_mrx,excepted_endpoints,5389
 leduc_mrx,exceptions,31
-leduc_mrx,hold_slack_ns,-0.007009
+leduc_mrx,hold_slack_ns,0.001362
 leduc_mrx,max_delays_ns,2.669
 leduc_mrx,period_ns,1
 leduc_mrx,power_mw,122.741

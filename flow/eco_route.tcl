@@ -1,0 +1,121 @@
+# ECO for capacitance misses that no flavor swap mends: split the net
+#
+# A buffer of ECO_BUFFER takes the loads farther from the driver than the
+# median, placed at their centre. Only the buffer is legalised (every other
+# cell is locked meanwhile), the incremental global router routes the two
+# nets again and destroys their old wires (wires-1), and detailed routing
+# then routes them. Its first pass still walks the whole die.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set results $::env(ECO_RESULTS)
+set process [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "FF"}]
+set buffer_cell [expr {[info exists ::env(ECO_BUFFER)] ? $::env(ECO_BUFFER) : "BUFx2_ASAP7_75t_R"}]
+
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,RVT,SLVT}_${process}_nldm_*.lib*]] {
+  read_liberty $file
+}
+read_liberty $library_dir/fakeram_256x64.lib
+read_liberty $library_dir/fakeregfile_128x64.lib
+
+read_db $results/6_final.odb
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_CONSTRAINTS)/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Misses from the plain report (the -violators form leaves some out)
+set text [sta::redirect_string_begin]
+report_check_types -max_capacitance -max_count 1000
+set text [sta::redirect_string_end]
+set misses {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+    lappend misses $pin
+    puts "eco route: $pin $value fF over $limit fF at $process"
+  }
+}
+if {[llength $misses] == 0} {
+  puts "eco route: no capacitance miss at $process, nothing to do"
+  exit
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+global_route -start_incremental
+
+# Split each net at the median distance from its driver
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set index 0
+foreach driver_name $misses {
+  set driver [get_pins $driver_name]
+  set net [get_nets -of_objects $driver]
+  set driver_box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads [list [get_full_name $load] $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  set loads [lsort -integer -index 3 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach load $far {
+    lappend pins [lindex $load 0]
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set x [expr {$sum_x / [llength $far] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {$sum_y / [llength $far] / double([$block getDbUnitsPerMicron])}]
+  insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $pins \
+    -location [list $x $y] -buffer_name eco_cap_buffer_$index -net_name eco_cap_net_$index
+  puts "eco route: $driver_name split, [llength $pins] of [llength $loads] loads behind a $buffer_cell at ($x, $y) um"
+  incr index
+}
+
+# Legalise the buffers alone (insert_buffer appends a number to their names)
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/6_4_eco_route_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco route: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Database, DEF, netlist and extraction, as the swap step writes them
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+foreach corner $::env(CORNERS) {
+  file copy -force $results/6_final.spef $results/6_final_$corner.spef
+}
