@@ -71,8 +71,9 @@ final gds: route
 # swaps of those before it; the swaps are applied, the netlist, DEF,
 # extraction and GDS written again, and every mode and corner verified, nine
 # sessions side by side at one thread each (pinned). The corners share one
-# extraction, as signoff's SS, TT and FF do here. A miss that no swap can
-# mend is printed and left to signoff.
+# extraction, as signoff's SS, TT and FF do here. A capacitance miss at FF
+# that no swap mends is then split by eco-route; any miss left is printed
+# and left to signoff.
 ECO_DONE := $(RESULTS)/6_3_eco.done
 ECO_SWAPS := $(RESULTS)/6_3_eco_swaps.txt
 ECO_FIND_ORDER := func:SS func:TT func:FF capture:SS capture:TT capture:FF shift:SS shift:TT shift:FF
@@ -82,13 +83,12 @@ ECO_SESSION = ECO_SWAPS=$(CURDIR)/$(ECO_SWAPS) ECO_CONSTRAINTS=$(CURDIR)/constra
 .PHONY: eco eco-find eco-verify eco-route
 eco: $(ECO_DONE)
 
-$(ECO_DONE): $(RESULTS)/6_2_pre_eco.odb flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc \
+$(ECO_DONE): $(RESULTS)/6_2_pre_eco.odb flow/eco_vt.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc \
 		constraints/capture.sdc constraints/clocks.tcl constraints/ports.tcl constraints/crossings.tcl
 	$(MAKE) eco-find
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_3_eco_apply ECO_STEP=apply \
 		ECO_SWAPS=$(CURDIR)/$(ECO_SWAPS) ECO_DB=$(CURDIR)/$(RESULTS)/6_2_pre_eco.odb ECO_RESULTS=$(CURDIR)/$(RESULTS)
-	$(FLOW) do-gds
-	$(MAKE) eco-verify || echo "eco: misses remain after the swaps (above), left to signoff"
+	$(MAKE) eco-route
 	touch $@
 
 eco-find:
@@ -104,13 +104,13 @@ eco-find:
 
 # A capacitance miss at FF that no swap mends: its net split by a buffer and
 # routed again (flow/eco_route.tcl), at the cost of a detailed route over the
-# whole die. Not yet part of make final, since no sign-off run has read its
-# result (eco-route-1).
+# whole die (42 min and 46 GB at 14 threads in eco-route-1). It does nothing
+# when there is no such miss.
 eco-route:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_4_eco_route ECO_RESULTS=$(CURDIR)/$(RESULTS) \
 		ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final_BC.spef ECO_CONSTRAINTS=$(CURDIR)/constraints
 	$(FLOW) do-gds
-	$(MAKE) eco-verify
+	$(MAKE) eco-verify || echo "eco: misses remain (above), left to signoff"
 
 eco-verify:
 	echo $(ECO_FIND_ORDER) | tr ' ' '\n' | xargs -P 9 -I{} sh -c 'pair={}; mode=$${pair%:*}; corner=$${pair#*:}; \

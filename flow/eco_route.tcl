@@ -99,8 +99,7 @@ foreach inst $locked {
 check_placement -verbose
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/6_4_eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_4_eco_route_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco route: the design has unrouted nets"
 }

@@ -109,7 +109,7 @@ for the Murphi models.
 | `make bench` | `signoff run signoff/leduc_mrx.toml --only lock,design,bench,coverage,mutants`: the testbench's twelve runs on the RTL, coverage and the mutant draw |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/flow`, a database per stage; `make cts` also repairs hold in shift and capture, each mode in a session of its own (flow/modes_hold.tcl) |
 | `make eco` | the ECO on the routed database by flavor swaps (flow/eco_vt.tcl), also run by `make final` |
-| `make eco-route` | a net over its capacitance limit at FF split by a buffer and routed again (flow/eco_route.tcl); not part of `make final` until a sign-off run has read its result |
+| `make eco-route` | a net over its capacitance limit at FF split by a buffer and routed again (flow/eco_route.tcl), the last step of `make eco` |
 | `make views` | GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF and constraints into `build/views` (`make views-only` from a database that exists); `make views-check` reads every view back |
 | `make signoff` | everything from a clean build folder to the views, then `signoff run` and every own check below |
 | `make early` | `signoff run --early` on the placed database |
