@@ -8,9 +8,9 @@ engine and its east edge the DDP layer, and its register, test, clock and reset 
 edge. The port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX
 specification.
 
-The database handed over is route-3 after the ECO's flavor swaps (eco-2). It is not signed off: its
-last sign-off run (signoff-4) leaves one output 0.08 fF over its capacitance limit at FF and the rtl
-check open on a fault of the check itself. Both are in the run records, and every figure below names
+The database handed over is route-3 after the ECO stage (four flavor swaps in eco-2, one net split and
+routed again in eco-route-1). It is not signed off: its last sign-off run (signoff-5) leaves the rtl
+check open on a fault of the check itself. It is in the run records, and every figure below names
 the run that gave it.
 
 
@@ -48,7 +48,7 @@ trees to that insertion delay so that the port budgets below hold. Both PLL cloc
 mode too, because each clock controller takes its decisions on its PLL clock, in shift as well as in
 capture.
 
-The trees of route-3 after eco-2 at SS, from the clock-tree report on its routed extraction (checks-4), are given below. The
+The trees of route-3 after eco-2 at SS, from the clock-tree report on its routed extraction (checks-4), are given below; after eco-route-1 (checks-5) no figure moved by more than 0.2 ps. The
 arrivals are late ones with the 5% OCV derate, in ps from the clock pin. Each controller's own flops
 (13 on each PLL clock) sit ahead of its gate, at 100.1 to 100.5 ps on clk_core and 63.7 to 65.2 ps on
 clk_fab in every mode.
@@ -459,10 +459,10 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
-from above. Sign-off run signoff-4 on route-3 after eco-2 gives 122.74 mW at the typical corner, 68.7 mW of it in
+from above. Sign-off run signoff-5 on route-3 after the ECO gives 122.74 mW at the typical corner, 68.7 mW of it in
 the macros by their Liberty views (an estimate, see below).
 
-Static IR drop in signoff-4, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.81 mV on
+Static IR drop in signoff-5, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.81 mV on
 VDD (1.40%) and 9.92 mV on VSS (1.42%). The drop in the chip grid down to these pins adds to ours, so of
 a 3% budget per rail the block takes 1.40% on VDD and 1.42% on VSS. The chip grid from the bumps to
 the block's M7 pins must therefore stay within 1.60% (11.2 mV) on VDD and 1.58% (11.1 mV) on VSS.
@@ -531,7 +531,7 @@ The models are written without the constraints' driving cells, because the neigh
 count again at the top. They also leave out the OCV derates (5% on cells and nets, 10% on the SRAMs),
 since write_timing_model does not apply set_timing_derate. Against flat timing of the same paths in
 route-3 after eco-2 (checks-4: the functional mode, the same corner, the same constraints without driving cells), the
-models are optimistic:
+models are optimistic. After eco-route-1 (checks-5) every figure below moved by 0.4 ps at most, in model and flat alike:
 
 .. list-table::
    :header-rows: 1

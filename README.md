@@ -10,20 +10,17 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 
 ![LEDUC-MRX after detailed routing, supply nets hidden (run route-3)](runs/route3_final.png)
 
-**Status: not signed off.** The last full sign-off run (signoff-4, commit f18c810) reads SIGNOFF OPEN on
-one routed database: route-3, built from an empty build folder by the flow of commit 63864da, with the
-ECO stage's four flavor swaps (eco-2). Every check passes but two, and both stand in signoff/pending:
+**Status: not signed off.** The last full sign-off run (signoff-5, commit a308f8b) reads SIGNOFF OPEN on
+one routed database: route-3, built from an empty build folder by the flow of commit 63864da, then the
+ECO stage's four flavor swaps (eco-2) and one net split by a buffer and routed again (eco-route-1).
+Every check passes but rtl, which stands in signoff/pending as a `tool:` row: the check fails 253
+registers of the length parser because of one register that synthesis replaces by the constant it
+always loads. A 45-line case shows the command wrong (`make rtl-constant-case`), and our co-simulation
+of the parser's RTL against its netlist stands in (`make rtl-parser-cosim`, 6 million cycles, no
+mismatch).
 
-- electrical: one output, `_185345_/Y`, carries 23.12 fF at FF against the 23.04 fF limit of its
-  cell. The rest of that net's loads already have the least input capacitance there is, and splitting
-  the net needs a detailed route again, which this flow has not run yet.
-- rtl (a `tool:` row): the check fails 253 registers of the length parser because of one register
-  that synthesis replaces by the constant it always loads. A 45-line case shows the command wrong
-  (`make rtl-constant-case`), and our co-simulation of the parser's RTL against its netlist stands in
-  (`make rtl-parser-cosim`, 6 million cycles, no mismatch).
-
-Setup and hold meet in func, shift and capture at SS, TT and FF (worst setup +1.08 ps, worst hold
-+1.36 ps, both on signoff's extraction), and no pin is over the slew limit.
+Setup and hold meet in func, shift and capture at SS, TT and FF (worst setup +1.08 ps; worst hold
++0.09 ps, in shift at FF), and no pin is over its slew or capacitance limit. Those margins are thin.
 
 ## Targets against measured results
 
@@ -35,20 +32,20 @@ Setup and hold meet in func, shift and capture at SS, TT and FF (worst setup +1.
 | ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf |
 | size | first estimate about 48,000 instances | 116,874 cells at synthesis and 130,300 instances in the final database, fillers aside, with `CACHE_ENTRIES` = 4; where the cells go is in the specification (section Size) | route-3 (63864da) |
 | outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.15 x 183.60 um (1.4006:1), 50.5% in the final database; die 261.50 x 188.02 um (LEF), 49,168 um2, 1.391 | route-3 (63864da), `make check-targets` |
-| SLVT share | at most 32% of cells | 13.7% after routing (17,000 of 124,405) | checks-4 on route-3 after eco-2 |
+| SLVT share | at most 32% of cells | 13.7% after routing (17,000 of 124,406) | checks-5 on route-3 after the ECO |
 | clk_core at 1.0 GHz, SS, after placement | -50 ps | +4.17 ps worst of every endpoint, repaired to a 25 ps margin | route-3 (63864da) |
 | clk_fab at 1.1 GHz, SS, after placement | -45 ps | minimum period 823.6 ps against 909 ps | route-3 (63864da) |
-| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +1.08 ps (func and capture, SS), worst hold +1.36 ps (shift, FF, `scan_in[4]` into its chain's first flop) | signoff-4 on route-3 after eco-2 (f18c810) |
-| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | slew at most 319.9 ps; one output at 23.12 fF against 23.04 fF at FF | signoff-4 on route-3 after eco-2 (f18c810) |
-| synchroniser stage to stage | at most 60 ps | 58.55 ps worst of 29 pairs after routing | checks-4 on route-3 after eco-2, routed SPEF |
-| Gray pointer data path | at most 0.7 ns | 313.5 ps worst of 16 bits (the test-mode hold repair put delay cells at the synchronisers' inputs) after routing | checks-4 on route-3 after eco-2, routed SPEF |
-| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 57.3 ps; insertion at most 349.8 ps (clk_core in func and capture), routed SPEF; every domain in func, shift and capture | checks-4 on route-3 after eco-2, `make clock-tree` |
-| static IR drop | 3% per rail | VDD 1.40%, VSS 1.42% (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-4 on route-3 after eco-2 (f18c810) |
+| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +1.08 ps (func and capture, SS), worst hold +0.09 ps (shift, FF, `scan_in[4]` into its chain's first flop) | signoff-5 on route-3 after the ECO (a308f8b) |
+| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | slew at most 319.9 ps; capacitance at most 20.13 fF against 23.04 fF (the split net no longer the worst) | signoff-5 on route-3 after the ECO (a308f8b) |
+| synchroniser stage to stage | at most 60 ps | 58.55 ps worst of 29 pairs after routing | checks-5 on route-3 after the ECO, routed SPEF |
+| Gray pointer data path | at most 0.7 ns | 313.5 ps worst of 16 bits (the test-mode hold repair put delay cells at the synchronisers' inputs) after routing | checks-5 on route-3 after the ECO, routed SPEF |
+| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 57.3 ps; insertion at most 349.7 ps (clk_core in func and capture), routed SPEF; every domain in func, shift and capture | checks-5 on route-3 after the ECO, `make clock-tree` |
+| static IR drop | 3% per rail | VDD 1.40% (9.81 mV), VSS 1.42% (9.92 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-5 on route-3 after the ECO (a308f8b) |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | bench-5, f949b11 |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | mutants-4, ca289f3 |
 | controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains (controller synthesised to cells) | `make occ`, 5227932 |
 | no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | `make xprop`, 5227932 |
-| scan shift through every chain | every chain | 16 chains, 14,227 scan flops, pattern out as shifted in | checks-4 on route-3 after eco-2, `make scan-shift` |
+| scan shift through every chain | every chain | 16 chains, 14,227 scan flops, pattern out as shifted in | checks-5 on route-3 after the ECO, `make scan-shift` |
 
 ## RTL freeze
 
@@ -69,19 +66,20 @@ and it repairs hold in shift and capture after the tree, each mode with its own 
 and capture constraints bound the controllers' scan-leg enables and the scan ports as crossings, each
 with its reason. The ECO stage (`make eco`, run by `make final`) then swaps cell flavors on the routed
 database, one OpenSTA session a mode and corner, which needs no new wire: on route-3 four swaps met the
-shift hold miss (-7.01 to +2.08 ps at SS) and the seven slew misses (eco-2).
+shift hold miss (-7.01 to +2.08 ps at SS) and the seven slew misses (eco-2). A capacitance miss that no
+swap mends has its net split by a buffer and routed again (`make eco-route`), which costs a detailed
+route over the whole die (eco-route-1: 42 min, 46 GB at 14 threads).
 
-On that database signoff-4 passes every check but electrical and rtl (above). Our own checks all pass
-on it and each fails on its bad input: clock trees (skew and insertion per domain and mode), scan shift
-through all 16 chains, four-state simulation after each reset, SLVT share and outline, Gray pointer
-paths and synchroniser stages, both controllers' netlist simulation alone and as they stand in the final
-netlist with its SDF at SS and FF, the controllers' protocol assertion, floorplan and scan, the hand-off
-views read back, and the parser's co-simulation against its netlist. runs/README.rst gives every figure
-with its run.
+On that database signoff-5 passes every check but rtl (above). Our own checks all pass on it and each
+fails on its bad input: clock trees (skew and insertion per domain and mode), scan shift through all 16
+chains, four-state simulation after each reset, SLVT share and outline, Gray pointer paths and
+synchroniser stages, both controllers' netlist simulation alone and as they stand in the final netlist
+with its SDF at SS and FF, the controllers' protocol assertion, floorplan and scan, the hand-off views
+read back, and the parser's co-simulation against its netlist. runs/README.rst gives every figure with
+its run.
 
 Open:
 
-- Capacitance, above. Its pending row gives what was tried.
 - The `rtl` check, above. The simplest cure is in the RTL (store bits 4:2 of the parser's next lane and
   append the lane's own two low bits), which waits for the next RTL release since route-3 closes on the
   frozen RTL.
@@ -93,8 +91,8 @@ Open:
 - Two of the thirty mutants survive (the victim register's pending flag, the aligner's context-write
   decode), and one of the twenty in control (the discarded-chunk count at a fabric reset).
   runs/README.rst (mutants-4) gives why no test at the ports can see each, and what was run to show it.
-- `make signoff` has not been run as one command from a clean checkout. route-3, eco-2 and signoff-4
-  ran the same steps one by one, so release 1.0 is not made.
+- `make signoff` has not been run as one command from a clean checkout. route-3, eco-2, eco-route-1 and
+  signoff-5 ran the same steps one by one, so release 1.0 is not made.
 - The Liberty models of the hand-off views leave out the OCV derates (doc/integration.rst).
 
 ## Building
