@@ -398,14 +398,18 @@ rtl-constant-case:
 	grep -E "^compared [1-9][0-9]* cycles, .* 0 mismatches$$" $(CONSTANT_CASE)/sim.log
 
 # Everything from a clean checkout: the flow to GDS and the hand-off views,
-# the sign-off command, and our own checks on the final database. Every check
+# then the sign-off command (with --record, so runs/signoff.csv gets its
+# figures) and our own checks on the final database side by side. Every check
 # runs even when an earlier one fails, and the target fails at the end if any
-# did. Hours of work, so outside CI.
+# did. Hours of work, so outside CI. SIGNOFF_JOBS cores go to the sign-off
+# command; the own checks take a few more.
 FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/leduc_mrx
+SIGNOFF_JOBS ?= 10
 OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad scan-shift scan-shift-bad \
 	check-targets check-targets-bad check-crossings check-crossings-bad \
-	clock-tree clock-tree-bad check-floorplan check-floorplan-bad views-check views-check-bad
+	clock-tree clock-tree-bad check-floorplan check-floorplan-bad views-check views-check-bad \
+	rtl-parser-cosim rtl-parser-cosim-bad
 
 .PHONY: signoff
 signoff:
@@ -413,6 +417,10 @@ signoff:
 	$(MAKE) views
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/leduc_mrx.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) CHECK_DB=$(FINAL) SPEF=$(RESULTS)/6_final_WC.spef || status=1; \
+	signoff run signoff/leduc_mrx.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+		> build/signoff/leduc_mrx.log 2>&1 & pid=$$!; \
+	$(MAKE) -k $(OWN_CHECKS) CHECK_DB=$(FINAL) SPEF=$(RESULTS)/6_final_WC.spef \
+		> build/signoff/own_checks.log 2>&1 || status=1; \
+	wait $$pid || status=1; \
+	cat build/signoff/own_checks.log build/signoff/leduc_mrx.log; \
 	exit $$status

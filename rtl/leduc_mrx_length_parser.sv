@@ -254,7 +254,7 @@ module leduc_mrx_length_parser
   assign expect_base = arrival.hole.seq[15:0] - arrival.seq0[15:0];
 
   logic [HEADS-1:0][16:0] s5_next_offset;
-  logic [HEADS-1:0][4:0] s5_next_lane;
+  logic [HEADS-1:0][4:2] s5_next_lane;
   logic [HEADS-1:0] s5_more;
   logic [HEADS-1:0] s5_too_long;
   stripped_beat_t s5_beat;
@@ -316,7 +316,7 @@ module leduc_mrx_length_parser
     for (int lane = 0; lane < HEADS; lane++) begin
       if (load_copy[lane / GROUP_LANES]) begin
         s5_next_offset[lane] <= next_offset[lane];
-        s5_next_lane[lane] <= next_lane[lane];
+        s5_next_lane[lane] <= next_lane[lane][4:2];
         // a header on the last lane is split, so it never has a next header in the beat
         s5_more[lane] <= more[lane] & (6'(lane + 1) < arrival.count);
         s5_too_long[lane] <= too_long[lane];
@@ -417,7 +417,13 @@ module leduc_mrx_length_parser
   assign has_tail = beat_start & has_bytes & (state.split | (state.offset != 17'd0));
 
   assign offset_table = {17'd0, s5_next_offset};
-  assign lane_table = {5'd0, s5_next_lane};
+  // An FPDU is a multiple of four bytes long, so the next header keeps this lane's low two bits.
+  always_comb begin
+    lane_table = '0;
+    for (int lane = 0; lane < HEADS; lane++) begin
+      lane_table[lane] = {s5_next_lane[lane], 2'(lane)};
+    end
+  end
   assign more_table = {1'b0, s5_more};
   assign too_long_table = {1'b0, s5_too_long};
   always_comb begin
