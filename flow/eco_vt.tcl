@@ -15,11 +15,18 @@
 #   - slew over the limit: the net's driver goes to SL (more drive);
 #   - capacitance over the limit: the loads go to R (less pin capacitance);
 #   - hold short of ECO_HOLD_MARGIN: a cell of the path's data part goes to
-#     R (more delay), the one that gains most.
-# A swap is kept only if setup through the cell keeps ECO_SETUP_GUARD and
-# hold through it keeps ECO_HOLD_MARGIN (or what it had, if less) in the
-# session's mode and corner. Flops, clock gates, clock-tree cells, and cells
-# that are dont_touch are never swapped. ECO_STEP = apply writes the
+#     R (more delay), the one that gains most;
+#   - setup short of ECO_SETUP_MARGIN (0 ps by default, so only a miss): a
+#     cell of the path's data part goes one flavor faster (R to L, L to SL),
+#     the one that gains most.
+# A slew, capacitance or hold swap is kept only if setup through the cell
+# keeps ECO_SETUP_GUARD and hold through it keeps ECO_HOLD_MARGIN (or what it
+# had, if less) in the session's mode and corner. A setup swap is kept only
+# if setup through the cell and through each cell that drives it gets no
+# worse than ECO_SETUP_MARGIN (or what it had, if less), and hold through
+# them keeps ECO_HOLD_MARGIN (or what it had, if less): the faster flavor's
+# larger input pins slow the drivers a little. Flops, clock gates,
+# clock-tree cells, and cells that are dont_touch are never swapped. ECO_STEP = apply writes the
 # database, its DEF, netlist and extraction; ECO_STEP = verify reports a mode
 # and corner after the swaps and fails on any miss.
 #
@@ -39,6 +46,7 @@ set step $::env(ECO_STEP)
 set swaps_file $::env(ECO_SWAPS)
 set hold_margin [eco_env ECO_HOLD_MARGIN 2.0]
 set setup_guard [eco_env ECO_SETUP_GUARD 10.0]
+set setup_margin [eco_env ECO_SETUP_MARGIN 0.0]
 set check_count [eco_env ECO_CHECK_COUNT 1000]
 set tag "eco"
 
@@ -212,6 +220,62 @@ proc eco_try {inst_name new reason} {
   return 1
 }
 
+# The flavor one step faster, or "" for SL
+proc eco_faster {master_name} {
+  switch -- [eco_flavor $master_name] {
+    R { return [eco_twin $master_name L] }
+    L { return [eco_twin $master_name SL] }
+  }
+  return ""
+}
+
+# The cell and the cells that drive its inputs
+proc eco_neighbourhood {inst_name} {
+  set names [list $inst_name]
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {$name ni $names} { lappend names $name }
+    }
+  }
+  return $names
+}
+
+# A setup swap, kept if setup and hold through the cell and its drivers hold up
+proc eco_try_setup {inst_name new reason} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set old [[$inst getMaster] getName]
+  set names [eco_neighbourhood $inst_name]
+  set before {}
+  foreach name $names {
+    lappend before [list [eco_worst_through $name max] [eco_worst_through $name min]]
+  }
+  eco_swap $inst_name $new
+  set i 0
+  foreach name $names {
+    lassign [lindex $before $i] setup_before hold_before
+    incr i
+    set setup_after [eco_worst_through $name max]
+    set hold_after [eco_worst_through $name min]
+    if {$name eq $inst_name} {
+      set gain [expr {$setup_after - $setup_before}]
+    }
+    set setup_floor [expr {min($::setup_margin, $setup_before)}]
+    set hold_floor [expr {min($::hold_margin, $hold_before)}]
+    if {$setup_after < $setup_floor - 1e-6 || $hold_after < $hold_floor - 1e-6} {
+      eco_swap $inst_name $old
+      puts "eco: $::mode $::process $inst_name $old -> $new refused at $name (setup [format %.2f $setup_after],\
+            hold [format %.2f $hold_after] ps)"
+      return 0
+    }
+  }
+  lappend ::added [list $inst_name $old $new $reason]
+  puts "eco: $::mode $::process $inst_name $old -> $new ($reason; setup through it gains [format %.2f $gain] ps)"
+  return 1
+}
+
 if {$step eq "find"} {
   # Slew: the driver of the net, to SL
   set done {}
@@ -264,11 +328,15 @@ if {$step eq "find"} {
   }
 
   # Hold: a data cell of the worst path to R, the best of them, until met
-  set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-              -slack_max [expr {$hold_margin - 1e-6}]]
-  foreach end $ends {
-    set endpoint_pin [get_property $end endpoint]
-    set endpoint [get_full_name $endpoint_pin]
+  # Endpoint names first: a swap invalidates the path ends that OpenSTA returned
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                 -slack_max [expr {$hold_margin - 1e-6}]] {
+    lappend endpoints [get_full_name [get_property $end endpoint]]
+  }
+  foreach endpoint $endpoints {
+    set endpoint_pin [get_pins -quiet $endpoint]
+    if {$endpoint_pin eq ""} { set endpoint_pin [get_ports $endpoint] }
     for {set round 0} {$round < 8} {incr round} {
       set path [find_timing_paths -to $endpoint_pin -path_delay min -group_path_count 1]
       set slack [get_property $path slack]
@@ -304,6 +372,54 @@ if {$step eq "find"} {
       }
       lassign $best inst_name master twin
       if {![eco_try $inst_name $twin "hold [format %.2f $slack] ps at $endpoint"]} break
+    }
+  }
+
+  # Setup: a data cell of the worst path one flavor faster, the best of them, until met
+  # Endpoint names first: a swap invalidates the path ends that OpenSTA returned
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                 -slack_max [expr {$setup_margin - 1e-6}]] {
+    lappend endpoints [get_full_name [get_property $end endpoint]]
+  }
+  foreach endpoint $endpoints {
+    set endpoint_pin [get_pins -quiet $endpoint]
+    if {$endpoint_pin eq ""} { set endpoint_pin [get_ports $endpoint] }
+    for {set round 0} {$round < 12} {incr round} {
+      set path [find_timing_paths -to $endpoint_pin -path_delay max -group_path_count 1]
+      set slack [get_property $path slack]
+      if {$slack >= $setup_margin} break
+      set candidates {}
+      set points [get_property $path points]
+      foreach point [lrange $points 1 end-1] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {![eco_swappable $inst]} continue
+        set master [[$inst getMaster] getName]
+        set twin [eco_faster $master]
+        if {$twin eq ""} continue
+        lappend candidates [list $inst_name $master $twin]
+      }
+      set best ""
+      set best_slack $slack
+      foreach candidate $candidates {
+        lassign $candidate inst_name master twin
+        eco_swap $inst_name $twin
+        set trial [get_property [find_timing_paths -to $endpoint_pin -path_delay max -group_path_count 1] slack]
+        eco_swap $inst_name $master
+        if {$trial > $best_slack + 1e-3} {
+          set best $candidate
+          set best_slack $trial
+        }
+      }
+      if {$best eq ""} {
+        puts "eco: $mode $process setup [format %.2f $slack] ps at $endpoint: no cell left to swap"
+        break
+      }
+      lassign $best inst_name master twin
+      if {![eco_try_setup $inst_name $twin "setup [format %.2f $slack] ps at $endpoint"]} break
     }
   }
 
