@@ -16,7 +16,7 @@
 #   - capacitance over the limit: the loads go to R (less pin capacitance);
 #   - hold short of ECO_HOLD_MARGIN: a cell of the path's data part goes to
 #     R (more delay), the one that gains most;
-#   - setup short of ECO_SETUP_MARGIN (0 ps by default, so only a miss): a
+#   - setup short of ECO_SETUP_MARGIN (1 ps by default, for the last drift): a
 #     cell of the path's data part goes one flavor faster (R to L, L to SL),
 #     the one that gains most.
 # A slew, capacitance or hold swap is kept only if setup through the cell
@@ -46,7 +46,7 @@ set step $::env(ECO_STEP)
 set swaps_file $::env(ECO_SWAPS)
 set hold_margin [eco_env ECO_HOLD_MARGIN 2.0]
 set setup_guard [eco_env ECO_SETUP_GUARD 10.0]
-set setup_margin [eco_env ECO_SETUP_MARGIN 0.0]
+set setup_margin [eco_env ECO_SETUP_MARGIN 1.0]
 set check_count [eco_env ECO_CHECK_COUNT 1000]
 set tag "eco"
 
