@@ -2,15 +2,17 @@
 LEDUC-MRX integration notes
 ==============================
 
-LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 261.50 x 188.02 um in route-3 (the
+LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 261.38 x 187.94 um in release-1 (the
 LEF gives the exact outline). One copy serves each 200 GbE port. Its west edge abuts the TCP receive
 engine and its east edge the DDP layer, and its register, test, clock and reset pins are on the south
 edge. The port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX
 specification.
 
-The database handed over is route-3 after the ECO stage (four flavor swaps in eco-2, one net split and
-routed again in eco-route-1). It is not signed off: its last sign-off run (signoff-5) leaves the rtl
-check open on a fault of the check itself. It is in the run records, and every figure below names
+The database handed over is release-1 (release 1.0): one ``make signoff`` from a clean checkout of
+commit 555bbc2, its ECO stage's six flavor swaps included. It is not signed off: its sign-off run
+(signoff-6) fails electrical on one pin's slew (338.6 ps against 320 ps at SS, at
+``occ_fab.u_mode_sync.g_bit[0].u_first/D``), and our clock-tree report finds clk_core's insertion at
+350.6 ps against 350 ps in func and capture (checks-6). It is in the run records, and every figure below names
 the run that gave it.
 
 
@@ -48,9 +50,10 @@ trees to that insertion delay so that the port budgets below hold. Both PLL cloc
 mode too, because each clock controller takes its decisions on its PLL clock, in shift as well as in
 capture.
 
-The trees of route-3 after eco-2 at SS, from the clock-tree report on its routed extraction (checks-4), are given below; after eco-route-1 (checks-5) no figure moved by more than 0.2 ps. The
+The trees of release-1 at SS, from the clock-tree report on its routed extraction (checks-6), are
+given below. The
 arrivals are late ones with the 5% OCV derate, in ps from the clock pin. Each controller's own flops
-(13 on each PLL clock) sit ahead of its gate, at 100.1 to 100.5 ps on clk_core and 63.7 to 65.2 ps on
+(13 on each PLL clock) sit ahead of its gate, at 95.4 to 96.3 ps on clk_core and 68.8 to 69.5 ps on
 clk_fab in every mode.
 
 .. list-table::
@@ -68,75 +71,75 @@ clk_fab in every mode.
    * - func
      - core
      - clk_core
-     - 13,042
-     - 298.2
-     - 322.6
-     - 349.8
-     - 51.6
+     - 12,997
+     - 297.1
+     - 321.7
+     - 350.6
+     - 53.5
    * - func
      - fabric
      - clk_fab
      - 1,132
-     - 185.4
-     - 222.9
-     - 242.7
-     - 57.3
+     - 212.4
+     - 224.8
+     - 240.8
+     - 28.4
    * - func
      - cfg
      - clk_cfg
      - 121
-     - 194.0
-     - 199.7
-     - 202.4
-     - 8.4
+     - 184.1
+     - 187.5
+     - 196.7
+     - 12.6
    * - shift
      - core
      - scan_clk
-     - 13,042
-     - 279.7
-     - 304.0
-     - 331.3
-     - 51.6
+     - 12,997
+     - 284.7
+     - 309.2
+     - 338.2
+     - 53.5
    * - shift
      - fabric
      - scan_clk
      - 1,132
-     - 263.2
-     - 300.8
-     - 320.6
-     - 57.3
+     - 266.9
+     - 279.3
+     - 295.3
+     - 28.4
    * - shift
      - cfg
      - scan_clk
      - 121
      - 277.0
-     - 282.6
-     - 285.4
-     - 8.4
+     - 280.4
+     - 289.6
+     - 12.6
    * - capture
      - core
      - clk_core
-     - 13,042
-     - 298.2
-     - 322.6
-     - 349.8
-     - 51.6
+     - 12,997
+     - 297.1
+     - 321.7
+     - 350.6
+     - 53.5
    * - capture
      - fabric
      - clk_fab
      - 1,132
-     - 185.4
-     - 222.9
-     - 242.7
-     - 57.3
+     - 212.4
+     - 224.8
+     - 240.8
+     - 28.4
    * - capture
      - cfg
      - scan_clk
      - 121
      - 277.0
-     - 282.6
-     - 285.4
-     - 8.4
+     - 280.4
+     - 289.6
+     - 12.6
 
 The report does not measure FF. There the Liberty models of route-2 give the latest clock-tree path
 (rising edge, without derate) of each clock pin:
@@ -459,13 +462,14 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
-from above. Sign-off run signoff-5 on route-3 after the ECO gives 122.74 mW at the typical corner, 68.7 mW of it in
-the macros by their Liberty views (an estimate, see below).
+from above. Sign-off run signoff-6 on release-1 gives 123.0 mW at the typical corner on the workload, the macros' part of it
+taken from their Liberty views (an estimate, see below; route-3's signoff-5 put 68.7 mW of 122.74 mW in
+the macros).
 
-Static IR drop in signoff-5, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.81 mV on
-VDD (1.40%) and 9.92 mV on VSS (1.42%). The drop in the chip grid down to these pins adds to ours, so of
-a 3% budget per rail the block takes 1.40% on VDD and 1.42% on VSS. The chip grid from the bumps to
-the block's M7 pins must therefore stay within 1.60% (11.2 mV) on VDD and 1.58% (11.1 mV) on VSS.
+Static IR drop in signoff-6, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.77 mV on
+VDD (1.40%) and 9.99 mV on VSS (1.43%). The drop in the chip grid down to these pins adds to ours, so of
+a 3% budget per rail the block takes 1.40% on VDD and 1.43% on VSS. The chip grid from the bumps to
+the block's M7 pins must therefore stay within 1.60% (11.2 mV) on VDD and 1.57% (11.0 mV) on VSS.
 The block's own sign-off limit is the whole 3% at its pins, so a later run that drops more takes a
 larger share.
 
@@ -530,8 +534,8 @@ where that tool is installed. The Liberty models already hold the budgets.
 The models are written without the constraints' driving cells, because the neighbours' own drivers
 count again at the top. They also leave out the OCV derates (5% on cells and nets, 10% on the SRAMs),
 since write_timing_model does not apply set_timing_derate. Against flat timing of the same paths in
-route-3 after eco-2 (checks-4: the functional mode, the same corner, the same constraints without driving cells), the
-models are optimistic. After eco-route-1 (checks-5) every figure below moved by 0.4 ps at most, in model and flat alike:
+release-1 (checks-6: the functional mode, the same corner, the same constraints without driving cells),
+the models are optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -545,61 +549,61 @@ models are optimistic. After eco-route-1 (checks-5) every figure below moved by 
      - FF flat
    * - ``in_tdata[0]``
      - setup
-     - -83.4
-     - -62.2
-     - -92.3
-     - -79.5
+     - 29.2
+     - 56.4
+     - -45.0
+     - -29.4
    * - ``in_tdata[0]``
      - hold
-     - 134.4
-     - 155.4
-     - 119.2
-     - 132.4
+     - 50.9
+     - 76.6
+     - 79.5
+     - 94.8
    * - ``in_tready``
      - clock to output
-     - 440.9
-     - 398.2 to 482.7
-     - 274.3
-     - 250.6 to 297.1
+     - 452.5
+     - 408.5 to 492.2
+     - 275.2
+     - 251.4 to 296.8
    * - ``ddp_tready``
      - setup
-     - 162.6
-     - 187.3
-     - 51.9
-     - 65.7
+     - 158.4
+     - 183.6
+     - 65.6
+     - 80.2
    * - ``ddp_tready``
      - hold
-     - 62.1
-     - 78.8
-     - 60.4
-     - 70.1
+     - 54.2
+     - 72.2
+     - 55.9
+     - 66.7
    * - ``ddp_tdata[0]``
      - clock to output
-     - 329.5
-     - 277.9 to 335.2
-     - 193.2
-     - 167.0 to 198.0
+     - 332.2
+     - 281.8 to 339.0
+     - 195.7
+     - 169.9 to 201.1
    * - ``cfg_wdata[0]``
      - setup
-     - -4.1
-     - 11.4
-     - -20.4
-     - -12.3
+     - -3.6
+     - 11.3
+     - -18.6
+     - -10.8
    * - ``cfg_wdata[0]``
      - hold
-     - 55.6
-     - 70.1
-     - 41.5
-     - 49.9
+     - 55.1
+     - 69.0
+     - 39.2
+     - 47.1
    * - ``cfg_rdata[0]``
      - clock to output
-     - 441.4
-     - 349.7 to 440.9
-     - 226.6
-     - 189.5 to 227.5
+     - 339.4
+     - 281.4 to 336.6
+     - 182.9
+     - 157.4 to 182.9
 
 Times are in ps from the block's pins. A model has one clock-to-output arc at each corner, shown
-against the earliest and the latest flat arrival. The setup and hold arcs are 8 to 21 ps short of the
-flat figures, and the clock-to-output arcs lie up to 42 ps below the latest and up to 92 ps above the
-earliest arrival (``cfg_rdata[0]`` at SS). Until the models carry the derates, the top must be timed across the block flat,
+against the earliest and the latest flat arrival. The setup and hold arcs are 7.8 to 27.3 ps short of the
+flat figures (release-1, checks-6), and the clock-to-output arcs lie up to 39.8 ps below the latest
+(``in_tready`` at SS) and up to 58.0 ps above the earliest arrival (``cfg_rdata[0]`` at SS). Until the models carry the derates, the top must be timed across the block flat,
 with its netlist and SPEF, or add these differences as margin to the models' arcs.

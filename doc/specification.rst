@@ -577,10 +577,11 @@ controllers' flops.
 Size
 ====
 
-The first estimate was about 48,000 instances. The frozen RTL gives 116,874 cells at synthesis and
-about 125,000 instances in the routed database, fillers aside, with ``CACHE_ENTRIES`` = 4. The
-datapath sets the size, not the cache. A hierarchical synthesis of the same RTL to generic gates
-(103,201 in all) shows where the cells go:
+The first estimate was about 48,000 instances. The RTL gives 117,018 cells at synthesis with
+``CACHE_ENTRIES`` = 4 (run release-1; route-3, on the RTL before the parser's 45 flip-flops went, gave
+116,874 and about 125,000 instances in the routed database, fillers aside). The datapath sets the size,
+not the cache. A hierarchical synthesis of the RTL before that change to generic gates (103,201 in
+all, route-3's RTL) shows where the cells go:
 
 .. list-table::
    :header-rows: 1

@@ -8,92 +8,111 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 [doc/specification.rst](doc/specification.rst) and what the ports and registers do in
 [doc/interface.rst](doc/interface.rst).
 
-![LEDUC-MRX after detailed routing, supply nets hidden (run route-3)](runs/route3_final.png)
+![LEDUC-MRX after detailed routing, supply nets hidden (run release-1)](runs/release1_final.png)
 
-**Status: not signed off.** The last full sign-off run (signoff-5, commit a308f8b) reads SIGNOFF OPEN on
-one routed database: route-3, built from an empty build folder by the flow of commit 63864da, then the
-ECO stage's four flavor swaps (eco-2) and one net split by a buffer and routed again (eco-route-1).
-Every check passes but rtl, which stands in signoff/pending as a `tool:` row: the check fails 253
-registers of the length parser because of one register that synthesis replaces by the constant it
-always loads. A 45-line case shows the command wrong (`make rtl-constant-case`), and our co-simulation
-of the parser's RTL against its netlist stands in (`make rtl-parser-cosim`, 6 million cycles, no
-mismatch).
+**Status: not signed off.** Release 1.0 is the database of release-1: `make signoff` run as one command
+from a clean checkout of commit 555bbc2 with an empty build folder. Its sign-off run (signoff-6) reads
+**SIGNOFF FAIL**: 26 checks pass and electrical fails on one pin, the D input of
+`occ_fab.u_mode_sync.g_bit[0].u_first`, whose slew is 338.6 ps against 320 ps at SS in func, shift and
+capture (283.9 ps at TT and 258.9 ps at FF pass). signoff/pending is empty: the rtl check, which stood
+as a `tool:` row on route-3, now passes (7 of 7), since the parser no longer holds the constant register
+that the check was wrong on. Of our own checks (checks-6, same run) all pass but the clock-tree report:
+clk_core's insertion is 350.6 ps against 350 ps in func and capture.
 
-Setup and hold meet in func, shift and capture at SS, TT and FF (worst setup +1.08 ps; worst hold
-+0.09 ps, in shift at FF), and no pin is over its slew or capacitance limit. Those margins are thin.
+Setup and hold meet in func, shift and capture at SS, TT and FF (signoff-6): worst setup +0.012 ps at SS,
+the 60 ps stage-to-stage bound of a synchroniser; worst hold +2.18 ps at FF. These margins are thin.
 
 ## Targets against measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | bench-5 (`test=workload`), f949b11 |
-| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.001 | bench-5 (`test=workload`), f949b11 |
-| every FPDU size 8 to 300 bytes at the stated rate | all | all | bench-5 (`test=sweep`), f949b11 |
-| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf |
-| size | first estimate about 48,000 instances | 116,874 cells at synthesis and 130,300 instances in the final database, fillers aside, with `CACHE_ENTRIES` = 4; where the cells go is in the specification (section Size) | route-3 (63864da) |
-| outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.15 x 183.60 um (1.4006:1), 50.5% in the final database; die 261.50 x 188.02 um (LEF), 49,168 um2, 1.391 | route-3 (63864da), `make check-targets` |
-| SLVT share | at most 32% of cells | 13.7% after routing (17,000 of 124,406) | checks-5 on route-3 after the ECO |
-| clk_core at 1.0 GHz, SS, after placement | -50 ps | +4.17 ps worst of every endpoint, repaired to a 25 ps margin | route-3 (63864da) |
-| clk_fab at 1.1 GHz, SS, after placement | -45 ps | minimum period 823.6 ps against 909 ps | route-3 (63864da) |
-| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +1.08 ps (func and capture, SS), worst hold +0.09 ps (shift, FF, `scan_in[4]` into its chain's first flop) | signoff-5 on route-3 after the ECO (a308f8b) |
-| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | slew at most 319.9 ps; capacitance at most 20.13 fF against 23.04 fF (the split net no longer the worst) | signoff-5 on route-3 after the ECO (a308f8b) |
-| synchroniser stage to stage | at most 60 ps | 58.55 ps worst of 29 pairs after routing | checks-5 on route-3 after the ECO, routed SPEF |
-| Gray pointer data path | at most 0.7 ns | 313.5 ps worst of 16 bits (the test-mode hold repair put delay cells at the synchronisers' inputs) after routing | checks-5 on route-3 after the ECO, routed SPEF |
-| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 57.3 ps; insertion at most 349.7 ps (clk_core in func and capture), routed SPEF; every domain in func, shift and capture | checks-5 on route-3 after the ECO, `make clock-tree` |
-| static IR drop | 3% per rail | VDD 1.40% (9.81 mV), VSS 1.42% (9.92 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-5 on route-3 after the ECO (a308f8b) |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | bench-5, f949b11 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | mutants-4, ca289f3 |
-| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains (controller synthesised to cells) | `make occ`, 5227932 |
-| no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | `make xprop`, 5227932 |
-| scan shift through every chain | every chain | 16 chains, 14,227 scan flops, pattern out as shifted in | checks-5 on route-3 after the ECO, `make scan-shift` |
+| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | signoff-6 (bench, `test=workload`), 555bbc2 |
+| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.001 | signoff-6 (bench, `test=workload`), 555bbc2 |
+| every FPDU size 8 to 300 bytes at the stated rate | all | all | signoff-6 (bench, `test=sweep`), 555bbc2 |
+| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf; `test=latency` passes in signoff-6 |
+| size | first estimate about 48,000 instances | 117,018 cells at synthesis with `CACHE_ENTRIES` = 4 (route-3: 116,874 and 130,300 instances routed, fillers aside); where the cells go is in the specification (section Size) | release-1 (555bbc2) |
+| outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.04 x 183.60 um (1.4000:1), 50.6% in the final database; die 49,123 um2, 1.3908 | signoff-6 and checks-6 on release-1 |
+| SLVT share | at most 32% of cells | 14.0% after routing (17,452 of 124,975) | checks-6 on release-1 |
+| clk_core at 1.0 GHz, SS, after placement | -50 ps | met, repaired to a 25 ps margin | release-1 (555bbc2) |
+| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +0.012 ps (SS, every mode, a synchroniser's stage-to-stage bound), worst hold +2.18 ps (FF, every mode) | signoff-6 on release-1 (555bbc2) |
+| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | **missed**: slew 338.6 ps on one pin at SS (every mode), cause in runs/README.rst (release-1); capacitance at most 20.2 fF against 23.04 fF | signoff-6 on release-1 (555bbc2) |
+| synchroniser stage to stage | at most 60 ps | 59.99 ps worst of 29 pairs after routing | checks-6 on release-1, routed SPEF |
+| Gray pointer data path | at most 0.7 ns | 213.2 ps worst of 16 bits after routing | checks-6 on release-1, routed SPEF |
+| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 53.5 ps; **insertion missed**: clk_core 350.6 ps in func and capture (shift 338.2 ps; every other domain under 300 ps) | checks-6 on release-1, `make clock-tree` |
+| static IR drop | 3% per rail | VDD 1.40% (9.77 mV), VSS 1.43% (9.99 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-6 on release-1 (555bbc2) |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | signoff-6, 555bbc2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-6, 555bbc2 |
+| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains, alone and in the final netlist with SDF at SS and FF | checks-6 on release-1 |
+| no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | checks-6, 555bbc2 |
+| scan shift through every chain | every chain | 16 chains, 14,182 scan flops, pattern out as shifted in | checks-6 on release-1, `make scan-shift` |
 
 ## RTL freeze
 
-The RTL is frozen as it stands in rtl/, unchanged since commit d901ccf. At placement (place-6) it gives
-15,835 um2 of standard cells, the 5,846 taps' 170 um2 included, and 7,022 um2 of macros (eight
-`fakeram_256x64` and five `fakeregfile_128x64`), on a core of 46,393 um2. Later RTL changes need a reason
-from a report, a review or a failing test. Since route-3 the flow synthesises it with unpacked arrays kept
-as registers, for the `rtl` check; the RTL itself is unchanged.
+The RTL was frozen at commit d901ccf and changed once since, at b0d57b4: the length parser stores bits
+4:2 of each lane's next header lane and appends the lane's own two low bits, which never differ, since
+an FPDU is a multiple of four bytes. The reason is rtl-3's report: one register of the parser only ever
+loaded a constant, synthesis replaced it by that constant, and the sign-off rtl check, wrong on such a
+register (`make rtl-constant-case`), then failed 253 parser registers. The change removes 45 flip-flops
+and passes the bench, coverage and mutants (bench-6) and the rtl check (rtl-5, signoff-6). Later RTL
+changes need a reason from a report, a review or a failing test. The flow synthesises the RTL with
+unpacked arrays kept as registers, for the `rtl` check.
+
+## Release 1.0
+
+Tag `v1.0`. The block's RTL, flow, constraints, views and notes as they stand at commit 555bbc2, with the
+figures of release-1 (one `make signoff` from a clean checkout, 5 h 25 min) in this README, runs/README.rst
+and doc/integration.rst. It is released **not signed off**, from the best routed database there is,
+with two misses: the slew of one pin (338.6 ps against 320 ps at SS, signoff-6) and clk_core's insertion
+(350.6 ps against 350 ps, checks-6). Everything else in the sign-off and in our own checks passes on that
+database. After the tag, eco-4 adds a slew class to `make eco-route` for the first miss (see Open).
 
 ## What is closed and what is open
 
 Closed: the specification and interface description (doc/), the review table, the Murphi models of the
 cache messages and the pipeline (`make model`), the RTL of every unit, and a testbench whose twelve runs
-pass on the RTL, with coverage and mutants over their bars in CI. The flow runs from an empty build folder
-to the final database and GDS in under four hours (route-3). It repairs setup to a 25 ps margin at
-placement, after the tree and at global route, since that is what routing took back in route-2 (drift-1),
-and it repairs hold in shift and capture after the tree, each mode with its own constraints. The shift
-and capture constraints bound the controllers' scan-leg enables and the scan ports as crossings, each
-with its reason. The ECO stage (`make eco`, run by `make final`) then swaps cell flavors on the routed
-database, one OpenSTA session a mode and corner, which needs no new wire: on route-3 four swaps met the
-shift hold miss (-7.01 to +2.08 ps at SS) and the seven slew misses (eco-2). A capacitance miss that no
-swap mends has its net split by a buffer and routed again (`make eco-route`), which costs a detailed
-route over the whole die (eco-route-1: 42 min, 46 GB at 14 threads).
+pass on the RTL, with coverage and mutants over their bars in CI. `make signoff` runs from an empty build
+folder to the final database, GDS, the hand-off views, the sign-off command and every own check in 5 h 25
+min (release-1). The flow repairs setup to a 25 ps margin at placement, after the tree and at global
+route, since that is what routing took back in route-2 (drift-1), and it repairs hold in shift and
+capture after the tree, each mode with its own constraints. The shift and capture constraints bound the
+controllers' scan-leg enables and the scan ports as crossings, each with its reason. The ECO stage then
+swaps cell flavors on the routed database, one OpenSTA session a mode and corner, which needs no new
+wire: for setup (release-1: four swaps took func at SS from -7.20 to +0.01 ps), hold, slew and
+capacitance. A capacitance miss that no swap mends has its net split by a buffer and routed again
+(`make eco-route`), which costs a detailed route over the whole die (eco-route-1: 42 min, 46 GB at 14
+threads).
 
-On that database signoff-5 passes every check but rtl (above). Our own checks all pass on it and each
-fails on its bad input: clock trees (skew and insertion per domain and mode), scan shift through all 16
-chains, four-state simulation after each reset, SLVT share and outline, Gray pointer paths and
-synchroniser stages, both controllers' netlist simulation alone and as they stand in the final netlist
-with its SDF at SS and FF, the controllers' protocol assertion, floorplan and scan, the hand-off views
-read back, and the parser's co-simulation against its netlist. runs/README.rst gives every figure with
-its run.
+Our own checks each fail on their bad input: clock trees (skew and insertion per domain and mode), scan
+shift through all 16 chains, four-state simulation after each reset, SLVT share and outline, Gray pointer
+paths and synchroniser stages, both controllers' netlist simulation alone and as they stand in the final
+netlist with its SDF at SS and FF, the controllers' protocol assertion, floorplan and scan, the hand-off
+views read back, and the parser's co-simulation against its netlist. runs/README.rst gives every figure
+with its run.
 
 Open:
 
-- The `rtl` check, above. The simplest cure is in the RTL (store bits 4:2 of the parser's next lane and
-  append the lane's own two low bits), which waits for the next RTL release since route-3 closes on the
-  frozen RTL.
-- Size. The first estimate was about 48,000 instances; the frozen RTL gives 116,874 cells at synthesis and
-  130,300 instances routed with `CACHE_ENTRIES` = 4. The datapath sets the size (specification, section
-  Size); it is reported, not padded or cut.
+- Electrical: one slew miss, 338.6 ps against 320 ps at SS on `occ_fab.u_mode_sync.g_bit[0].u_first/D`
+  (signoff-6). `scan_en`'s input buffer drives both controllers' mode synchronisers over about 300 um
+  of wire; their first stages are dont_touch, so no repair before routing could buffer the net, and the
+  ECO's swap to the fastest flavor was not enough. eco-4 (after the tag) adds a slew class to
+  `make eco-route`; its result is in runs/README.rst.
+- Clock tree: clk_core's insertion 350.6 ps against 350 ps in func and capture (checks-6; route-3 had
+  349.8 ps). It needs a new clock tree, so a new run from the tree on.
+- Thin margins: worst setup +0.012 ps, worst hold +2.18 ps.
+- Size. The first estimate was about 48,000 instances; the RTL gives 117,018 cells at synthesis with
+  `CACHE_ENTRIES` = 4 (route-3: 130,300 instances routed). The datapath sets the size (specification,
+  section Size); it is reported, not padded or cut.
+- `make rtl-constant-case` still shows the sign-off rtl check wrong on a register that synthesis
+  replaces by the constant it loads (signoff 1.6d, rtl-4). The design no longer has such a register, so
+  no pending row stands for it.
 - `ddp_tready` reaches only the hold select of the DDP output and skid registers, as AXI4-Stream needs on
   the edge that takes a beat; everything else sees it through a register.
 - Two of the thirty mutants survive (the victim register's pending flag, the aligner's context-write
   decode), and one of the twenty in control (the discarded-chunk count at a fabric reset).
   runs/README.rst (mutants-4) gives why no test at the ports can see each, and what was run to show it.
-- `make signoff` has not been run as one command from a clean checkout. route-3, eco-2, eco-route-1 and
-  signoff-5 ran the same steps one by one, so release 1.0 is not made.
 - The Liberty models of the hand-off views leave out the OCV derates (doc/integration.rst).
+- CI took 34 min on this machine at 555bbc2 (`make ci NUM_CORES=8`, beside the release run), against an
+  aim of 20.
 
 ## Building
 
