@@ -64,7 +64,8 @@ figures of release-1 (one `make signoff` from a clean checkout, 5 h 25 min) in t
 and doc/integration.rst. It is released **not signed off**, from the best routed database there is,
 with two misses: the slew of one pin (338.6 ps against 320 ps at SS, signoff-6) and clk_core's insertion
 (350.6 ps against 350 ps, checks-6). Everything else in the sign-off and in our own checks passes on that
-database. After the tag, eco-4 adds a slew class to `make eco-route` for the first miss (see Open).
+database. After the tag, eco-4 tried a slew class in `make eco-route` for the first miss and failed
+in detailed routing (see Open).
 
 ## What is closed and what is open
 
@@ -94,8 +95,9 @@ Open:
 - Electrical: one slew miss, 338.6 ps against 320 ps at SS on `occ_fab.u_mode_sync.g_bit[0].u_first/D`
   (signoff-6). `scan_en`'s input buffer drives both controllers' mode synchronisers over about 300 um
   of wire; their first stages are dont_touch, so no repair before routing could buffer the net, and the
-  ECO's swap to the fastest flavor was not enough. eco-4 (after the tag) adds a slew class to
-  `make eco-route`; its result is in runs/README.rst.
+  ECO's swap to the fastest flavor was not enough. eco-4 (after the tag, branch `eco-slew`) adds a slew
+  class to `make eco-route`: it splits the net, but its detailed route stopped on a pin left without
+  access beside the new buffer (DRT-1231), so it is not on main and the miss stands.
 - Clock tree: clk_core's insertion 350.6 ps against 350 ps in func and capture (checks-6; route-3 had
   349.8 ps). It needs a new clock tree, so a new run from the tree on.
 - Thin margins: worst setup +0.012 ps, worst hold +2.18 ps.
