@@ -151,6 +151,20 @@ puts "cts_repair: [llength $hung] macro clock pins hung on the register tree, $r
 detailed_placement
 estimate_parasitics -placement
 
+# Electrical repair after the tree
+# The controllers moved with their logic to the middle of their registers
+# (cts_trunks.tcl) after the repair at placement, so the nets into them, such
+# as the test pins' nets into the mode synchronisers' own buffers
+# (resize_pre.tcl), are now longer than that repair saw. signoff-6 found
+# 338.6 ps of slew at SS against 320 ps on occ_fab's mode synchroniser. The
+# test pins are freed meanwhile, as at placement, since repair_design leaves
+# a net alone while case analysis holds it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+estimate_parasitics -placement
+
 # Timing repair
 # The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67
 # among them. Freed, they take a fakeram input's 50 ps of hold in about

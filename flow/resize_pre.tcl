@@ -13,6 +13,7 @@ proc held {pin} {
 set block [ord::get_db_block]
 set functional_clocks {clk_core clk_fab clk_cfg}
 set count 0
+set held_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getIoType] ne "INPUT" || $name in $functional_clocks} continue
@@ -62,7 +63,27 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net $inner -load_pins $free -buffer_cell BUFx2_ASAP7_75t_L \
       -location $location -buffer_name ${name}_fanout -net_name ${name}_fanout
   }
+
+  # Each held D pin, a synchroniser's first stage, then takes its pin from a
+  # buffer beside it, so that the pin's net keeps no held load and repair
+  # can buffer its wire (signoff-6: 338.6 ps of slew at SS on the D pin of
+  # occ_fab's mode synchroniser, over about 300 um of wire from scan_en's
+  # buffer that nothing could repair). The buffer's only load lies in the
+  # controller, so it moves with the controller (cts_trunks.tcl), and the net
+  # into it is repaired after the tree (cts_repair.tcl).
+  foreach pin [get_pins -of_objects $inner -filter "direction == input"] {
+    if {![held $pin] || [get_property $pin lib_pin_name] ne "D"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    $inst setDoNotTouch 0
+    insert_buffer -net $inner -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location $location -buffer_name ${name}_held -net_name ${name}_held
+    $inst setDoNotTouch 1
+    incr held_buffers
+  }
 }
+puts "resize_pre: $held_buffers held synchroniser inputs buffered beside their first stage"
 puts "resize_pre: $count input pins buffered"
 
 # repair_design leaves a net alone while case analysis holds it, but OpenSTA
