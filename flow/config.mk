@@ -85,7 +85,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE = $(SDC_FILE)
 export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-export CTS_TRUNK_SPACING = 90
+# A trunk takes one buffer for each 120 um. At 90 um, release-2's core PLL
+# trunk (91.6 um from the clk_core pin to the controller) took a second
+# buffer, which added 23 ps of cell delay where its half of the wire cost 8
+# ps, and clk_core's insertion at the tree was 354.8 ps against 350 ps.
+export CTS_TRUNK_SPACING = 120
 export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
