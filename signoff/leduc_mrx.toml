@@ -82,9 +82,17 @@ scheme = "synchroniser"
 from = ["*core_active", "*core_echo", "*fab_active", "*fab_echo"]
 reason = "Reset notice and echo levels between the FIFO's write and read sides."
 
-# The controllers' own scan_en synchronisers act only in shift mode, which
-# the crossing search leaves out, so they need no entry. In capture the scan
+# In shift mode each controller's scan-leg and pulse-gate enables, registered
+# on its PLL clock, enter clock gates that scan_clk drives. signoff-7 found
+# them there on release-3 (signoff-6 had not listed them). In capture the scan
 # ports are bounded as asynchronous pins, as in function.
+[[crossing]]
+scheme = "other"
+from = ["occ_core.scan_enable", "occ_core.gate_enable", "occ_fab.scan_enable", "occ_fab.gate_enable"]
+to = ["occ_core.u_scan_gate.u_icg.ENA", "occ_core.u_pulse_gate.u_icg.ENA", "occ_fab.u_scan_gate.u_icg.ENA", "occ_fab.u_pulse_gate.u_icg.ENA"]
+modes = ["shift"]
+reason = "These enables change only after scan_en or scan_mode changes, and the tester holds scan_clk low around every such edge (integration notes, tester protocol), so the clock gates' latches are open while the enables settle. The controllers' netlist simulation asserts that no enable moves while scan_clk is high; make occ-protocol-bad shows that assertion fail."
+
 [[crossing]]
 scheme = "static"
 from = ["scan_occ_sel"]
