@@ -1,4 +1,5 @@
-# ECO for capacitance misses that no flavor swap mends: split the net
+# ECO for capacitance misses that no flavor swap mends: split the net;
+# and registers on a clock tree's branch net: move them to a leaf
 #
 # A buffer of ECO_BUFFER takes the loads farther from the driver than the
 # median, placed at their centre. Only the buffer is legalised (every other
@@ -37,8 +38,60 @@ foreach line [split $text \n] {
     puts "eco route: $pin $value fF over $limit fF at $process"
   }
 }
-if {[llength $misses] == 0} {
-  puts "eco route: no capacitance miss at $process, nothing to do"
+
+# Registers on a branch net
+# The tree builder can leave a register on a net of the tree's upper levels,
+# whose other loads are leaf buffers, and its clock pin then sees that net's
+# slow edge: on release-3, fifo_write.g_queue[0].written[2] on clknet_5_29_0,
+# 42 um from the branch buffer, at 93.7 ps of clock slew at TT against 60 ps
+# (signoff-7). Each such register moves to the nearest leaf that its branch
+# drives, and both nets are routed again.
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+set rehang {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[is_clock_buffer $load]} {
+      set output [[$load getFirstOutput] getNet]
+      if {$output eq "NULL"} continue
+      set leaf 1
+      foreach sink [$output getITerms] {
+        if {[$sink isInputSignal] && ([is_clock_buffer [$sink getInst]] || [[[$sink getInst] getMaster] isBlock])} {
+          set leaf 0
+        }
+      }
+      if {$leaf} {
+        lappend leaves $load
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $leaves] < 2 || [llength $registers] == 0} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    lappend rehang [list $iterm $net $nearest $nearest_distance]
+  }
+}
+
+if {[llength $misses] == 0 && [llength $rehang] == 0} {
+  puts "eco route: no capacitance miss at $process and no register on a branch net, nothing to do"
   exit
 }
 
@@ -46,6 +99,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 global_route -start_incremental
+
+foreach entry $rehang {
+  lassign $entry iterm net leaf distance
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect [[$leaf getFirstOutput] getNet]
+  $inst setDoNotTouch $held
+  puts [format "eco route: %s from branch %s to leaf %s, %.1f um away" [$inst getName] [$net getName] \
+    [$leaf getName] [ord::dbu_to_microns $distance]]
+}
 
 # Split each net at the median distance from its driver
 set before [dict create]
