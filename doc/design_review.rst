@@ -208,3 +208,23 @@ than the RTL. Each is fixed in the flow or the constraints, and the run that cov
        state. The paths are bounded as a crossing, and the controllers' netlist simulation asserts
        that neither enable moves while scan_clk is high.
      - ``make occ`` and ``make occ-protocol-bad``, signoff-2
+   * - C4
+     - A test pin's input buffer drove both controllers' mode synchronisers, whose first stages are
+       dont_touch, so no repair could buffer that net; the controllers then moved to the middle of
+       their registers after the repair at placement, and the pin into
+       ``occ_fab.u_mode_sync.g_bit[0].u_first`` saw 338.6 ps of slew at SS against 320 ps
+       (signoff-6).
+     - moderate
+     - Each held D pin of an input takes its pin from a buffer of its own beside it, which moves with
+       its controller, and repair_design runs again after the tree with the test pins freed.
+     - release-3, signoff-7 (electrical passes, worst slew 314 ps)
+   * - C5
+     - The tree builder left one register on a branch net of clk_core's tree, among 17 leaf buffers
+       and 42 um from the branch buffer, so its clock pin saw 93.7 ps of slew at TT against 60 ps
+       (signoff-7). The same four crossings of C3 were also found unlisted in shift.
+     - moderate
+     - eco-route moves such a register to the nearest leaf of its branch on the routed database
+       (eco-5); branch ``cts-branch-sinks`` does the same at the tree stage, for the next full run.
+       The four crossings are listed in the sign-off configuration as shift-mode crossings of scheme
+       ``other``, with the tester protocol as reason.
+     - eco-5; signoff-8 (crossings)

@@ -8,43 +8,46 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 [doc/specification.rst](doc/specification.rst) and what the ports and registers do in
 [doc/interface.rst](doc/interface.rst).
 
-![LEDUC-MRX after detailed routing, supply nets hidden (run release-1)](runs/release1_final.png)
+![LEDUC-MRX after detailed routing, supply nets hidden (release-3 after eco-5)](runs/eco5_final.png)
 
-**Status: not signed off.** Release 1.0 is the database of release-1: `make signoff` run as one command
-from a clean checkout of commit 555bbc2 with an empty build folder. Its sign-off run (signoff-6) reads
-**SIGNOFF FAIL**: 26 checks pass and electrical fails on one pin, the D input of
-`occ_fab.u_mode_sync.g_bit[0].u_first`, whose slew is 338.6 ps against 320 ps at SS in func, shift and
-capture (283.9 ps at TT and 258.9 ps at FF pass). signoff/pending is empty: the rtl check, which stood
-as a `tool:` row on route-3, now passes (7 of 7), since the parser no longer holds the constant register
-that the check was wrong on. Of our own checks (checks-6, same run) all pass but the clock-tree report:
-clk_core's insertion is 350.6 ps against 350 ps in func and capture.
+**Status: signed off (SIGNOFF PASS), not yet released.** The latest database is release-3 after eco-5: `make signoff` run as one
+command from a clean checkout of commit f5542bb with an empty build folder (release-3, 2 h 28 min), then
+the ECO's route step of commit 8cb6c0f on its routed database (eco-5), which moved one register that the
+tree builder had left on a branch net of clk_core's tree to the nearest leaf. Its sign-off run
+(signoff-9, configuration of 3450e0a) reads **SIGNOFF PASS** (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record not
+applicable), and every own check passes on the
+same database (checks-8). signoff/pending is empty.
 
-Setup and hold meet in func, shift and capture at SS, TT and FF (signoff-6): worst setup +0.012 ps at SS,
-the 60 ps stage-to-stage bound of a synchroniser; worst hold +2.18 ps at FF. These margins are thin.
+Setup and hold meet in func, shift and capture at SS, TT and FF (signoff-9): worst setup +0.143 ps at
+SS, the 60 ps stage-to-stage bound of a synchroniser; worst hold +1.50 ps at FF. These margins are thin.
+
+Release 1.0 (tag `v1.0`) stays the database of release-1, which is not signed off; the database above
+is not released yet (see Release 1.0 and Open).
 
 ## Targets against measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | signoff-6 (bench, `test=workload`), 555bbc2 |
-| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.001 | signoff-6 (bench, `test=workload`), 555bbc2 |
-| every FPDU size 8 to 300 bytes at the stated rate | all | all | signoff-6 (bench, `test=sweep`), 555bbc2 |
-| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf; `test=latency` passes in signoff-6 |
-| size | first estimate about 48,000 instances | 117,018 cells at synthesis with `CACHE_ENTRIES` = 4 (route-3: 116,874 and 130,300 instances routed, fillers aside); where the cells go is in the specification (section Size) | release-1 (555bbc2) |
-| outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.04 x 183.60 um (1.4000:1), 50.6% in the final database; die 49,123 um2, 1.3908 | signoff-6 and checks-6 on release-1 |
-| SLVT share | at most 32% of cells | 14.0% after routing (17,452 of 124,975) | checks-6 on release-1 |
-| clk_core at 1.0 GHz, SS, after placement | -50 ps | met, repaired to a 25 ps margin | release-1 (555bbc2) |
-| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +0.012 ps (SS, every mode, a synchroniser's stage-to-stage bound), worst hold +2.18 ps (FF, every mode) | signoff-6 on release-1 (555bbc2) |
-| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | **missed**: slew 338.6 ps on one pin at SS (every mode), cause in runs/README.rst (release-1); capacitance at most 20.2 fF against 23.04 fF | signoff-6 on release-1 (555bbc2) |
-| synchroniser stage to stage | at most 60 ps | 59.99 ps worst of 29 pairs after routing | checks-6 on release-1, routed SPEF |
-| Gray pointer data path | at most 0.7 ns | 213.2 ps worst of 16 bits after routing | checks-6 on release-1, routed SPEF |
-| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 53.5 ps; **insertion missed**: clk_core 350.6 ps in func and capture (shift 338.2 ps; every other domain under 300 ps) | checks-6 on release-1, `make clock-tree` |
-| static IR drop | 3% per rail | VDD 1.40% (9.77 mV), VSS 1.43% (9.99 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-6 on release-1 (555bbc2) |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | signoff-6, 555bbc2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-6, 555bbc2 |
-| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains, alone and in the final netlist with SDF at SS and FF | checks-6 on release-1 |
-| no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | checks-6, 555bbc2 |
-| scan shift through every chain | every chain | 16 chains, 14,182 scan flops, pattern out as shifted in | checks-6 on release-1, `make scan-shift` |
+| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | signoff-9 (bench, `test=workload`), 3450e0a |
+| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.001 | signoff-9 (bench, `test=workload`), 3450e0a |
+| every FPDU size 8 to 300 bytes at the stated rate | all | all | signoff-9 (bench, `test=sweep`), 3450e0a |
+| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf; `test=latency` passes in signoff-9 |
+| size | first estimate about 48,000 instances | 117,018 cells at synthesis with `CACHE_ENTRIES` = 4, 124,565 placed in the final database (fillers and taps aside); where the cells go is in the specification (section Size) | release-3 (f5542bb), signoff-9 |
+| outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.04 x 183.60 um (1.4000:1), 50.5% in the final database; die 49,123 um2, 1.3908 | signoff-9 on release-3 + eco-5 (f5542bb, 8cb6c0f); checks-8 on release-3 + eco-5 |
+| SLVT share | at most 32% of cells | 14.1% after routing (17,547 of 124,565) | checks-8 on release-3 + eco-5 |
+| clk_core at 1.0 GHz, SS, after placement | -50 ps | met, repaired to a 25 ps margin | release-3 (f5542bb) |
+| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +0.143 ps (SS, every mode, a synchroniser's stage-to-stage bound), worst hold +1.50 ps (FF, every mode) | signoff-9 on release-3 + eco-5 (f5542bb, 8cb6c0f) |
+| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | met: slew at most 314 ps at SS; capacitance at most 19.4 fF against 23.04 fF | signoff-9 on release-3 + eco-5 (f5542bb, 8cb6c0f) |
+| clock slew | 60 ps at TT | met in every mode: at most 47.4 ps (signoff's clocks check, 27 of 27 items) | signoff-9 on release-3 + eco-5 (f5542bb, 8cb6c0f) |
+| synchroniser stage to stage | at most 60 ps | 59.86 ps worst of 29 pairs after routing | checks-8 on release-3 + eco-5, routed SPEF |
+| Gray pointer data path | at most 0.7 ns | 208.6 ps worst of 16 bits after routing | checks-8 on release-3 + eco-5, routed SPEF |
+| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 47.9 ps; insertion at most 339.8 ps (clk_core's tree in shift; func and capture 334.5 ps) | checks-8 on release-3 + eco-5, `make clock-tree` |
+| static IR drop | 3% per rail | VDD 1.40% (9.77 mV), VSS 1.42% (9.94 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-9 on release-3 + eco-5 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | signoff-9, 3450e0a |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-9, 3450e0a |
+| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains, alone and in the final netlist with SDF at SS and FF | checks-8 on release-3 + eco-5 |
+| no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | checks-8 on release-3 + eco-5 |
+| scan shift through every chain | every chain | 16 chains, 1,994 shifts, pattern out as shifted in | checks-8 on release-3 + eco-5, `make scan-shift` |
 
 ## RTL freeze
 
@@ -92,18 +95,22 @@ with its run.
 
 Open:
 
-- Electrical: one slew miss, 338.6 ps against 320 ps at SS on `occ_fab.u_mode_sync.g_bit[0].u_first/D`
-  (signoff-6). `scan_en`'s input buffer drives both controllers' mode synchronisers over about 300 um
-  of wire; their first stages are dont_touch, so no repair before routing could buffer the net, and the
-  ECO's swap to the fastest flavor was not enough. eco-4 (after the tag, branch `eco-slew`) adds a slew
-  class to `make eco-route`: it splits the net, but its detailed route stopped on a pin left without
-  access beside the new buffer (DRT-1231), so it is not on main and the miss stands.
-- Clock tree: clk_core's insertion 350.6 ps against 350 ps in func and capture (checks-6; route-3 had
-  349.8 ps). It needs a new clock tree, so a new run from the tree on.
-- Thin margins: worst setup +0.012 ps, worst hold +2.18 ps.
+- Release 1.0 (tag `v1.0`) is release-1, not signed off; its two misses (one pin's slew at SS, clk_core's
+  insertion 350.6 ps) are cured in release-3 at their causes (runs/README.rst, release-2 and release-3).
+  The database of release-3 after eco-5 is not yet released: `signoff run --release`, the integration
+  notes' figures (they still give release-1's) and a tag are the next step.
+- The flow's own cure of the clock-slew pin is at the tree stage, on branch `cts-branch-sinks`
+  (6f9fe3a): on release-3's placement its tree stage moved the one register, but a full run with it
+  has not been made, so it is not on main. On main, eco-route moves such a register after routing
+  (eco-5).
+- eco-5 ran the ECO's apply and route steps by hand on a copy of release-3's build folder, with the
+  swap list that release-3's find step had written, so the signed database is release-3's `make
+  signoff` plus those steps, not one `make signoff` (runs/README.rst, eco-5). A clean `make signoff`
+  at main would run the same steps in the same order.
+- Thin margins: worst setup +0.143 ps (a synchroniser's stage-to-stage bound), worst hold +1.50 ps.
 - Size. The first estimate was about 48,000 instances; the RTL gives 117,018 cells at synthesis with
-  `CACHE_ENTRIES` = 4 (route-3: 130,300 instances routed). The datapath sets the size (specification,
-  section Size); it is reported, not padded or cut.
+  `CACHE_ENTRIES` = 4 (124,565 placed). The datapath sets the size (specification, section Size); it
+  is reported, not padded or cut.
 - `make rtl-constant-case` still shows the sign-off rtl check wrong on a register that synthesis
   replaces by the constant it loads (signoff 1.6d, rtl-4). The design no longer has such a register, so
   no pending row stands for it.
@@ -113,8 +120,8 @@ Open:
   decode), and one of the twenty in control (the discarded-chunk count at a fabric reset).
   runs/README.rst (mutants-4) gives why no test at the ports can see each, and what was run to show it.
 - The Liberty models of the hand-off views leave out the OCV derates (doc/integration.rst).
-- CI took 34 min on this machine at 555bbc2 (`make ci NUM_CORES=8`, beside the release run), against an
-  aim of 20.
+- CI: `make ci NUM_CORES=8` took 15 min 07 s on this machine at 17572a2 (ci-1), under the aim of 20;
+  CI's own timing of the stop before was 30 min.
 
 ## Building
 
@@ -128,7 +135,7 @@ for the Murphi models.
 | `make bench` | `signoff run signoff/leduc_mrx.toml --only lock,design,bench,coverage,mutants`: the testbench's twelve runs on the RTL, coverage and the mutant draw |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/flow`, a database per stage; `make cts` also repairs hold in shift and capture, each mode in a session of its own (flow/modes_hold.tcl) |
 | `make eco` | the ECO on the routed database by flavor swaps (flow/eco_vt.tcl), also run by `make final` |
-| `make eco-route` | a net over its capacitance limit at FF split by a buffer and routed again (flow/eco_route.tcl), the last step of `make eco` |
+| `make eco-route` | a net over its capacitance limit at FF split by a buffer, and a register that the tree builder left on a branch net moved to the nearest leaf, both routed again (flow/eco_route.tcl); the last step of `make eco` |
 | `make views` | GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF and constraints into `build/views` (`make views-only` from a database that exists); `make views-check` reads every view back |
 | `make signoff` | everything from a clean build folder to the views, then `signoff run` and every own check below |
 | `make early` | `signoff run --early` on the placed database |
