@@ -138,18 +138,19 @@ views-only:
 	cp -r constraints $(VIEWS)/constraints
 	for corner in $(CORNERS); do \
 		cp $(RESULTS)/6_final_$$corner.spef $(VIEWS)/leduc_mrx_$$corner.spef || exit 1; \
-		for mode in $(MODES); do \
-			ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final_$$corner.spef VIEWS=$(VIEWS) \
-			VIEW_MODE=$$mode VIEW_CORNER=$$corner openroad -no_init -threads 2 -exit flow/final_views.tcl \
-			> $(VIEWS)/views_$${mode}_$$corner.log 2>&1 || exit 1; \
-		done; \
 	done
+	for corner in $(CORNERS); do for mode in $(MODES); do echo $$mode $$corner; done; done | \
+		xargs -P 3 -L 1 sh -c 'ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final_$$1.spef VIEWS=$(VIEWS) \
+			VIEW_MODE=$$0 VIEW_CORNER=$$1 openroad -no_init -threads 2 -exit flow/final_views.tcl \
+			> $(VIEWS)/views_$$0_$$1.log 2>&1 || { tail -5 $(VIEWS)/views_$$0_$$1.log; exit 255; }'
+	grep -h "^views:" $(VIEWS)/views_*.log | grep -v "no flat figure"
 	ls $(VIEWS)
 
-# Every view read back, with the functional models' port arcs beside flat
-# timing on the database (FLAT=logs takes the flat figures of an earlier
-# run), and the same check seen to fail on a model without the arcs of one
-# port and on an abstract with a pin and an obstruction missing
+# Every view read back, with every arc of every model against flat timing on
+# the database (FLAT=logs takes the flat figures of an earlier run), and the
+# same check seen to fail on a model without the arcs of one port, on a model
+# with one arc made faster and on an abstract with a pin and an obstruction
+# missing
 FLAT ?= run
 VIEWS_CHECK = RESULTS=$(RESULTS) openroad -no_init -exit scripts/check_views.tcl
 
@@ -157,17 +158,23 @@ views-check:
 	VIEWS=$(VIEWS) LOGS=$(VIEWS)_check FLAT=$(FLAT) $(VIEWS_CHECK)
 
 views-check-bad:
-	rm -rf $(VIEWS)_bad_arcs $(VIEWS)_bad_lef
-	mkdir -p $(VIEWS)_bad_arcs $(VIEWS)_bad_lef
+	rm -rf $(VIEWS)_bad_arcs $(VIEWS)_bad_faster $(VIEWS)_bad_lef
+	mkdir -p $(VIEWS)_bad_arcs $(VIEWS)_bad_faster $(VIEWS)_bad_lef
 	ln -s $(abspath $(VIEWS))/* $(VIEWS)_bad_arcs/
+	ln -s $(abspath $(VIEWS))/* $(VIEWS)_bad_faster/
 	ln -s $(abspath $(VIEWS))/* $(VIEWS)_bad_lef/
-	rm $(VIEWS)_bad_arcs/leduc_mrx_func_WC.lib $(VIEWS)_bad_lef/leduc_mrx.lef
+	rm $(VIEWS)_bad_arcs/leduc_mrx_func_WC.lib $(VIEWS)_bad_faster/leduc_mrx_func_WC.lib $(VIEWS)_bad_lef/leduc_mrx.lef
 	sed -f tests/cases/views_arcs_removed.sed $(VIEWS)/leduc_mrx_func_WC.lib > $(VIEWS)_bad_arcs/leduc_mrx_func_WC.lib
+	sed -f tests/cases/views_arc_faster.sed $(VIEWS)/leduc_mrx_func_WC.lib > $(VIEWS)_bad_faster/leduc_mrx_func_WC.lib
 	sed -f tests/cases/views_lef_broken.sed $(VIEWS)/leduc_mrx.lef > $(VIEWS)_bad_lef/leduc_mrx.lef
-	@if VIEWS=$(VIEWS)_bad_arcs LOGS=$(VIEWS)_bad_arcs FLAT=0 $(VIEWS_CHECK) > $(VIEWS)_bad_arcs/check.log 2>&1; then \
+	@if VIEWS=$(VIEWS)_bad_arcs LOGS=$(VIEWS)_check FLAT=logs $(VIEWS_CHECK) > $(VIEWS)_bad_arcs/check.log 2>&1; then \
 		echo "check_views passed tests/cases/views_arcs_removed.sed"; exit 1; fi
 	grep "^FAIL arcs .*leduc_mrx_func_WC.lib .*in_tdata\[0\] setup" $(VIEWS)_bad_arcs/check.log
-	grep "^FAIL compare .*in_tdata\[0\]" $(VIEWS)_bad_arcs/check.log
+	grep "^FAIL ocv .*leduc_mrx_func_WC.lib: .*without a model arc: .*in_tdata\[0\]" $(VIEWS)_bad_arcs/check.log
+	@if VIEWS=$(VIEWS)_bad_faster LOGS=$(VIEWS)_check FLAT=logs $(VIEWS_CHECK) > $(VIEWS)_bad_faster/check.log 2>&1; then \
+		echo "check_views passed tests/cases/views_arc_faster.sed"; exit 1; fi
+	grep "^FAIL ocv .*leduc_mrx_func_WC.lib: .*1 optimistic: in_tdata\[0\]/clk_core/setup_rising/rise" $(VIEWS)_bad_faster/check.log
+	test $$(grep -c "^FAIL" $(VIEWS)_bad_faster/check.log) -eq 1
 	@if VIEWS=$(VIEWS)_bad_lef LOGS=$(VIEWS)_bad_lef FLAT=0 $(VIEWS_CHECK) > $(VIEWS)_bad_lef/check.log 2>&1; then \
 		echo "check_views passed tests/cases/views_lef_broken.sed"; exit 1; fi
 	grep "^FAIL lef .*missing in_tready" $(VIEWS)_bad_lef/check.log
@@ -403,9 +410,14 @@ rtl-constant-case:
 # runs even when an earlier one fails, and the target fails at the end if any
 # did. Hours of work, so outside CI. SIGNOFF_JOBS cores go to the sign-off
 # command; the own checks take a few more.
+#
+# Detailed routing gives another database at another thread count, so the
+# release's count is fixed here and overrides NUM_CORES. At 14 threads it
+# peaked at 46 GB, so nothing else may run beside it on a 48 GB machine.
 FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/leduc_mrx
 SIGNOFF_JOBS ?= 10
+RELEASE_CORES := 14
 OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad scan-shift scan-shift-bad \
 	check-targets check-targets-bad check-crossings check-crossings-bad \
 	clock-tree clock-tree-bad check-floorplan check-floorplan-bad views-check views-check-bad \
@@ -414,7 +426,7 @@ OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-b
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD) build/views build/scripts $(SIGNOFF_OUT)
-	$(MAKE) views
+	$(MAKE) views NUM_CORES=$(RELEASE_CORES)
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/leduc_mrx.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \

@@ -5,16 +5,10 @@ set modes {func shift capture}
 set corners {WC BC}
 set layers {M1 M2 M3 M4 M5 M6 M7}
 
-# One input and one output of each interface in functional mode, with the
-# output's load in fF as the constraints set it
-set probes {
-  ingress  clk_core in_tdata[0]   in_tready     4
-  ddp      clk_fab  ddp_tready    ddp_tdata[0]  4
-  register clk_cfg  cfg_wdata[0]  cfg_rdata[0]  10
-}
-
-# Flat timing of the probes at one corner, in a session of its own
+# Flat figures of every boundary arc for one mode and corner, in a session
+# of its own, with each output's load
 if {[info exists ::env(VIEWS_FLAT_CORNER)]} {
+  set mode $::env(VIEWS_FLAT_MODE)
   set corner $::env(VIEWS_FLAT_CORNER)
   set process [dict get {WC SS BC FF} $corner]
   set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -32,38 +26,15 @@ if {[info exists ::env(VIEWS_FLAT_CORNER)]} {
   # flat paths are timed the same way.
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
 
-  # Each figure counts from the block's pins, as a model arc does. Setup is
-  # data delay plus setup time less capture latency, hold is capture latency
-  # plus hold time less data delay, and clock to output is the arrival at the
-  # output after a clock edge at 0.
-  foreach {interface clock input output load} $probes {
-    foreach {pin kind delay} [list $input setup max $input hold min $output clock_to_output_max max $output clock_to_output_min min] {
-      set direction [expr {$pin eq $input ? "-from" : "-to"}]
-      set ends [find_timing_paths $direction [get_ports $pin] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-      set path_end [lindex $ends 0]
-      if {$path_end eq "" || [$path_end is_unconstrained]} {
-        puts "FLAT $pin $kind none"
-        continue
-      }
-      set arrival [expr {[$path_end data_arrival_time] * 1e12}]
-      set start [expr {$arrival - [get_property [lindex [get_property $path_end points] 0] arrival]}]
-      switch $kind {
-        setup {
-          set value [expr {$start + [$path_end margin] * 1e12 - [$path_end target_clk_delay] * 1e12}]
-        }
-        hold {
-          set value [expr {[$path_end target_clk_delay] * 1e12 + [$path_end margin] * 1e12 - $start}]
-        }
-        default {
-          set value $arrival
-        }
-      }
-      set endpoint [get_full_name [get_property $path_end endpoint]]
-      puts [format "FLAT %s %s %.2f %s" $pin $kind $value $endpoint]
-    }
+  source [file dirname [info script]]/../flow/flat_arcs.tcl
+  dict for {key value} [flat_arcs] {
+    puts [format "FLAT %s %.3f" [join $key |] $value]
+  }
+  foreach port [get_ports * -filter "direction == output"] {
+    puts [format "LOAD %s %.4f" [get_full_name $port] [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
   }
   exit 0
 }
@@ -90,7 +61,7 @@ set files [list leduc_mrx.gds leduc_mrx.lef leduc_mrx.v]
 foreach corner $corners {
   lappend files leduc_mrx_$corner.spef
   foreach mode $modes {
-    lappend files leduc_mrx_${mode}_$corner.lib
+    lappend files leduc_mrx_${mode}_$corner.lib leduc_mrx_${mode}_${corner}_min.lib
   }
 }
 foreach mode $modes {
@@ -200,14 +171,13 @@ if {[file exists $views/leduc_mrx.lef]} {
   }
 }
 
-# Liberty models, read by OpenSTA. The six models share a cell name, so
+# Liberty models, read by OpenSTA. The twelve models share a cell name, so
 # OpenSTA warns of every arc that one has and another lacks.
 suppress_message STA 1111
 foreach corner $corners {
-  foreach mode $modes {
-    set path $views/leduc_mrx_${mode}_$corner.lib
+  foreach library [concat {*}[lmap mode $modes {list leduc_mrx_${mode}_$corner leduc_mrx_${mode}_${corner}_min}]] {
+    set path $views/$library.lib
     if {![file exists $path]} continue
-    set library leduc_mrx_${mode}_$corner
     if {[catch {read_liberty $path} message]} {
       result 0 liberty "$library.lib not read: $message"
       continue
@@ -225,9 +195,10 @@ foreach corner $corners {
   }
 }
 
-# Port arcs of a model, as a dictionary from pin to its timing groups
+# Port arcs of a model, as a dictionary from pin to its timing groups, with
+# each pin's own capacitance under the key capacitance
 proc model_arcs {path} {
-  set arcs {}
+  set arcs {capacitance {}}
   set pin ""
   set arc {}
   set table ""
@@ -237,6 +208,10 @@ proc model_arcs {path} {
     if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
       set pin $name
       dict set arcs $pin {}
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && $arc_depth < 0 && [regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> capacitance]} {
+      dict set arcs capacitance $pin $capacitance
     } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
       set arc {}
       set arc_depth $depth
@@ -327,72 +302,153 @@ foreach corner $corners {
   }
 }
 
-# Flat timing of the probes on the routed database, one corner a session.
-# FLAT=logs reads the figures of an earlier run from the logs instead.
+# Flat figures of every mode and corner, three sessions at a time.
+# FLAT=logs reads those of an earlier run instead.
 set log_dir [expr {[info exists ::env(LOGS)] ? $::env(LOGS) : $views}]
 file mkdir $log_dir
 set flat_source [expr {[info exists ::env(FLAT)] ? $::env(FLAT) : "run"}]
 set flat {}
+set loads {}
+set pairs {}
+foreach corner $corners {
+  foreach mode $modes {
+    lappend pairs $mode $corner
+  }
+}
 if {$flat_source eq "0"} {
   result 0 flat "flat timing not run (FLAT=0)"
 } elseif {$flat_source ne "logs" && ![file exists $::env(RESULTS)/6_final.odb]} {
   result 0 flat "$::env(RESULTS)/6_final.odb not found"
 } else {
-  foreach corner $corners {
-    set log_path $log_dir/flat_$corner.log
-    if {$flat_source eq "logs"} {
-      if {![file exists $log_path]} {
-        result 0 flat "$corner: $log_path not found"
-        continue
+  set stopped {}
+  if {$flat_source ne "logs"} {
+    for {set first 0} {$first < [llength $pairs]} {incr first 6} {
+      set running {}
+      foreach {mode corner} [lrange $pairs $first [expr {$first + 5}]] {
+        set ::env(VIEWS_FLAT_MODE) $mode
+        set ::env(VIEWS_FLAT_CORNER) $corner
+        lappend running ${mode}_$corner [open |[list openroad -no_init -no_splash -threads 2 -exit [info script] 2>@1] r]
       }
-      set stopped 0
-      set lines [split [read_file $log_path] \n]
-    } else {
-      set ::env(VIEWS_FLAT_CORNER) $corner
-      set channel [open |[list openroad -no_init -no_splash -threads 2 -exit [info script] 2>@1] r]
-      set lines [split [read $channel] \n]
-      set stopped [catch {close $channel}]
-      set log [open $log_path w]
-      puts -nonewline $log [join $lines \n]
-      close $log
+      foreach {name channel} $running {
+        set text [read $channel]
+        if {[catch {close $channel}]} {
+          dict set stopped $name 1
+        }
+        set log [open $log_dir/flat_$name.log w]
+        puts -nonewline $log $text
+        close $log
+      }
+    }
+    unset -nocomplain ::env(VIEWS_FLAT_MODE) ::env(VIEWS_FLAT_CORNER)
+  }
+  foreach {mode corner} $pairs {
+    set log_path $log_dir/flat_${mode}_$corner.log
+    if {![file exists $log_path]} {
+      result 0 flat "${mode}_$corner: $log_path not found"
+      continue
     }
     set found 0
-    foreach line $lines {
-      if {[regexp {^FLAT (\S+) (\S+) (\S+)} $line -> pin kind value]} {
-        dict set flat $corner $pin $kind $value
+    foreach line [split [read_file $log_path] \n] {
+      if {[regexp {^FLAT (\S+) (\S+)$} $line -> key value]} {
+        dict set flat ${mode}_$corner [split $key |] $value
         incr found
+      } elseif {[regexp {^LOAD (\S+) (\S+)$} $line -> pin value]} {
+        dict set loads ${mode}_$corner $pin $value
       }
     }
-    result [expr {!$stopped && $found > 0}] flat "$corner: $found figures [expr {$flat_source eq "logs" ? "read from" : "written to"}] $log_path"
+    result [expr {![dict exists $stopped ${mode}_$corner] && $found > 0}] flat \
+      "${mode}_$corner: $found figures [expr {$flat_source eq "logs" ? "read from" : "written to"}] $log_path"
   }
-  unset -nocomplain ::env(VIEWS_FLAT_CORNER)
 }
 
-# Model arcs beside flat timing, in ps. A model has one clock-to-output arc
-# for each corner, shown against the latest and the earliest flat arrival.
-puts ""
-puts [format "%-6s %-9s %-13s %-20s %9s %9s %9s" corner interface pin arc model flat difference]
-foreach corner $corners {
-  if {![dict exists $models func_$corner]} {
-    result 0 compare "$corner: no functional model"
-    continue
-  }
-  set arcs [dict get $models func_$corner]
-  foreach {interface clock input output load} $probes {
-    foreach {pin kind flat_kind} [list $input setup setup $input hold hold \
-        $output clock_to_output clock_to_output_max $output clock_to_output clock_to_output_min] {
-      set model [arc_value $arcs $pin $clock $kind $load]
-      if {$model eq ""} {
-        result 0 compare "$corner $pin: no $kind arc to $clock in the model"
-        continue
-      }
-      if {![dict exists $flat $corner $pin $flat_kind] || [dict get $flat $corner $pin $flat_kind] eq "none"} {
-        result 0 compare "$corner $pin: no flat $flat_kind figure"
-        continue
-      }
-      set value [dict get $flat $corner $pin $flat_kind]
-      puts [format "%-6s %-9s %-13s %-20s %9.1f %9.1f %+9.1f" $corner $interface $pin $flat_kind $model $value [expr {$model - $value}]]
+# Every arc of both models of each mode and corner against flat timing, in
+# ps. A model may be pessimistic, never optimistic by more than 1 ps: the
+# late model's clock-to-output and latest clock arrival no earlier than flat
+# timing's latest, the _min model's no later than its earliest, and setup
+# and hold of both no smaller. An output arc is read at the port's load plus
+# the model pin's own capacitance, as OpenSTA reads it at the top.
+set tolerance 1.0
+set tables {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall}
+foreach {mode corner} $pairs {
+  if {![dict exists $flat ${mode}_$corner]} continue
+  set figures [dict get $flat ${mode}_$corner]
+  foreach suffix {"" _min} {
+    set name leduc_mrx_${mode}_$corner$suffix.lib
+    if {![file exists $views/$name]} {
+      result 0 ocv "$name missing"
+      continue
     }
+    set arcs [model_arcs $views/$name]
+    set covered {}
+    set optimistic {}
+    set untimed 0
+    set compared 0
+    set worst ""
+    dict for {pin groups} $arcs {
+      if {$pin eq "capacitance"} continue
+      foreach arc $groups {
+        if {![dict exists $arc type]} continue
+        set type [dict get $arc type]
+        set related [expr {[dict exists $arc related] ? [dict get $arc related] : ""}]
+        set load 0.0
+        if {$type eq "rising_edge" && [dict exists $loads ${mode}_$corner $pin]} {
+          set load [expr {[dict get $loads ${mode}_$corner $pin] + [dict get $arcs capacitance $pin]}]
+        }
+        foreach {table transition} $tables {
+          if {![dict exists $arc $table values]} continue
+          set model [table_value $arc $table $load]
+          set kind $type
+          set late 1
+          if {$type eq "rising_edge"} {
+            set kind [expr {$suffix eq "" ? "rising_edge_max" : "rising_edge_min"}]
+            set late [expr {$suffix eq ""}]
+          } elseif {$type eq "min_clock_tree_path"} {
+            set late 0
+          }
+          set key [list $pin $related $kind $transition]
+          if {![dict exists $figures $key]} {
+            incr untimed
+            continue
+          }
+          dict set covered $key 1
+          incr compared
+          set value [dict get $figures $key]
+          set pessimism [expr {$late ? $model - $value : $value - $model}]
+          if {$worst eq "" || $pessimism < [lindex $worst 0]} {
+            set worst [list $pessimism $key $model $value]
+          }
+          if {$pessimism < -$tolerance} {
+            lappend optimistic [format "%s %.1f against %.1f" [join $key /] $model $value]
+          }
+        }
+      }
+    }
+
+    # Arcs that flat timing has and the model lacks
+    set missing {}
+    dict for {key value} $figures {
+      set kind [lindex $key 2]
+      if {($suffix eq "" && $kind eq "rising_edge_min") || ($suffix eq "_min" && $kind eq "rising_edge_max")} continue
+      if {![dict exists $covered $key]} {
+        lappend missing [join $key /]
+      }
+    }
+    set ok [expr {$compared > 0 && [llength $optimistic] == 0 && [llength $missing] == 0}]
+    set detail "$name: $compared arcs against flat timing"
+    if {$worst ne ""} {
+      append detail [format ", least margin %+.1f ps (%s, model %.1f, flat %.1f)" \
+        [lindex $worst 0] [join [lindex $worst 1] /] [lindex $worst 2] [lindex $worst 3]]
+    }
+    if {$untimed > 0} {
+      append detail ", $untimed not timed flat"
+    }
+    if {[llength $optimistic] > 0} {
+      append detail ", [llength $optimistic] optimistic: [join [lrange $optimistic 0 4] {, }]"
+    }
+    if {[llength $missing] > 0} {
+      append detail ", [llength $missing] without a model arc: [join [lrange $missing 0 4] {, }]"
+    }
+    result $ok ocv $detail
   }
 }
 puts ""
