@@ -104,8 +104,10 @@ eco-find:
 
 # A capacitance miss at FF that no swap mends: its net split by a buffer and
 # routed again (flow/eco_route.tcl), at the cost of a detailed route over the
-# whole die (42 min and 46 GB at 14 threads in eco-route-1). It does nothing
-# when there is no such miss.
+# whole die (42 min and 46 GB at 14 threads in eco-route-1). A register on a
+# clock tree's branch net moves to a leaf, and a macro pin short of hold at
+# FF gets a buffer of its own, in the same route. It does nothing when there
+# is none of these.
 eco-route:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_4_eco_route ECO_RESULTS=$(CURDIR)/$(RESULTS) \
 		ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final_BC.spef ECO_CONSTRAINTS=$(CURDIR)/constraints

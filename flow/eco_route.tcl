@@ -1,5 +1,6 @@
 # ECO for capacitance misses that no flavor swap mends: split the net;
-# and registers on a clock tree's branch net: move them to a leaf
+# registers on a clock tree's branch net: move them to a leaf; and hold
+# misses at FF that no swap mends: a buffer ahead of the pin
 #
 # A buffer of ECO_BUFFER takes the loads farther from the driver than the
 # median, placed at their centre. Only the buffer is legalised (every other
@@ -90,8 +91,27 @@ foreach net [$block getNets] {
   }
 }
 
-if {[llength $misses] == 0 && [llength $rehang] == 0} {
-  puts "eco route: no capacitance miss at $process and no register on a branch net, nothing to do"
+# Hold short of the margin at FF
+# An SRAM's data pins all lie on its west edge, and detailed routing can take
+# back the hold margin that repair left there while every cell on the path is
+# already of the slowest flavor: on release-4, g_fifo[1].sram.macro/wdata_in[19]
+# kept -0.35 ps after the swaps. Each such macro pin gets a buffer of its own
+# beside it. Registers are left out: the synchronisers' second stages hold
+# less than the margin by design and take no cell between the stages. The
+# modes share these paths, so the functional constraints serve.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
+set hold_pins {}
+foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+               -slack_max [expr {$hold_margin - 1e-6}]] {
+  set endpoint [get_property $end endpoint]
+  if {[get_pins -quiet [get_full_name $endpoint]] eq ""} continue
+  if {![[[sta::sta_to_db_pin $endpoint] getInst] getMaster] isBlock]} continue
+  lappend hold_pins [get_full_name $endpoint]
+  puts [format "eco route: hold %.2f ps at %s at %s" [get_property $end slack] [get_full_name $endpoint] $process]
+}
+
+if {[llength $misses] == 0 && [llength $rehang] == 0 && [llength $hold_pins] == 0} {
+  puts "eco route: no capacitance miss at $process, no register on a branch net and no hold miss, nothing to do"
   exit
 }
 
@@ -147,6 +167,20 @@ foreach driver_name $misses {
   insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $pins \
     -location [list $x $y] -buffer_name eco_cap_buffer_$index -net_name eco_cap_net_$index
   puts "eco route: $driver_name split, [llength $pins] of [llength $loads] loads behind a $buffer_cell at ($x, $y) um"
+  incr index
+}
+
+# A buffer beside each pin short of hold
+set index 0
+foreach pin_name $hold_pins {
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+  set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+  insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins [list $pin_name] \
+    -location [list $x $y] -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
+  puts "eco route: $pin_name behind a $buffer_cell of its own at ($x, $y) um"
   incr index
 }
 
