@@ -224,7 +224,67 @@ than the RTL. Each is fixed in the flow or the constraints, and the run that cov
        (signoff-7). The same four crossings of C3 were also found unlisted in shift.
      - moderate
      - eco-route moves such a register to the nearest leaf of its branch on the routed database
-       (eco-5); branch ``cts-branch-sinks`` does the same at the tree stage, for the next full run.
+       (eco-5). A tree-stage version of the same move was tried on release-3's placement but has not
+       had a full run, so it is not in the flow (see R5).
        The four crossings are listed in the sign-off configuration as shift-mode crossings of scheme
        ``other``, with the tester protocol as reason.
      - eco-5; signoff-8 (crossings)
+
+Release cases
+=============
+
+Reading main at the signed database (release-3 after eco-5) as an integrator would found five cases
+before release 1.1. Each is fixed in the flow, the views or the records, or is left open with its
+figures, and the run that covers it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 35 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The signed database was release-3 at 14 threads plus eco-5's apply and route steps run by hand
+       on a copy of its build folder, while ``make signoff`` ran at the Makefile's default of 8
+       threads. Detailed routing gives another database at another thread count.
+     - serious
+     - ``make signoff`` runs the flow at ``RELEASE_CORES`` = 14 whatever ``NUM_CORES`` says, and the
+       ECO stage, its route step included, is part of it. Release 1.1 is one such run from a clean
+       checkout with an empty build folder.
+     - release-4
+   * - R2
+     - The README and run records named commits of branches and a tag that the delivered repository
+       does not hold.
+     - moderate
+     - Releases are named by their commit on main. Work that never reached main is described by what
+       it did and showed, without a hash.
+     - README and runs/README.rst at release 1.1
+   * - R3
+     - The worst setup slack is +0.143 ps, on the synchroniser pair
+       ``fifo_read.publish_pointer_sync.g_bit[5]`` (59.86 ps against the 60 ps stage-to-stage bound).
+     - moderate
+     - scripts/sync_pairs.tcl reads the ten worst pairs (runs/sync_pairs.txt). The first stage's
+       clock-to-Q is 48.3 to 50.1 ps of each stage. A stronger first stage is slower at this load
+       (DFFHQNx2 -5.2 ps, DFFHQNx3 -12.3 ps on the worst pair), and a leaf of low clock slew would
+       gain 2.1 ps at the 20th percentile and 3.5 ps at the lowest. That move needs a new placement
+       of the pair and its clock net, so it is not in release 1.1. The margin stays listed as open.
+     - sync-pairs-1 on eco-5's database, release-4
+   * - R4
+     - The Liberty models left out the OCV derates, so they were up to 27.3 ps short of flat timing on
+       setup and hold arcs and up to 39.8 ps on clock-to-output (release-1). A top timed against them
+       closes paths that fail.
+     - serious
+     - Each arc is widened by its shortfall against flat timing with the derates, plus 2 ps, and a
+       second model per mode and corner carries the earliest clock-to-output arrival. ``make
+       views-check`` compares every arc of all twelve models with flat timing and fails on one
+       optimistic by more than 1 ps; its bad case has one setup arc made faster.
+     - release-4, checks-9
+   * - R5
+     - The cure of the clock-slew pin of C5 runs after routing, while its cause is at the tree stage.
+     - minor
+     - The tree-stage move was tried on release-3's placement only, so it stays out of the flow for
+       release 1.1, and eco-route's move stands in for it. In release-4 it moves the same register.
+     - release-4

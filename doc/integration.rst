@@ -2,19 +2,14 @@
 LEDUC-MRX integration notes
 ==============================
 
-LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 261.38 x 187.94 um in release-1 (the
-LEF gives the exact outline). One copy serves each 200 GbE port. Its west edge abuts the TCP receive
-engine and its east edge the DDP layer, and its register, test, clock and reset pins are on the south
-edge. The port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX
-specification.
+LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 261.38 x 187.94 um (the LEF gives
+the exact outline). One copy serves each 200 GbE port. Its west edge abuts the TCP receive engine and
+its east edge the DDP layer, and its register, test, clock and reset pins are on the south edge. The
+port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX specification.
 
-The database handed over is release-1 (release 1.0): one ``make signoff`` from a clean checkout of
-commit 555bbc2, its ECO stage's six flavor swaps included. It is not signed off: its sign-off run
-(signoff-6) fails electrical on one pin's slew (338.6 ps against 320 ps at SS, at
-``occ_fab.u_mode_sync.g_bit[0].u_first/D``), and our clock-tree report finds clk_core's insertion at
-350.6 ps against 350 ps in func and capture (checks-6). It is in the run records, and every figure below names
-the run that gave it.
-
+The database handed over is release 1.1: one ``make signoff`` from a clean checkout of commit 50a0cfe
+(release-4), its ECO stage included. Its sign-off run (signoff-10) reads SIGNOFF PASS, and every check
+of our own passes on the same database (checks-9). Every figure below names the run that gave it.
 
 Clocks
 ======
@@ -50,11 +45,10 @@ trees to that insertion delay so that the port budgets below hold. Both PLL cloc
 mode too, because each clock controller takes its decisions on its PLL clock, in shift as well as in
 capture.
 
-The trees of release-1 at SS, from the clock-tree report on its routed extraction (checks-6), are
-given below. The
-arrivals are late ones with the 5% OCV derate, in ps from the clock pin. Each controller's own flops
-(13 on each PLL clock) sit ahead of its gate, at 95.4 to 96.3 ps on clk_core and 68.8 to 69.5 ps on
-clk_fab in every mode.
+The trees of release-4 at SS, from the clock-tree report on its routed extraction (checks-9), are
+given below. The arrivals are late ones with the 5% OCV derate, in ps from the clock pin. Each
+controller's own flops (13 on each PLL clock) sit ahead of its gate, at 84.0 to 85.2 ps on clk_core and
+69.3 to 70.0 ps on clk_fab in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -72,77 +66,78 @@ clk_fab in every mode.
      - core
      - clk_core
      - 12,997
-     - 297.1
-     - 321.7
-     - 350.6
-     - 53.5
+     - 286.6
+     - 307.6
+     - 334.5
+     - 47.9
    * - func
      - fabric
      - clk_fab
      - 1,132
-     - 212.4
+     - 202.4
      - 224.8
-     - 240.8
-     - 28.4
+     - 245.0
+     - 42.6
    * - func
      - cfg
      - clk_cfg
      - 121
-     - 184.1
-     - 187.5
-     - 196.7
-     - 12.6
+     - 168.2
+     - 174.2
+     - 177.7
+     - 9.6
    * - shift
      - core
      - scan_clk
      - 12,997
-     - 284.7
-     - 309.2
-     - 338.2
-     - 53.5
+     - 291.9
+     - 312.9
+     - 339.8
+     - 47.9
    * - shift
      - fabric
      - scan_clk
      - 1,132
-     - 266.9
-     - 279.3
-     - 295.3
-     - 28.4
+     - 249.0
+     - 271.3
+     - 291.6
+     - 42.6
    * - shift
      - cfg
      - scan_clk
      - 121
-     - 277.0
-     - 280.4
-     - 289.6
-     - 12.6
+     - 259.9
+     - 265.9
+     - 269.5
+     - 9.6
    * - capture
      - core
      - clk_core
      - 12,997
-     - 297.1
-     - 321.7
-     - 350.6
-     - 53.5
+     - 286.6
+     - 307.6
+     - 334.5
+     - 47.9
    * - capture
      - fabric
      - clk_fab
      - 1,132
-     - 212.4
+     - 202.4
      - 224.8
-     - 240.8
-     - 28.4
+     - 245.0
+     - 42.6
    * - capture
      - cfg
      - scan_clk
      - 121
-     - 277.0
-     - 280.4
-     - 289.6
-     - 12.6
+     - 259.9
+     - 265.9
+     - 269.5
+     - 9.6
 
-The report does not measure FF. There the Liberty models of route-2 give the latest clock-tree path
-(rising edge, without derate) of each clock pin:
+The report does not measure FF. There the Liberty models of release-4 give the latest clock-tree path
+(rising edge, with the derate and the models' 2 ps margin) of each clock pin. The models leave out the
+driving cell of the clock pin, which the report above counts, so they read about 22 ps lower at SS.
 
 .. list-table::
    :header-rows: 1
@@ -154,35 +149,35 @@ The report does not measure FF. There the Liberty models of route-2 give the lat
      - ``clk_cfg``
      - ``scan_clk``
    * - func, SS
-     - 294.3
-     - 208.4
-     - 146.1
+     - 312.9
+     - 231.7
+     - 173.4
      - not a clock
    * - func, FF
-     - 207.8
-     - 141.3
-     - 93.0
+     - 221.8
+     - 156.4
+     - 101.6
      - not a clock
    * - shift, SS
-     - 65.0
-     - 45.3
+     - 63.6
+     - 56.7
      - not a clock
-     - 290.1
+     - 310.7
    * - shift, FF
-     - 51.3
-     - 33.7
+     - 50.0
+     - 44.0
      - not a clock
-     - 203.1
+     - 219.0
    * - capture, SS
-     - 294.3
-     - 208.4
+     - 312.9
+     - 231.7
      - not a clock
-     - 206.9
+     - 237.5
    * - capture, FF
-     - 207.8
-     - 141.3
+     - 221.8
+     - 156.4
      - not a clock
-     - 125.9
+     - 136.4
 
 In shift the PLL clocks reach only the controllers' flops, and scan_clk carries every tree.
 
@@ -462,17 +457,15 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
-from above. Sign-off run signoff-6 on release-1 gives 123.0 mW at the typical corner on the workload, the macros' part of it
-taken from their Liberty views (an estimate, see below; route-3's signoff-5 put 68.7 mW of 122.74 mW in
-the macros).
+from above. Sign-off run signoff-10 on release-4 gives 122.8 mW at the typical corner on the workload,
+the macros' part of it taken from their Liberty views (an estimate, see below).
 
-Static IR drop in signoff-6, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.77 mV on
-VDD (1.40%) and 9.99 mV on VSS (1.43%). The drop in the chip grid down to these pins adds to ours, so of
-a 3% budget per rail the block takes 1.40% on VDD and 1.43% on VSS. The chip grid from the bumps to
-the block's M7 pins must therefore stay within 1.60% (11.2 mV) on VDD and 1.57% (11.0 mV) on VSS.
-The block's own sign-off limit is the whole 3% at its pins, so a later run that drops more takes a
-larger share.
-
+Static IR drop in signoff-10, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.77 mV on
+VDD (1.40%) and 9.94 mV on VSS (1.42%), both at ``g_fifo[1].sram.macro``. The drop in the chip grid
+down to these pins adds to ours, so of a 3% budget per rail the block takes 1.40% on VDD and 1.42% on
+VSS. The chip grid from the bumps to the block's M7 pins must therefore stay within 1.60% (11.2 mV) on
+VDD and 1.58% (11.1 mV) on VSS. The block's own sign-off limit is the whole 3% at its pins, so a later
+run that drops more takes a larger share.
 
 Estimates
 =========
@@ -513,9 +506,11 @@ views-check`` reads each back. The views are made by the flow and never committe
      - Abstract with the signal pins on their layers (M4 and M5), ``VDD`` and ``VSS`` on the M7
        straps, and obstructions over the whole block on M1 to M7.
    * - Liberty
-     - ``leduc_mrx_MODE_WC.lib`` and ``leduc_mrx_MODE_BC.lib`` for MODE func, shift and capture
-     - One timing model per mode and corner, WC at SS for setup and BC at FF for hold, each written
-       in an openroad session of its own from the routed database and its extraction.
+     - ``leduc_mrx_MODE_CORNER.lib`` and ``leduc_mrx_MODE_CORNER_min.lib`` for MODE func, shift and
+       capture and CORNER WC (SS) and BC (FF)
+     - Two timing models per mode and corner, each pair written in an openroad session of its own
+       from the routed database and its extraction. Both carry the OCV derates. The first gives the
+       latest clock-to-output arrival and the second the earliest.
    * - netlist
      - ``leduc_mrx.v``
      - The final netlist with the scan chains stitched.
@@ -532,78 +527,75 @@ ports.tcl takes ``at_mean_arrival`` from the sign-off tool's sdc.tcl, so the con
 where that tool is installed. The Liberty models already hold the budgets.
 
 The models are written without the constraints' driving cells, because the neighbours' own drivers
-count again at the top. They also leave out the OCV derates (5% on cells and nets, 10% on the SRAMs),
-since write_timing_model does not apply set_timing_derate. Against flat timing of the same paths in
-release-1 (checks-6: the functional mode, the same corner, the same constraints without driving cells),
-the models are optimistic:
+count again at the top. write_timing_model leaves out the OCV derates (5% on cells and nets, 10% on the
+SRAMs), so flow/final_views.tcl times every boundary arc flat in the same session, with the same
+constraints and their derates, and moves each arc of the written model by its shortfall plus 2 ps.
+An arc that is already pessimistic stays as written. An output has one clock-to-output arc, which
+cannot be both the latest and the earliest arrival, and OpenSTA reads only the first of two such arcs.
+The second model of each pair therefore carries the earliest arrival. Read them with ``read_liberty
+-max leduc_mrx_func_WC.lib`` and ``read_liberty -min leduc_mrx_func_WC_min.lib``, and likewise for the
+other modes and corners. Setup, hold and clock-tree arcs are the same in both.
+
+The figures below are from release-4, functional mode, in ps from the block's pins. An output arc is
+read at its load (4 fF on ``in_tready``) plus the model pin's own capacitance (9.19 fF), as OpenSTA reads
+it at the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 15 15 15 15
+   :widths: 30 10 20 20 20
 
-   * - pin
-     - arc
-     - SS model
-     - SS flat
-     - FF model
-     - FF flat
-   * - ``in_tdata[0]``
-     - setup
-     - 29.2
-     - 56.4
-     - -45.0
-     - -29.4
-   * - ``in_tdata[0]``
-     - hold
-     - 50.9
-     - 76.6
-     - 79.5
-     - 94.8
-   * - ``in_tready``
-     - clock to output
-     - 452.5
-     - 408.5 to 492.2
-     - 275.2
-     - 251.4 to 296.8
-   * - ``ddp_tready``
-     - setup
-     - 158.4
-     - 183.6
-     - 65.6
-     - 80.2
-   * - ``ddp_tready``
-     - hold
-     - 54.2
-     - 72.2
-     - 55.9
-     - 66.7
-   * - ``ddp_tdata[0]``
-     - clock to output
-     - 332.2
-     - 281.8 to 339.0
-     - 195.7
-     - 169.9 to 201.1
-   * - ``cfg_wdata[0]``
-     - setup
-     - -3.6
-     - 11.3
-     - -18.6
-     - -10.8
-   * - ``cfg_wdata[0]``
-     - hold
-     - 55.1
-     - 69.0
-     - 39.2
-     - 47.1
-   * - ``cfg_rdata[0]``
-     - clock to output
-     - 339.4
-     - 281.4 to 336.6
-     - 182.9
-     - 157.4 to 182.9
+   * - arc
+     - corner
+     - written by write_timing_model
+     - flat, with derates
+     - handed over
+   * - ``in_tdata[0]`` setup, rising data
+     - SS
+     - -88.7
+     - -70.0
+     - -68.0
+   * - ``in_tdata[0]`` setup, rising data
+     - FF
+     - -92.0
+     - -80.3
+     - -78.3
+   * - ``in_tdata[0]`` hold, rising data
+     - SS
+     - 129.8
+     - 149.4
+     - 151.4
+   * - ``in_tdata[0]`` hold, rising data
+     - FF
+     - 113.0
+     - 125.2
+     - 127.2
+   * - ``in_tready`` latest clock to output
+     - SS
+     - 457.5
+     - 469.6
+     - 471.6
+   * - ``in_tready`` earliest clock to output (``_min``)
+     - SS
+     - 457.5
+     - 394.0
+     - 392.0
+   * - ``in_tready`` latest clock to output
+     - FF
+     - 279.0
+     - 288.1
+     - 290.1
+   * - ``in_tready`` earliest clock to output (``_min``)
+     - FF
+     - 279.0
+     - 243.5
+     - 241.5
 
-Times are in ps from the block's pins. A model has one clock-to-output arc at each corner, shown
-against the earliest and the latest flat arrival. The setup and hold arcs are 7.8 to 27.3 ps short of the
-flat figures (release-1, checks-6), and the clock-to-output arcs lie up to 39.8 ps below the latest
-(``in_tready`` at SS) and up to 58.0 ps above the earliest arrival (``cfg_rdata[0]`` at SS). Until the models carry the derates, the top must be timed across the block flat,
-with its netlist and SPEF, or add these differences as margin to the models' arcs.
+``make views-check`` times every boundary arc of every mode and corner flat again, in a session of its
+own for each, and compares all twelve models with it. It fails when an arc is optimistic by more than
+1 ps or when flat timing has an arc that a model lacks. In checks-9 each model has 2,190 to 2,264 arcs
+against flat timing and the least margin is +2.0 ps in every one. The 32 clock-to-output arcs of
+``scan_out`` in the functional and capture ``_min`` models are not timed flat, because those modes
+bound ``scan_out`` by a maximum delay only. The check and the widening share the flat figures'
+definition (flow/flat_arcs.tcl), so the check shows that each model, as written to its file, covers
+flat timing, not that the definition is right. ``make views-check-bad`` shows the check failing on a
+model with one setup arc made faster and on one with the arcs of a port removed.

@@ -105,7 +105,7 @@ foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint
                -slack_max [expr {$hold_margin - 1e-6}]] {
   set endpoint [get_property $end endpoint]
   if {[get_pins -quiet [get_full_name $endpoint]] eq ""} continue
-  if {![[[sta::sta_to_db_pin $endpoint] getInst] getMaster] isBlock]} continue
+  if {![[[[sta::sta_to_db_pin $endpoint] getInst] getMaster] isBlock]} continue
   lappend hold_pins [get_full_name $endpoint]
   puts [format "eco route: hold %.2f ps at %s at %s" [get_property $end slack] [get_full_name $endpoint] $process]
 }
