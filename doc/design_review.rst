@@ -234,7 +234,7 @@ Release cases
 =============
 
 Reading main at the signed database (release-3 after eco-5) as an integrator would found five cases
-before release 1.1. Each is fixed in the flow, the views or the records, or is left open with its
+before release 1.1, and its first run found a sixth. Each is fixed in the flow, the views or the records, or is left open with its
 figures, and the run that covers it is named.
 
 .. list-table::
@@ -253,8 +253,10 @@ figures, and the run that covers it is named.
      - serious
      - ``make signoff`` runs the flow at ``RELEASE_CORES`` = 14 whatever ``NUM_CORES`` says, and the
        ECO stage, its route step included, is part of it. Release 1.1 is one such run from a clean
-       checkout with an empty build folder.
-     - release-4
+       checkout with an empty build folder. Its first, release-4, missed (R6), and its placement
+       differs from release-3's from the first iteration, so a database is signed off as the run
+       that built it, not as a repeatable result.
+     - release-4 (first attempt, missed); the next full run
    * - R2
      - The README and run records named commits of branches and a tag that the delivered repository
        does not hold.
@@ -285,6 +287,17 @@ figures, and the run that covers it is named.
    * - R5
      - The cure of the clock-slew pin of C5 runs after routing, while its cause is at the tree stage.
      - minor
-     - The tree-stage move was tried on release-3's placement only, so it stays out of the flow for
-       release 1.1, and eco-route's move stands in for it. In release-4 it moves the same register.
-     - release-4
+     - The tree-stage move was tried on release-3's placement only, so it stays out of the flow, and
+       eco-route's move stands in for it. Release-4's tree left no register on a branch net, so the
+       move found nothing there.
+     - eco-5, release-4
+   * - R6
+     - Release-4's ECO stage left two SRAM data pins, ``g_fifo[1].sram.macro/wdata_in[19]`` and
+       ``wdata_in[17]``, at -0.35 and -0.21 ps of hold at FF in every mode, with every cell of their
+       paths already of the slowest flavor. Detailed routing had taken back the 10 ps hold margin of
+       global route there (signoff-10).
+     - serious
+     - eco-route gives each macro pin short of 2 ps of hold at FF a BUFx2 of its own beside it, routed
+       in the same incremental route as its other classes. Registers are left out, since a
+       synchroniser's second stage must take no cell.
+     - eco-6 and signoff-11 on a copy of release-4; the next full run

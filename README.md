@@ -8,44 +8,51 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 [doc/specification.rst](doc/specification.rst) and what the ports and registers do in
 [doc/interface.rst](doc/interface.rst).
 
-![LEDUC-MRX after detailed routing, supply nets hidden (release-4)](runs/release4_final.png)
+![LEDUC-MRX after detailed routing, supply nets hidden (release-4 after eco-6)](runs/eco6_final.png)
 
-**Status: release 1.1, signed off (SIGNOFF PASS).** The database is release-4: one `make signoff` from a
-clean checkout of commit 50a0cfe with an empty build folder, at the 14 threads that the Makefile pins for
-it, ECO stage included (4 h 00 min). Its sign-off run (signoff-10) reads **SIGNOFF PASS** (28 checks pass;
-frozen, antenna, rebuilt, levels, faults and record not applicable), the release run on the same database
-(signoff-11, `--release`) reads **SIGNOFF PASS** too, and every own check passes on it (checks-9).
-signoff/pending is empty. Its synthesised netlist and floorplan are those of release-3, but its
-placement and everything after it differ from release-3 after eco-5, the database signed off before it
-(runs/README.rst, release-4).
+**Status: signed off (SIGNOFF PASS), release 1.1 not yet made.** The latest database is release-4
+after eco-6. Release-4 is one `make signoff` from a clean checkout of commit 50a0cfe with an empty build
+folder, at the 14 threads that the Makefile now pins for it (2 h 23 min, peak 44.8 GB). Its sign-off run
+(signoff-10) failed on hold alone: -0.35 ps at FF at `g_fifo[1].sram.macro/wdata_in[19]` (and -0.21 ps
+at `wdata_in[17]`), in every mode, where the ECO's flavor swaps had no cell left to change. eco-route now
+gives such a macro pin a buffer of its own (commit 9d4c286), and eco-6 ran that step on a copy of
+release-4's build folder. Its sign-off run (signoff-11) reads **SIGNOFF PASS** (28 checks pass; frozen,
+antenna, rebuilt, levels, faults and record not applicable), and every own check passes on the same
+database (checks-10). signoff/pending is empty.
 
-Setup and hold meet in func, shift and capture at SS, TT and FF (signoff-10): worst setup +0.143 ps at
-SS, the 60 ps stage-to-stage bound of a synchroniser; worst hold +1.50 ps at FF. These margins are thin.
+Release 1.1 is the next clean `make signoff` at main that passes, followed by `signoff run --release` on
+its database. Release-4 differs from release-3 from global placement on although its synthesis and
+floorplan are the same, so that run may not repeat eco-6's database exactly (runs/README.rst, release-4).
+
+Setup and hold meet in func, shift and capture at SS, TT and FF (signoff-11): worst setup +0.93 ps at SS,
+the 60 ps stage-to-stage bound of a synchroniser; worst hold +0.01 ps at FF, at `g_fifo[1].sram.macro/wdata_in[20]`, a neighbour of the pins that eco-6
+buffered. These margins are thin.
 
 ## Targets against measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | signoff-10 (bench, `test=workload`), 50a0cfe |
-| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.001 | signoff-10 (bench, `test=workload`), 50a0cfe |
-| every FPDU size 8 to 300 bytes at the stated rate | all | all | signoff-10 (bench, `test=sweep`), 50a0cfe |
-| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf; `test=latency` passes in signoff-10 |
-| size | first estimate about 48,000 instances | 117,018 cells at synthesis with `CACHE_ENTRIES` = 4, 124,565 placed in the final database (fillers and taps aside); where the cells go is in the specification (section Size) | release-4 (50a0cfe), signoff-10 |
-| outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.04 x 183.60 um (1.4000:1), 50.5% in the final database; die 49,123 um2, 1.3908 | signoff-10 on release-4 (50a0cfe); checks-9 |
-| SLVT share | at most 32% of cells | 14.1% after routing (17,547 of 124,565) | checks-9 on release-4 |
+| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | signoff-11 (bench, `test=workload`), 9d4c286 |
+| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.001 | signoff-11 (bench, `test=workload`), 9d4c286 |
+| every FPDU size 8 to 300 bytes at the stated rate | all | all | signoff-11 (bench, `test=sweep`), 9d4c286 |
+| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf; `test=latency` passes in signoff-11 |
+| size | first estimate about 48,000 instances | 117,018 cells at synthesis with `CACHE_ENTRIES` = 4, 124,887 placed in the final database (fillers and taps aside); where the cells go is in the specification (section Size) | release-4 (50a0cfe), signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
+| outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.04 x 183.60 um (1.4000:1), 50.6% in the final database; die 49,123 um2, 1.3908 | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286); checks-10 on release-4 + eco-6 |
+| SLVT share | at most 32% of cells | 14.2% after routing (17,712 of 124,887) | checks-10 on release-4 + eco-6 |
 | clk_core at 1.0 GHz, SS, after placement | -50 ps | met, repaired to a 25 ps margin | release-4 (50a0cfe) |
-| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +0.143 ps (SS, every mode, a synchroniser's stage-to-stage bound), worst hold +1.50 ps (FF, every mode) | signoff-10 on release-4 (50a0cfe) |
-| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | met: slew at most 314 ps at SS; capacitance at most 19.4 fF against 23.04 fF | signoff-10 on release-4 (50a0cfe) |
-| clock slew | 60 ps at TT | met in every mode: at most 47.4 ps (signoff's clocks check, 27 of 27 items) | signoff-10 on release-4 (50a0cfe) |
-| synchroniser stage to stage | at most 60 ps | 59.86 ps worst of 29 pairs after routing | checks-9 on release-4, routed SPEF |
-| Gray pointer data path | at most 0.7 ns | 208.6 ps worst of 16 bits after routing | checks-9 on release-4, routed SPEF |
-| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 47.9 ps; insertion at most 339.8 ps (clk_core's tree in shift; func and capture 334.5 ps) | checks-9 on release-4, `make clock-tree` |
-| static IR drop | 3% per rail | VDD 1.40% (9.77 mV), VSS 1.42% (9.94 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-10 on release-4 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | signoff-10, 50a0cfe |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-10, 50a0cfe |
-| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains, alone and in the final netlist with SDF at SS and FF | checks-9 on release-4 |
-| no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | checks-9 on release-4 |
-| scan shift through every chain | every chain | 16 chains, 1,994 shifts, pattern out as shifted in | checks-9 on release-4, `make scan-shift` |
+| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +0.933 ps (SS, every mode, a synchroniser's stage-to-stage bound), worst hold +0.01 ps (FF, every mode, an SRAM data pin) | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
+| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | met: slew at most 307.2 ps at SS; capacitance at most 21.1 fF against 23.04 fF | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
+| clock slew | 60 ps at TT | met in every mode: at most 54.0 ps (signoff's clocks check, 27 of 27 items) | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
+| synchroniser stage to stage | at most 60 ps | 59.07 ps worst of 29 pairs after routing | checks-10 on release-4 + eco-6, routed SPEF |
+| Gray pointer data path | at most 0.7 ns | 212.4 ps worst of 16 bits after routing | checks-10 on release-4 + eco-6, routed SPEF |
+| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 59.2 ps; insertion at most 348.5 ps (clk_core's tree in func and capture; shift 343.5 ps) | checks-10 on release-4 + eco-6, `make clock-tree` |
+| static IR drop | 3% per rail | VDD 1.41% (9.86 mV), VSS 1.42% (9.94 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | signoff-11, 9d4c286 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-11, 9d4c286 |
+| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains, alone and in the final netlist with SDF at SS and FF | checks-10 on release-4 + eco-6 |
+| no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | checks-10 on release-4 + eco-6 |
+| scan shift through every chain | every chain | 16 chains, 1,994 shifts, pattern out as shifted in | checks-10 on release-4 + eco-6, `make scan-shift` |
+| timing models against flat timing | not optimistic | every arc of the twelve models at least 2.0 ps pessimistic (2,190 to 2,264 arcs a model) | checks-10 on release-4 + eco-6, `make views-check` |
 
 ## RTL freeze
 
@@ -60,14 +67,11 @@ unpacked arrays kept as registers, for the `rtl` check.
 
 ## Releases
 
-**Release 1.1**, commit 50a0cfe, signed off. One `make signoff` from a clean checkout of that commit
-(release-4, 4 h 00 min, peak 46 GB) builds the database, the GDS and the hand-off views, and its
-sign-off run (signoff-10) and the release run `signoff run signoff/leduc_mrx.toml --release` on the
-same database (signoff-11) both read SIGNOFF PASS. Every own check passes on it (checks-9). The
-Liberty models carry the OCV derates and come in pairs, the second (`_min`) with the earliest
-clock-to-output arrival (doc/integration.rst, section Hand-off views). runs/signoff.csv holds
-signoff-10's figures and runs/release4_final.png is its layout. The integration notes give the block's
-clock trees, IR share and models from this run.
+**Release 1.1** is not made yet. Its first run, release-4 at commit 50a0cfe, missed hold at FF by 0.35
+ps (signoff-10); the cause is mended in eco-route (9d4c286) and shown on a copy of its database (eco-6,
+signoff-11). The release will be the first clean `make signoff` at main that passes, with `signoff run
+--release` on its database, and the integration notes, runs/signoff.csv and the layout picture from that
+run.
 
 **Release 1.0**, commit 555bbc2, with the figures of release-1 (one `make signoff` from a clean
 checkout, 5 h 25 min), is **not signed off**. It was released from the best routed database there was,
@@ -81,7 +85,7 @@ release-2 and release-3).
 Closed: the specification and interface description (doc/), the review table, the Murphi models of the
 cache messages and the pipeline (`make model`), the RTL of every unit, and a testbench whose twelve runs
 pass on the RTL, with coverage and mutants over their bars in CI. `make signoff` runs from an empty build
-folder to the final database, GDS, the hand-off views, the sign-off command and every own check in 4 h 00
+folder to the final database, GDS, the hand-off views, the sign-off command and every own check in 2 h 23
 min at 14 threads (release-4). The flow repairs setup to a 25 ps margin at placement, after the tree and at global
 route, since that is what routing took back in route-2 (drift-1), and it repairs hold in shift and
 capture after the tree, each mode with its own constraints. The shift and capture constraints bound the
@@ -92,23 +96,33 @@ capacitance. A capacitance miss that no swap mends has its net split by a buffer
 (`make eco-route`), which costs a detailed route over the whole die (eco-route-1: 42 min, 46 GB at 14
 threads). The same step moves a register that the tree builder left on a branch net of a clock tree to
 the nearest leaf of that branch. Its cause is at the tree stage, but a tree-stage version of the move has
-had no full run, so the route step's move stands in for it (in release-4 it moved one register, 4.4 um).
+had no full run, so the route step's move stands in for it (in eco-5 it moved one register 4.4 um;
+release-4's tree left none). A macro pin left short of 2 ps of hold at FF, which no swap mends, gets a
+buffer of its own in the same route (eco-6).
 
 Our own checks each fail on their bad input: clock trees (skew and insertion per domain and mode), scan
 shift through all 16 chains, four-state simulation after each reset, SLVT share and outline, Gray pointer
 paths and synchroniser stages, both controllers' netlist simulation alone and as they stand in the final
 netlist with its SDF at SS and FF, the controllers' protocol assertion, floorplan and scan, the hand-off
-views read back, and the parser's co-simulation against its netlist. runs/README.rst gives every figure
+views read back with every model arc against flat timing, and the parser's co-simulation against its
+netlist. runs/README.rst gives every figure
 with its run.
 
 Open:
 
-- Thin margins: worst setup +0.143 ps (the stage-to-stage bound of the synchroniser pair
-  `fifo_read.publish_pointer_sync.g_bit[5]`), worst hold +1.50 ps at FF (signoff-10). The pairs are
-  abutted SLVT DFFHQNx1 into DFFHQNx3, and what is left is the first stage's clock-to-Q. A stronger first
-  stage is slower at this load, and a leaf of lower clock slew would gain at most 3.5 ps
-  (runs/sync_pairs.txt, sync-pairs-1). That needs a new placement of the pairs, so it is not in release
-  1.1.
+- Release 1.1 is not made: its first run (release-4) missed hold at FF by 0.35 ps, and the database
+  signed off is release-4 plus eco-6's route step run by hand on a copy of its build folder. The next
+  clean `make signoff` at main runs the same steps, but its placement may differ (release-4 differs from
+  release-3 from global placement on), so it must pass on its own before `signoff run --release`.
+- Thin margins: worst setup +0.933 ps (the stage-to-stage bound of the synchroniser pair
+  `register_file.request_sync.g_bit[0]`), worst hold +0.01 ps at FF at `g_fifo[1].sram.macro/wdata_in[20]`
+  (signoff-11). eco-6's buffers took the five pins short of 2 ps to +8.2 to +25.6 ps, but the route
+  around them left this neighbour at +0.01 ps; eco-route runs once and does not look again after its
+  route. clk_core's insertion is 348.5 ps of 350 (checks-10).
+- The synchroniser pairs are abutted SLVT DFFHQNx1 into DFFHQNx3, and what is left is the first stage's
+  clock-to-Q. A stronger first stage is slower at this load, and a leaf of lower clock slew would gain at
+  most 3.5 ps (runs/sync_pairs.txt, sync-pairs-1, on eco-5's database). That needs a new placement of the
+  pairs, so it is not in the flow.
 - Size. The first estimate was about 48,000 instances; the RTL gives 117,018 cells at synthesis with
   `CACHE_ENTRIES` = 4 (124,565 placed). The datapath sets the size (specification, section Size); it
   is reported, not padded or cut.
@@ -164,7 +178,7 @@ Each own check has a `-bad` target that runs it on a broken input from tests/cas
 | model/ | the Murphi models of the cache messages and the pipeline |
 | constraints/ | one SDC per mode (func, shift, capture) |
 | flow/ | the flow settings and our hooks (scan swap, macros, pins, channels, power grid, scan stitch, clock trunks, repair, routing layers, the ECO by flavor swaps, final views) |
-| scripts/ | the floorplan and scan check, the target checks, the crossing-path check and the clock-tree report |
+| scripts/ | the floorplan and scan check, the target checks, the crossing-path check, the clock-tree report, the views check and the synchroniser-pair report |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | the table of runs and a record of each run that decided something |
