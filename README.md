@@ -18,7 +18,8 @@ at `wdata_in[17]`), in every mode, where the ECO's flavor swaps had no cell left
 gives such a macro pin a buffer of its own (commit 9d4c286), and eco-6 ran that step on a copy of
 release-4's build folder. Its sign-off run (signoff-11) reads **SIGNOFF PASS** (28 checks pass; frozen,
 antenna, rebuilt, levels, faults and record not applicable), and every own check passes on the same
-database (checks-10). signoff/pending is empty.
+database (checks-10). The release bars on that database (`signoff run --release`, signoff-12) read
+SIGNOFF PASS as well, 29 checks. signoff/pending is empty.
 
 Release 1.1 is the next clean `make signoff` at main that passes, followed by `signoff run --release` on
 its database. Release-4 differs from release-3 from global placement on although its synthesis and
@@ -69,7 +70,7 @@ unpacked arrays kept as registers, for the `rtl` check.
 
 **Release 1.1** is not made yet. Its first run, release-4 at commit 50a0cfe, missed hold at FF by 0.35
 ps (signoff-10); the cause is mended in eco-route (9d4c286) and shown on a copy of its database (eco-6,
-signoff-11). The release will be the first clean `make signoff` at main that passes, with `signoff run
+signoff-11, and the release bars in signoff-12). The release will be the first clean `make signoff` at main that passes, with `signoff run
 --release` on its database, and the integration notes, runs/signoff.csv and the layout picture from that
 run.
 
@@ -138,8 +139,8 @@ Open:
   so the check shows that each model covers flat timing as that file defines it. The `_min` models leave
   the 32 clock-to-output arcs of `scan_out` in func and capture as written, since flat timing bounds
   them by a maximum delay only.
-- CI: `make ci NUM_CORES=8` took 15 min 07 s on this machine at 17572a2 (ci-1), under the aim of 20;
-  CI's own timing of stop 13 was 13 min (777 s).
+- CI: `make ci NUM_CORES=8` took 14 min 51 s on this machine at 8a7c3f8 beside a sign-off run (ci-2),
+  under the aim of 20; CI's own timing of stop 13 was 13 min (777 s).
 
 ## Building
 
