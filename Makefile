@@ -107,10 +107,19 @@ eco-find:
 # whole die (42 min and 46 GB at 14 threads in eco-route-1). A register on a
 # clock tree's branch net moves to a leaf, and a macro pin short of hold at
 # FF gets a buffer of its own, in the same route. It does nothing when there
-# is none of these.
+# is none of these. Each round reads the extraction that the round before it
+# wrote, so a second round mends what a route took back from nets that it did
+# not touch (eco-6 left a neighbour of its buffers at +0.01 ps of hold); the
+# rounds end at the first that finds nothing, or after ECO_ROUTE_ROUNDS.
+ECO_ROUTE_ROUNDS ?= 2
 eco-route:
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_4_eco_route ECO_RESULTS=$(CURDIR)/$(RESULTS) \
-		ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final_BC.spef ECO_CONSTRAINTS=$(CURDIR)/constraints
+	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_4_eco_route_$$round ECO_ROUND=$$round \
+			ECO_RESULTS=$(CURDIR)/$(RESULTS) ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final_BC.spef \
+			ECO_CONSTRAINTS=$(CURDIR)/constraints || exit 1; \
+		grep -q "^eco route: .*nothing to do" $(LOGS)/6_4_eco_route_$$round.log && break; \
+		if [ $$round = $(ECO_ROUTE_ROUNDS) ]; then echo "eco route: round $$round was the last"; fi; \
+	done
 	$(FLOW) do-gds
 	$(MAKE) eco-verify || echo "eco: misses remain (above), left to signoff"
 

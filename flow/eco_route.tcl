@@ -13,6 +13,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set results $::env(ECO_RESULTS)
 set process [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "FF"}]
 set buffer_cell [expr {[info exists ::env(ECO_BUFFER)] ? $::env(ECO_BUFFER) : "BUFx2_ASAP7_75t_R"}]
+# Round 1 names its cells as before; a later round tags them with its number
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set tag [expr {$round == 1 ? "" : "r${round}_"}]
+puts "eco route: round $round"
 
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,RVT,SLVT}_${process}_nldm_*.lib*]] {
@@ -165,7 +169,7 @@ foreach driver_name $misses {
   set x [expr {$sum_x / [llength $far] / double([$block getDbUnitsPerMicron])}]
   set y [expr {$sum_y / [llength $far] / double([$block getDbUnitsPerMicron])}]
   insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $pins \
-    -location [list $x $y] -buffer_name eco_cap_buffer_$index -net_name eco_cap_net_$index
+    -location [list $x $y] -buffer_name eco_${tag}cap_buffer_$index -net_name eco_${tag}cap_net_$index
   puts "eco route: $driver_name split, [llength $pins] of [llength $loads] loads behind a $buffer_cell at ($x, $y) um"
   incr index
 }
@@ -179,7 +183,7 @@ foreach pin_name $hold_pins {
   set x [expr {$x / double([$block getDbUnitsPerMicron])}]
   set y [expr {$y / double([$block getDbUnitsPerMicron])}]
   insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins [list $pin_name] \
-    -location [list $x $y] -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
+    -location [list $x $y] -buffer_name eco_${tag}hold_buffer_$index -net_name eco_${tag}hold_net_$index
   puts "eco route: $pin_name behind a $buffer_cell of its own at ($x, $y) um"
   incr index
 }
@@ -198,7 +202,7 @@ foreach inst $locked {
 check_placement -verbose
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_4_eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_4_eco_route_${round}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco route: the design has unrouted nets"
 }
