@@ -41,10 +41,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-set chain_inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+# Sorted by name: an odb handle's text holds the object's address, so a list
+# of handles sorted as text took the ports in another order on each run, and
+# each make signoff gave another netlist and placement (place-repeat-1)
+set chain_inputs [lmap name [lsort -dictionary [lmap bterm [$block getBTerms] {
   if {![string match {scan_in*} [$bterm getName]]} continue
-  set bterm
-}]]
+  $bterm getName
+}]] {
+  $block findBTerm $name
+}]
 set chain_count [llength $chain_inputs]
 set flop_count 0
 dict for {root flops} $domains {
