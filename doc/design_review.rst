@@ -234,7 +234,7 @@ Release cases
 =============
 
 Reading main at the signed database (release-3 after eco-5) as an integrator would found five cases
-before release 1.1, and its first run found a sixth. Each is fixed in the flow, the views or the records, or is left open with its
+before release 1.1, and its runs found three more. Each is fixed in the flow, the views or the records, or is left open with its
 figures, and the run that covers it is named.
 
 .. list-table::
@@ -253,17 +253,16 @@ figures, and the run that covers it is named.
      - serious
      - ``make signoff`` runs the flow at ``RELEASE_CORES`` = 14 whatever ``NUM_CORES`` says, and the
        ECO stage, its route step included, is part of it. Release 1.1 is one such run from a clean
-       checkout with an empty build folder. Its first, release-4, missed (R6), and its placement
-       differs from release-3's from the first iteration, so a database is signed off as the run
-       that built it, not as a repeatable result.
-     - release-4 (first attempt, missed); the next full run
+       checkout with an empty build folder. Its first, release-4, missed (R6), and each run gave
+       another placement until R7 was mended.
+     - release-4 (missed), release-6 with signoff-13, signoff-14 and checks-11 (release 1.1)
    * - R2
      - The README and run records named commits of branches and a tag that the delivered repository
        does not hold.
      - moderate
      - Releases are named by their commit on main. Work that never reached main is described by what
        it did and showed, without a hash.
-     - README and runs/README.rst at release 1.1
+     - README and runs/README.rst at release 1.1 (release-6)
    * - R3
      - The worst setup slack is +0.143 ps, on the synchroniser pair
        ``fifo_read.publish_pointer_sync.g_bit[5]`` (59.86 ps against the 60 ps stage-to-stage bound).
@@ -273,7 +272,7 @@ figures, and the run that covers it is named.
        (DFFHQNx2 -5.2 ps, DFFHQNx3 -12.3 ps on the worst pair), and a leaf of low clock slew would
        gain 2.1 ps at the 20th percentile and 3.5 ps at the lowest. That move needs a new placement
        of the pair and its clock net, so it is not in release 1.1. The margin stays listed as open.
-     - sync-pairs-1 on eco-5's database, release-4
+     - sync-pairs-1 on eco-5's database; release-6 (+0.282 ps, still open)
    * - R4
      - The Liberty models left out the OCV derates, so they were up to 27.3 ps short of flat timing on
        setup and hold arcs and up to 39.8 ps on clock-to-output (release-1). A top timed against them
@@ -283,14 +282,14 @@ figures, and the run that covers it is named.
        second model per mode and corner carries the earliest clock-to-output arrival. ``make
        views-check`` compares every arc of all twelve models with flat timing and fails on one
        optimistic by more than 1 ps; its bad case has one setup arc made faster.
-     - release-4, checks-9
+     - release-4, checks-9; release-6, checks-11
    * - R5
      - The cure of the clock-slew pin of C5 runs after routing, while its cause is at the tree stage.
      - minor
      - The tree-stage move was tried on release-3's placement only, so it stays out of the flow, and
        eco-route's move stands in for it. Release-4's tree left no register on a branch net, so the
        move found nothing there.
-     - eco-5, release-4
+     - eco-5, release-4, release-6
    * - R6
      - Release-4's ECO stage left two SRAM data pins, ``g_fifo[1].sram.macro/wdata_in[19]`` and
        ``wdata_in[17]``, at -0.35 and -0.21 ps of hold at FF in every mode, with every cell of their
@@ -300,4 +299,22 @@ figures, and the run that covers it is named.
      - eco-route gives each macro pin short of 2 ps of hold at FF a BUFx2 of its own beside it, routed
        in the same incremental route as its other classes. Registers are left out, since a
        synchroniser's second stage must take no cell.
-     - eco-6 and signoff-11 on a copy of release-4; the next full run
+     - eco-6 and signoff-11 on a copy of release-4; release-6, whose swaps left no pin short of 2 ps
+   * - R7
+     - Each ``make signoff`` at one commit gave another database. Synthesis and floorplan matched, and
+       global placement without pins already differed. flow/scan_stitch.tcl sorted the scan_in ports
+       as the text of their odb handles, which holds each object's memory address, so the ports led
+       into other chains on each run.
+     - serious
+     - The ports are taken in name order (4e6bef3). Every stage before detailed routing, run twice
+       from the same database, gave the same database again. Two full runs at one commit have not been
+       compared.
+     - place-repeat-1, release-6
+   * - R8
+     - eco-6's route moved a neighbour of its five buffered pins, ``wdata_in[20]``, to +0.01 ps of
+       hold at FF, and eco-route did not look again after its route.
+     - moderate
+     - eco-route runs a second round on the extraction that its first round wrote when the first
+       changed the database, and stops at a round that finds nothing (``ECO_ROUTE_ROUNDS`` = 2).
+     - eco-rounds-1 (the stop at a round that finds nothing); release-6 needed no route step, so two
+       rounds with a route have not run

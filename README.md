@@ -8,52 +8,50 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 [doc/specification.rst](doc/specification.rst) and what the ports and registers do in
 [doc/interface.rst](doc/interface.rst).
 
-![LEDUC-MRX after detailed routing, supply nets hidden (release-4 after eco-6)](runs/eco6_final.png)
+![LEDUC-MRX after detailed routing, supply nets hidden (release-6, release 1.1)](runs/release6_final.png)
 
-**Status: signed off (SIGNOFF PASS), release 1.1 not yet made.** The latest database is release-4
-after eco-6. Release-4 is one `make signoff` from a clean checkout of commit 50a0cfe with an empty build
-folder, at the 14 threads that the Makefile now pins for it (2 h 23 min, peak 44.8 GB). Its sign-off run
-(signoff-10) failed on hold alone: -0.35 ps at FF at `g_fifo[1].sram.macro/wdata_in[19]` (and -0.21 ps
-at `wdata_in[17]`), in every mode, where the ECO's flavor swaps had no cell left to change. eco-route now
-gives such a macro pin a buffer of its own (commit 9d4c286), and eco-6 ran that step on a copy of
-release-4's build folder. Its sign-off run (signoff-11) reads **SIGNOFF PASS** (28 checks pass; frozen,
-antenna, rebuilt, levels, faults and record not applicable), and every own check passes on the same
-database (checks-10). The release bars on that database (`signoff run --release`, signoff-12) read
-SIGNOFF PASS as well, 29 checks. signoff/pending is empty.
+**Status: signed off (SIGNOFF PASS), release 1.1.** Release 1.1 is release-6, one `make signoff` from a
+clean checkout of commit 4e6bef3 with an empty build folder, at the 14 threads that the Makefile pins
+for it (2 h 38 min, peak 44.8 GB). Its sign-off run (signoff-13) reads **SIGNOFF PASS** (28 checks pass;
+frozen, antenna, rebuilt, levels, faults and record not applicable), every own check passes on the same
+database (checks-11), and the release bars (`signoff run --release`, signoff-14) read SIGNOFF PASS as
+well. No step ran by hand. signoff/pending is empty.
 
-Release 1.1 is the next clean `make signoff` at main that passes, followed by `signoff run --release` on
-its database. Release-4 differs from release-3 from global placement on although its synthesis and
-floorplan are the same, so that run may not repeat eco-6's database exactly (runs/README.rst, release-4).
+The first run for the release (release-4, commit 50a0cfe) missed hold at FF by 0.35 ps at an SRAM data
+pin. eco-route now buffers such a pin, and since 4e6bef3 it looks again after its own route. Each run
+also gave another database at the same commit, because the scan stitching took the scan_in ports in the
+order of their handles' memory addresses. Since 4e6bef3 it takes them by name, and every stage before
+detailed routing has been shown to repeat (runs/README.rst, place-repeat-1).
 
-Setup and hold meet in func, shift and capture at SS, TT and FF (signoff-11): worst setup +0.93 ps at SS,
-the 60 ps stage-to-stage bound of a synchroniser; worst hold +0.01 ps at FF, at `g_fifo[1].sram.macro/wdata_in[20]`, a neighbour of the pins that eco-6
-buffered. These margins are thin.
+Setup and hold meet in func, shift and capture at SS, TT and FF (signoff-13): worst setup +0.282 ps at
+SS, the 60 ps stage-to-stage bound of the synchroniser pair `register_file.request_sync.g_bit[0]`;
+worst hold +2.52 ps at FF, on the same pair. The setup margin is thin (see Open).
 
 ## Targets against measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | signoff-11 (bench, `test=workload`), 9d4c286 |
-| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.001 | signoff-11 (bench, `test=workload`), 9d4c286 |
-| every FPDU size 8 to 300 bytes at the stated rate | all | all | signoff-11 (bench, `test=sweep`), 9d4c286 |
-| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf; `test=latency` passes in signoff-11 |
-| size | first estimate about 48,000 instances | 117,018 cells at synthesis with `CACHE_ENTRIES` = 4, 124,887 placed in the final database (fillers and taps aside); where the cells go is in the specification (section Size) | release-4 (50a0cfe), signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
-| outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.04 x 183.60 um (1.4000:1), 50.6% in the final database; die 49,123 um2, 1.3908 | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286); checks-10 on release-4 + eco-6 |
-| SLVT share | at most 32% of cells | 14.2% after routing (17,712 of 124,887) | checks-10 on release-4 + eco-6 |
-| clk_core at 1.0 GHz, SS, after placement | -50 ps | met, repaired to a 25 ps margin | release-4 (50a0cfe) |
-| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +0.933 ps (SS, every mode, a synchroniser's stage-to-stage bound), worst hold +0.01 ps (FF, every mode, an SRAM data pin) | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
-| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | met: slew at most 307.2 ps at SS; capacitance at most 21.1 fF against 23.04 fF | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
-| clock slew | 60 ps at TT | met in every mode: at most 54.0 ps (signoff's clocks check, 27 of 27 items) | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
-| synchroniser stage to stage | at most 60 ps | 59.07 ps worst of 29 pairs after routing | checks-10 on release-4 + eco-6, routed SPEF |
-| Gray pointer data path | at most 0.7 ns | 212.4 ps worst of 16 bits after routing | checks-10 on release-4 + eco-6, routed SPEF |
-| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 59.2 ps; insertion at most 348.5 ps (clk_core's tree in func and capture; shift 343.5 ps) | checks-10 on release-4 + eco-6, `make clock-tree` |
-| static IR drop | 3% per rail | VDD 1.41% (9.86 mV), VSS 1.42% (9.94 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-11 on release-4 + eco-6 (50a0cfe, 9d4c286) |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | signoff-11, 9d4c286 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-11, 9d4c286 |
-| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains, alone and in the final netlist with SDF at SS and FF | checks-10 on release-4 + eco-6 |
-| no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | checks-10 on release-4 + eco-6 |
-| scan shift through every chain | every chain | 16 chains, 1,994 shifts, pattern out as shifted in | checks-10 on release-4 + eco-6, `make scan-shift` |
-| timing models against flat timing | not optimistic | every arc of the twelve models at least 2.0 ps pessimistic (2,190 to 2,264 arcs a model) | checks-10 on release-4 + eco-6, `make views-check` |
+| sustained ingress rate, FPDUs of 32 bytes and up | 32.0 bytes a cycle | 32.000 | signoff-13 (bench, `test=workload`), 4e6bef3 |
+| FPDU rate, FPDUs of 8 to 31 bytes | 1.0 a cycle | 1.001 | signoff-13 (bench, `test=workload`), 4e6bef3 |
+| every FPDU size 8 to 300 bytes at the stated rate | all | all | signoff-13 (bench, `test=sweep`), 4e6bef3 |
+| ingress register to FIFO write | at most 12 cycles | 11 by design; port-level bound met with 1.155 ns to spare, discarded segments included | bench-3 (`test=latency`), d901ccf; `test=latency` passes in signoff-13 |
+| size | first estimate about 48,000 instances | 117,018 cells at synthesis with `CACHE_ENTRIES` = 4, 125,113 placed in the final database (fillers and taps aside); where the cells go is in the specification (section Size) | signoff-13 on release-6 (4e6bef3), checks-11 on release-6 (4e6bef3) |
+| outline | 1.4:1 at 48%; die at most 49,550 um2, width over height 1.386 to 1.414 | core 257.04 x 183.60 um (1.4000:1), 50.6% in the final database; die 49,123 um2, 1.3908 | signoff-13 on release-6 (4e6bef3); checks-11 on release-6 (4e6bef3) |
+| SLVT share | at most 32% of cells | 14.3% after routing (17,859 of 125,113) | checks-11 on release-6 (4e6bef3) |
+| clk_core at 1.0 GHz, SS, after placement | -50 ps | met: +4.2 ps after repair, which aims at a 25 ps margin | release-6 (4e6bef3) |
+| setup and hold after routing, every mode and corner | slack >= 0 | met in func, shift and capture at SS, TT and FF: worst setup +0.282 ps (SS, every mode, a synchroniser's stage-to-stage bound), worst hold +2.52 ps (FF, every mode, the same synchroniser) | signoff-13 on release-6 (4e6bef3) |
+| slew and capacitance after routing | 320 ps; each cell's own capacitance limit | met: slew at most 306.2 ps at SS; capacitance at most 22.06 fF against 23.04 fF (FF) | signoff-13 on release-6 (4e6bef3) |
+| clock slew | 60 ps at TT | met in every mode: at most 39.8 ps (signoff's clocks check, 27 of 27 items) | signoff-13 on release-6 (4e6bef3) |
+| synchroniser stage to stage | at most 60 ps | 59.72 ps worst of 29 pairs after routing | checks-11 on release-6 (4e6bef3), routed SPEF |
+| Gray pointer data path | at most 0.7 ns | 218.9 ps worst of 16 bits after routing | checks-11 on release-6 (4e6bef3), routed SPEF |
+| skew, insertion delay per domain and mode | 80 ps, 350 ps | skew at most 54.1 ps; insertion at most 346.9 ps (clk_core's tree in func and capture; shift 343.9 ps) | checks-11 on release-6 (4e6bef3), `make clock-tree` |
+| static IR drop | 3% per rail | VDD 1.40% (9.77 mV), VSS 1.42% (9.94 mV) (static, ideal supplies on the 24 M7 pin shapes of each rail) | signoff-13 on release-6 (4e6bef3) |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | signoff-13, 4e6bef3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-13, 4e6bef3 |
+| controllers: two pulses per capture, no glitch | exactly two | two per capture, no glitch, both domains, alone and in the final netlist with SDF at SS and FF | checks-11 on release-6 (4e6bef3) |
+| no control output unknown after reset | none | none in 18,968 samples (four-state Icarus) | checks-11 on release-6 (4e6bef3) |
+| scan shift through every chain | every chain | 16 chains, 1,994 shifts, pattern out as shifted in | checks-11 on release-6 (4e6bef3), `make scan-shift` |
+| timing models against flat timing | not optimistic | every arc of the twelve models at least 2.0 ps pessimistic (2,190 to 2,264 arcs a model) | checks-11 on release-6 (4e6bef3), `make views-check` |
 
 ## RTL freeze
 
@@ -68,11 +66,16 @@ unpacked arrays kept as registers, for the `rtl` check.
 
 ## Releases
 
-**Release 1.1** is not made yet. Its first run, release-4 at commit 50a0cfe, missed hold at FF by 0.35
-ps (signoff-10); the cause is mended in eco-route (9d4c286) and shown on a copy of its database (eco-6,
-signoff-11, and the release bars in signoff-12). The release will be the first clean `make signoff` at main that passes, with `signoff run
---release` on its database, and the integration notes, runs/signoff.csv and the layout picture from that
-run.
+**Release 1.1**, commit 4e6bef3, is **signed off**. It is release-6, one `make signoff` from a clean
+checkout with an empty build folder (2 h 38 min at 14 threads, peak 44.8 GB), with SIGNOFF PASS in
+signoff-13 and in the release bars of signoff-14, and every own check passing (checks-11). The figures
+above, runs/signoff.csv (signoff-13's record), the layout picture and the integration notes come from
+that run. Its netlist is not release-3's: the scan ports lead into their chains in name order since
+4e6bef3. Two runs came before it. Release-4 (commit 50a0cfe) missed hold at FF by 0.35 ps at an SRAM
+data pin (signoff-10), which eco-route now mends (eco-6 showed it on a copy of that database, signoff-11
+and signoff-12). Release-5 (commit 143e99b) was stopped at global route once the cause of the
+run-to-run differences was found (place-repeat-1). Later commits on main change only records and
+documents.
 
 **Release 1.0**, commit 555bbc2, with the figures of release-1 (one `make signoff` from a clean
 checkout, 5 h 25 min), is **not signed off**. It was released from the best routed database there was,
@@ -86,8 +89,9 @@ release-2 and release-3).
 Closed: the specification and interface description (doc/), the review table, the Murphi models of the
 cache messages and the pipeline (`make model`), the RTL of every unit, and a testbench whose twelve runs
 pass on the RTL, with coverage and mutants over their bars in CI. `make signoff` runs from an empty build
-folder to the final database, GDS, the hand-off views, the sign-off command and every own check in 2 h 23
-min at 14 threads (release-4). The flow repairs setup to a 25 ps margin at placement, after the tree and at global
+folder to the final database, GDS, the hand-off views, the sign-off command and every own check in 2 h 38
+min at 14 threads (release-6), and every stage before detailed routing gives the same database again
+from the same input (place-repeat-1). The flow repairs setup to a 25 ps margin at placement, after the tree and at global
 route, since that is what routing took back in route-2 (drift-1), and it repairs hold in shift and
 capture after the tree, each mode with its own constraints. The shift and capture constraints bound the
 controllers' scan-leg enables and the scan ports as crossings, each with its reason. The ECO stage then
@@ -98,8 +102,10 @@ capacitance. A capacitance miss that no swap mends has its net split by a buffer
 threads). The same step moves a register that the tree builder left on a branch net of a clock tree to
 the nearest leaf of that branch. Its cause is at the tree stage, but a tree-stage version of the move has
 had no full run, so the route step's move stands in for it (in eco-5 it moved one register 4.4 um;
-release-4's tree left none). A macro pin left short of 2 ps of hold at FF, which no swap mends, gets a
-buffer of its own in the same route (eco-6).
+release-4's and release-6's trees left none). A macro pin left short of 2 ps of hold at FF, which no
+swap mends, gets a buffer of its own in the same route (eco-6), and the step then looks again on its
+own extraction for a second round. In release-6 the swaps alone sufficed (four setup swaps at SS), so no
+route step ran.
 
 Our own checks each fail on their bad input: clock trees (skew and insertion per domain and mode), scan
 shift through all 16 chains, four-state simulation after each reset, SLVT share and outline, Gray pointer
@@ -111,21 +117,20 @@ with its run.
 
 Open:
 
-- Release 1.1 is not made: its first run (release-4) missed hold at FF by 0.35 ps, and the database
-  signed off is release-4 plus eco-6's route step run by hand on a copy of its build folder. The next
-  clean `make signoff` at main runs the same steps, but its placement may differ (release-4 differs from
-  release-3 from global placement on), so it must pass on its own before `signoff run --release`.
-- Thin margins: worst setup +0.933 ps (the stage-to-stage bound of the synchroniser pair
-  `register_file.request_sync.g_bit[0]`), worst hold +0.01 ps at FF at `g_fifo[1].sram.macro/wdata_in[20]`
-  (signoff-11). eco-6's buffers took the five pins short of 2 ps to +8.2 to +25.6 ps, but the route
-  around them left this neighbour at +0.01 ps; eco-route runs once and does not look again after its
-  route. clk_core's insertion is 348.5 ps of 350 (checks-10).
+- Thin setup margin: +0.282 ps at SS on the stage-to-stage bound of the synchroniser pair
+  `register_file.request_sync.g_bit[0]` (59.72 ps of 60, signoff-13 and checks-11). Worst hold is +2.52
+  ps at FF on the same pair, and clk_core's insertion is 346.9 ps of 350 (checks-11).
+- Two full runs at one commit have not been compared. Each stage before detailed routing was run twice
+  from the same database and gave the same one (place-repeat-1), and detailed routing is repeatable at a
+  pinned thread count by the router's design, but a second `make signoff` at 4e6bef3 has not been run.
+- eco-route's second round (it runs again on its own extraction when a round changed the database) has
+  only been run in its form that finds nothing. Release-6 needed no route step at all.
 - The synchroniser pairs are abutted SLVT DFFHQNx1 into DFFHQNx3, and what is left is the first stage's
   clock-to-Q. A stronger first stage is slower at this load, and a leaf of lower clock slew would gain at
   most 3.5 ps (runs/sync_pairs.txt, sync-pairs-1, on eco-5's database). That needs a new placement of the
   pairs, so it is not in the flow.
 - Size. The first estimate was about 48,000 instances; the RTL gives 117,018 cells at synthesis with
-  `CACHE_ENTRIES` = 4 (124,565 placed). The datapath sets the size (specification, section Size); it
+  `CACHE_ENTRIES` = 4 (125,113 placed in release-6). The datapath sets the size (specification, section Size); it
   is reported, not padded or cut.
 - `make rtl-constant-case` still shows the sign-off rtl check wrong on a register that synthesis
   replaces by the constant it loads (signoff 1.6d, rtl-4). The design no longer has such a register, so
@@ -139,8 +144,8 @@ Open:
   so the check shows that each model covers flat timing as that file defines it. The `_min` models leave
   the 32 clock-to-output arcs of `scan_out` in func and capture as written, since flat timing bounds
   them by a maximum delay only.
-- CI: `make ci NUM_CORES=8` took 14 min 51 s on this machine at 8a7c3f8 beside a sign-off run (ci-2),
-  under the aim of 20; CI's own timing of stop 13 was 13 min (777 s).
+- CI: `make ci NUM_CORES=8` took 15 min 36 s on this machine at 4e6bef3 beside release-6's placement
+  (ci-3), under the aim of 20.
 
 ## Building
 
@@ -154,7 +159,7 @@ for the Murphi models.
 | `make bench` | `signoff run signoff/leduc_mrx.toml --only lock,design,bench,coverage,mutants`: the testbench's twelve runs on the RTL, coverage and the mutant draw |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow into `build/flow`, a database per stage; `make cts` also repairs hold in shift and capture, each mode in a session of its own (flow/modes_hold.tcl) |
 | `make eco` | the ECO on the routed database by flavor swaps (flow/eco_vt.tcl), also run by `make final` |
-| `make eco-route` | a net over its capacitance limit at FF split by a buffer, and a register that the tree builder left on a branch net moved to the nearest leaf, both routed again (flow/eco_route.tcl); the last step of `make eco` |
+| `make eco-route` | a net over its capacitance limit at FF split by a buffer, a register that the tree builder left on a branch net moved to the nearest leaf, and an SRAM pin short of 2 ps of hold at FF given a buffer of its own, all routed again (flow/eco_route.tcl); a second round looks again on the new extraction (`ECO_ROUTE_ROUNDS` = 2); the last step of `make eco` |
 | `make views` | GDS, LEF abstract, two Liberty models per mode and corner with the OCV (the second with the earliest clock-to-output arrival), netlist, SPEF and constraints into `build/views` (`make views-only` from a database that exists); `make views-check` reads every view back and compares every model arc with flat timing |
 | `make signoff` | everything from a clean build folder to the views at 14 threads (`RELEASE_CORES`, whatever `NUM_CORES` says, since detailed routing differs at another count; it peaks at 46 GB, so nothing else should run beside it), then `signoff run --record` and every own check below |
 | `make early` | `signoff run --early` on the placed database |
