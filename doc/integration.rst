@@ -7,11 +7,11 @@ the exact outline). One copy serves each 200 GbE port. Its west edge abuts the T
 its east edge the DDP layer, and its register, test, clock and reset pins are on the south edge. The
 port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX specification.
 
-The database handed over is release-4 after eco-6: one ``make signoff`` from a clean checkout of
-commit 50a0cfe (release-4), then eco-route's hold step of commit 9d4c286 on a copy of its build folder
-(eco-6), which put a buffer ahead of five SRAM data pins. Its sign-off run (signoff-11) reads SIGNOFF
-PASS, and every check of our own passes on the same database (checks-10). It is not release 1.1 yet,
-which will come from one clean ``make signoff`` at main. Every figure below names the run that gave it.
+The database handed over is release 1.1. It comes from run release-6, one ``make signoff`` from a
+clean checkout of commit 4e6bef3 with an empty build folder, and no ECO follows it. Its sign-off run
+(signoff-13) reads SIGNOFF PASS, and every check of our own passes on the same database (checks-11).
+Its release run (``signoff run --release``) is signoff-14. Every figure below names the run that gave
+it.
 
 Clocks
 ======
@@ -47,10 +47,10 @@ trees to that insertion delay so that the port budgets below hold. Both PLL cloc
 mode too, because each clock controller takes its decisions on its PLL clock, in shift as well as in
 capture.
 
-The trees of release-4 after eco-6 at SS, from the clock-tree report on its routed extraction
-(checks-10), are given below. The arrivals are late ones with the 5% OCV derate, in ps from the clock
-pin. Each controller's own flops (13 on each PLL clock) sit ahead of its gate, at 92.2 to 92.8 ps on
-clk_core and 70.8 to 71.7 ps on clk_fab in every mode.
+The trees of release-6 at SS, from the clock-tree report on its routed extraction (checks-11), are
+given below. The arrivals are late ones with the 5% OCV derate, in ps from the clock pin. Each
+controller's own flops (13 on each PLL clock) sit ahead of its gate, at 93.2 to 93.7 ps on clk_core
+and 69.3 to 69.8 ps on clk_fab in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -68,81 +68,81 @@ clk_core and 70.8 to 71.7 ps on clk_fab in every mode.
      - core
      - clk_core
      - 12,997
-     - 289.3
-     - 311.3
-     - 348.5
-     - 59.2
+     - 292.8
+     - 319.8
+     - 346.9
+     - 54.1
    * - func
      - fabric
      - clk_fab
      - 1,132
-     - 204.6
-     - 226.4
-     - 247.2
-     - 42.6
+     - 204.7
+     - 226.9
+     - 248.7
+     - 44.1
    * - func
      - cfg
      - clk_cfg
      - 121
-     - 172.2
-     - 177.6
-     - 180.3
-     - 8.1
+     - 160.7
+     - 172.8
+     - 179.1
+     - 18.4
    * - shift
      - core
      - scan_clk
      - 12,997
-     - 284.3
-     - 306.3
-     - 343.5
-     - 59.2
+     - 289.9
+     - 316.8
+     - 343.9
+     - 54.1
    * - shift
      - fabric
      - scan_clk
      - 1,132
-     - 250.0
-     - 271.8
-     - 292.6
-     - 42.6
+     - 265.3
+     - 287.5
+     - 309.3
+     - 44.1
    * - shift
      - cfg
      - scan_clk
      - 121
-     - 264.0
-     - 269.4
-     - 272.1
-     - 8.1
+     - 254.0
+     - 266.1
+     - 272.4
+     - 18.4
    * - capture
      - core
      - clk_core
      - 12,997
-     - 289.3
-     - 311.3
-     - 348.5
-     - 59.2
+     - 292.8
+     - 319.8
+     - 346.9
+     - 54.1
    * - capture
      - fabric
      - clk_fab
      - 1,132
-     - 204.6
-     - 226.4
-     - 247.2
-     - 42.6
+     - 204.7
+     - 226.9
+     - 248.7
+     - 44.1
    * - capture
      - cfg
      - scan_clk
      - 121
-     - 264.0
-     - 269.4
-     - 272.1
-     - 8.1
+     - 254.0
+     - 266.1
+     - 272.4
+     - 18.4
 
-clk_core reaches 348.5 ps of the 350 ps allowed in func and capture.
+clk_core reaches 346.9 ps of the 350 ps allowed in func and capture.
 
-The report does not measure FF. There the Liberty models of release-4 after eco-6 give the latest
-clock-tree path (rising edge, with the derate and the models' 2 ps margin) of each clock pin. The
-models leave out the driving cell of the clock pin, which the report above counts, so they read about
-25 ps lower at SS.
+The report does not measure FF. There the Liberty models of release-6 give the latest clock-tree
+path (rising edge, with the derate and the models' 2 ps margin) of each clock pin. The models leave
+out the driving cell of the clock pin, which the report above counts, so at SS they read 4 to 32 ps
+below its latest arrivals (22 ps on clk_core).
 
 .. list-table::
    :header-rows: 1
@@ -154,35 +154,35 @@ models leave out the driving cell of the clock pin, which the report above count
      - ``clk_cfg``
      - ``scan_clk``
    * - func, SS
-     - 323.1
-     - 233.9
-     - 175.8
+     - 324.8
+     - 235.3
+     - 174.7
      - not a clock
    * - func, FF
-     - 234.8
+     - 231.9
      - 158.6
-     - 102.0
+     - 106.8
      - not a clock
    * - shift, SS
-     - 71.1
-     - 58.4
-     - not a clock
-     - 310.6
+     - 71.6
+     - 56.4
+     - no sinks
+     - 314.8
    * - shift, FF
-     - 56.1
-     - 45.5
-     - not a clock
-     - 222.7
+     - 56.5
+     - 43.7
+     - no sinks
+     - 222.1
    * - capture, SS
-     - 323.1
-     - 233.9
-     - not a clock
-     - 240.1
+     - 324.8
+     - 235.3
+     - no sinks
+     - 240.4
    * - capture, FF
-     - 234.8
+     - 231.9
      - 158.6
-     - not a clock
-     - 136.9
+     - no sinks
+     - 142.5
 
 In shift the PLL clocks reach only the controllers' flops, and scan_clk carries every tree.
 
@@ -462,15 +462,15 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
-from above. Sign-off run signoff-11 on release-4 after eco-6 gives 122.9 mW at the typical corner on
-the workload, the macros' part of it taken from their Liberty views (an estimate, see below).
+from above. Sign-off run signoff-13 on release-6 gives 123.0 mW at the typical corner on the
+workload, the macros' part of it taken from their Liberty views (an estimate, see below).
 
-Static IR drop in signoff-11, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.86 mV on
-VDD (1.41%, at ``clkbuf_leaf_7_aligner.clk``) and 9.94 mV on VSS (1.42%, at ``g_fifo[1].sram.macro``).
-The drop in the chip grid down to these pins adds to ours, so of a 3% budget per rail the block takes
-1.41% on VDD and 1.42% on VSS. The chip grid from the bumps to the block's M7 pins must therefore stay
-within 1.59% (11.1 mV) on VDD and 1.58% (11.1 mV) on VSS. The block's own sign-off limit is the whole
-3% at its pins, so a later run that drops more takes a larger share.
+Static IR drop in signoff-13, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.77 mV on
+VDD (1.40%) and 9.94 mV on VSS (1.42%), both at ``g_fifo[1].sram.macro``. The drop in the chip grid
+down to these pins adds to ours, so of a 3% budget per rail the block takes 1.40% on VDD and 1.42% on
+VSS. The chip grid from the bumps to the block's M7 pins must therefore stay within 1.60% (11.2 mV)
+on VDD and 1.58% (11.1 mV) on VSS. The block's own sign-off limit is the whole 3% at its pins, so a
+later run that drops more takes a larger share.
 
 Estimates
 =========
@@ -541,10 +541,10 @@ The second model of each pair therefore carries the earliest arrival. Read them 
 -max leduc_mrx_func_WC.lib`` and ``read_liberty -min leduc_mrx_func_WC_min.lib``, and likewise for the
 other modes and corners. Setup, hold and clock-tree arcs are the same in both.
 
-The figures below are from release-4 after eco-6, functional mode, in ps from the block's pins. An
-output arc is read at its load (4 fF on ``in_tready``) plus the model pin's own capacitance (8.48 fF),
-as OpenSTA reads it at the top. The models moved 3,791 to 4,500 tables each, by up to 120.8 ps (the
-earliest clock-to-output arcs of shift at SS).
+The figures below are from release-6, functional mode, in ps from the block's pins. An output arc is
+read at its load (4 fF on ``in_tready``) plus the model pin's own capacitance (8.92 fF), as OpenSTA
+reads it at the top. The models moved 3,838 to 4,528 tables each, by up to 107.9 ps (in the shift
+models at SS).
 
 .. list-table::
    :header-rows: 1
@@ -556,40 +556,40 @@ earliest clock-to-output arcs of shift at SS).
      - handed over
    * - ``in_tdata[0]`` setup, rising data
      - SS
-     - 30.8
-     - 32.8
+     - 14.7
+     - 16.7
    * - ``in_tdata[0]`` setup, rising data
      - FF
-     - -33.7
-     - -31.7
+     - -46.5
+     - -44.5
    * - ``in_tdata[0]`` hold, rising data
      - SS
-     - 64.4
-     - 66.4
+     - 81.4
+     - 83.4
    * - ``in_tdata[0]`` hold, rising data
      - FF
-     - 85.7
-     - 87.7
+     - 99.3
+     - 101.3
    * - ``in_tready`` latest clock to output
      - SS
-     - 476.6
      - 478.6
+     - 480.6
    * - ``in_tready`` earliest clock to output (``_min``)
      - SS
-     - 402.2
-     - 400.2
+     - 402.1
+     - 400.1
    * - ``in_tready`` latest clock to output
      - FF
-     - 289.6
-     - 291.6
+     - 294.5
+     - 296.5
    * - ``in_tready`` earliest clock to output (``_min``)
      - FF
-     - 246.2
-     - 244.2
+     - 249.4
+     - 247.4
 
 ``make views-check`` times every boundary arc of every mode and corner flat again, in a session of its
 own for each, and compares all twelve models with it. It fails when an arc is optimistic by more than
-1 ps or when flat timing has an arc that a model lacks. In checks-10 each model has 2,190 to 2,264 arcs
+1 ps or when flat timing has an arc that a model lacks. In checks-11 each model has 2,190 to 2,264 arcs
 against flat timing and the least margin is +2.0 ps in every one. The 32 clock-to-output arcs of
 ``scan_out`` in the functional and capture ``_min`` models are not timed flat, because those modes
 bound ``scan_out`` by a maximum delay only. The check and the widening share the flat figures'
