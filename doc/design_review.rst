@@ -307,9 +307,9 @@ figures, and the run that covers it is named.
        into other chains on each run.
      - serious
      - The ports are taken in name order (4e6bef3). Every stage before detailed routing, run twice
-       from the same database, gave the same database again. Two full runs at one commit have not been
-       compared.
-     - place-repeat-1, release-6
+       from the same database, gave the same database again, and a second clean run gave release-6's
+       routed database again. The stages after routing were not run twice.
+     - place-repeat-1, release-6, repeat-1
    * - R8
      - eco-6's route moved a neighbour of its five buffered pins, ``wdata_in[20]``, to +0.01 ps of
        hold at FF, and eco-route did not look again after its route.

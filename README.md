@@ -21,7 +21,8 @@ The first run for the release (release-4, commit 50a0cfe) missed hold at FF by 0
 pin. eco-route now buffers such a pin, and since 4e6bef3 it looks again after its own route. Each run
 also gave another database at the same commit, because the scan stitching took the scan_in ports in the
 order of their handles' memory addresses. Since 4e6bef3 it takes them by name, and every stage before
-detailed routing has been shown to repeat (runs/README.rst, place-repeat-1).
+detailed routing has been shown to repeat (runs/README.rst, place-repeat-1). A second clean run at
+4e6bef3 gave the same routed database (repeat-1).
 
 Setup and hold meet in func, shift and capture at SS, TT and FF (signoff-13): worst setup +0.282 ps at
 SS, the 60 ps stage-to-stage bound of the synchroniser pair `register_file.request_sync.g_bit[0]`;
@@ -91,7 +92,8 @@ cache messages and the pipeline (`make model`), the RTL of every unit, and a tes
 pass on the RTL, with coverage and mutants over their bars in CI. `make signoff` runs from an empty build
 folder to the final database, GDS, the hand-off views, the sign-off command and every own check in 2 h 38
 min at 14 threads (release-6), and every stage before detailed routing gives the same database again
-from the same input (place-repeat-1). The flow repairs setup to a 25 ps margin at placement, after the tree and at global
+from the same input (place-repeat-1); a second clean run gave the same routed database (repeat-1).
+The flow repairs setup to a 25 ps margin at placement, after the tree and at global
 route, since that is what routing took back in route-2 (drift-1), and it repairs hold in shift and
 capture after the tree, each mode with its own constraints. The shift and capture constraints bound the
 controllers' scan-leg enables and the scan ports as crossings, each with its reason. The ECO stage then
@@ -120,9 +122,10 @@ Open:
 - Thin setup margin: +0.282 ps at SS on the stage-to-stage bound of the synchroniser pair
   `register_file.request_sync.g_bit[0]` (59.72 ps of 60, signoff-13 and checks-11). Worst hold is +2.52
   ps at FF on the same pair, and clk_core's insertion is 346.9 ps of 350 (checks-11).
-- Two full runs at one commit have not been compared. Each stage before detailed routing was run twice
-  from the same database and gave the same one (place-repeat-1), and detailed routing is repeatable at a
-  pinned thread count by the router's design, but a second `make signoff` at 4e6bef3 has not been run.
+- A second clean run at 4e6bef3 (repeat-1, `make route`) gave release-6's routed database again, the
+  same sha1 for every stage except global route, whose database differs by 12 bytes with the same cells,
+  locations and nets. The cause of those 12 bytes was not found, and the stages after detailed routing
+  (fill, ECO, views) were not run twice.
 - eco-route's second round (it runs again on its own extraction when a round changed the database) has
   only been run in its form that finds nothing. Release-6 needed no route step at all.
 - The synchroniser pairs are abutted SLVT DFFHQNx1 into DFFHQNx3, and what is left is the first stage's
