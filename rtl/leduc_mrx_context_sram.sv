@@ -13,8 +13,18 @@ module leduc_mrx_context_sram (
   logic enable;
   assign enable = ce_in & ~test_hold;
 
+  // The kit's view charges a full clock event on every edge, enabled or not,
+  // so the clock stops in every cycle without an access.
+  logic gated_clk;
+
+  leduc_mrx_macro_clock_gate clock_gate (
+    .clk       (clk),
+    .enable    (ce_in),
+    .gated_clk (gated_clk)
+  );
+
   fakeram_256x64 macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (we_in),
     .addr_in (addr_in),

@@ -13,9 +13,25 @@ module leduc_mrx_regfile_sram (
   output logic [63:0] read_data
 );
 
+  // each clock runs only in cycles with a write or a read of this macro
+  logic gated_write_clk;
+  logic gated_read_clk;
+
+  leduc_mrx_macro_clock_gate write_clock_gate (
+    .clk       (write_clk),
+    .enable    (write_enable),
+    .gated_clk (gated_write_clk)
+  );
+
+  leduc_mrx_macro_clock_gate read_clock_gate (
+    .clk       (read_clk),
+    .enable    (read_enable),
+    .gated_clk (gated_read_clk)
+  );
+
   fakeregfile_128x64 macro (
-    .wclk(write_clk),
-    .rclk(read_clk),
+    .wclk(gated_write_clk),
+    .rclk(gated_read_clk),
     .wen_in(write_enable && !test_hold),
     .ren_in(read_enable && !test_hold),
     .waddr_in(write_address),
