@@ -23,6 +23,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts_repair: $moved synchroniser second stages moved to their first stage's leaf"
 
+# Synchroniser clocks
+# A first stage's clock to output, and with it the 60 ps stage bound, grows
+# with the slew of its clock. On trial-2's tree the cfg reset synchroniser's
+# leaf gave 65 ps of slew and -0.8 ps against the bound, where pairs at 15 ps
+# had +3.3 ps. Each pair outside the controllers therefore takes its clock
+# from a buffer of its own beside it, driven from its leaf's input net.
+set pair_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set pair_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *u_first $name] || [string match occ_* $name]} continue
+  set second [$block findInst [regsub {u_first$} $name u_second]]
+  if {$second eq "NULL"} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set label [string map {\\ "" [ _ ] _ . _} [regsub {\.u_first$} $name {}]]
+  set buffer [odb::dbInst_create $block $pair_master ${label}_clock_buffer]
+  set pair_net [odb::dbNet_create $block ${label}_clock]
+  $pair_net setSigType CLOCK
+  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  [$buffer findITerm Y] connect $pair_net
+  foreach stage [list $inst $second] {
+    set held [$stage isDoNotTouch]
+    $stage setDoNotTouch 0
+    [$stage findITerm CLK] disconnect
+    [$stage findITerm CLK] connect $pair_net
+    $stage setDoNotTouch $held
+  }
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr pair_buffers
+}
+puts "cts_repair: $pair_buffers synchroniser pairs on a clock buffer of their own"
+
 foreach name $::released_sinks {
   [$block findInst $name] setDoNotTouch 1
 }
@@ -33,6 +68,33 @@ source $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Slow tree nets
+# The builder can leave one leaf-level buffer driving two dozen leaf buffers
+# spread over 40 um. On trial-3 such a net gave 106 ps of slew and 23 ps of
+# wire delay at its farthest leaf, which held clk_core's latest register.
+# Every tree buffer whose loads see more than 60 ps of slew at SS takes the
+# trunk buffer instead.
+set strong_buffer [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(CTS_LEAF_BUFFER)} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 60.0} {
+    puts [format "cts_repair: %s, %.1f ps of slew at its loads, takes %s" [[$driver getInst] getName] $worst $::env(CTS_TRUNK_BUFFER)]
+    [$driver getInst] swapMaster $strong_buffer
+    incr upsized
+  }
+}
+puts "cts_repair: $upsized tree buffers upsized"
+estimate_parasitics -placement
+
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -40,6 +102,20 @@ proc is_buffer {inst} {
 proc arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_rise]
+}
+
+# The macro's own clock pin, behind its clock gate where it has one
+proc macro_clock_pin {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return $iterm
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      return $load
+    }
+  }
+  error "cts_repair: clock gate [$inst getName] drives no macro"
 }
 
 proc median {values} {
@@ -99,6 +175,8 @@ foreach parked $::parked_clock_pins {
     }
   }
 
+  set held [$macro isDoNotTouch]
+  $macro setDoNotTouch 0
   set master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
   set name [string map {\\ "" [ _ ] _ . _} $inst_name]_$pin_name
   set buffer [odb::dbInst_create $block $master ${name}_buffer]
@@ -107,6 +185,7 @@ foreach parked $::parked_clock_pins {
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $buffer_net
   $pin connect $buffer_net
+  $macro setDoNotTouch $held
   lassign [$nearest getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -115,10 +194,13 @@ foreach parked $::parked_clock_pins {
 global_connect
 estimate_parasitics -placement
 
-# A macro's pin sits at its far corner, so its clock can come late. Where
-# taking the clock one level higher, from the net that drives the leaf's
-# driver, brings the macro nearer the median arrival of its clock's
-# registers, the buffer moves there.
+# A macro's pin sits at its far corner, and its clock gate adds a cell, so
+# its clock can come late. Each hung buffer is tried on the leaf's input net
+# and on the nets one and two levels higher, beside the buffer that drives
+# each, and keeps the level whose arrival at the macro pin lies nearest the
+# median arrival of its clock's registers. Arrivals are measured at each
+# level rather than estimated, since the gate's delay and the wire to it
+# change with the buffer's place (review case G1).
 set registers {}
 foreach pin [all_registers -clock_pins] {
   if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
@@ -128,26 +210,64 @@ foreach pin [all_registers -clock_pins] {
     dict lappend registers [get_name $clock] $time
   }
 }
-set raised 0
+
+proc hang {buffer source} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$source findITerm A] getNet]
+  lassign [$source getLocation] x y
+  $buffer setLocation $x $y
+}
+
+set levels {}
 foreach entry $hung {
   lassign $entry pin buffer leaf
-  set clock [get_name [lindex [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] clocks] 0]]
-  set target [median [dict get $registers $clock]]
-  set parent [[[$leaf findITerm A] getNet] getFirstOutput]
-  if {$parent eq "NULL" || ![is_buffer [$parent getInst]]} continue
-  set parent [$parent getInst]
-  set macro_time [arrival $pin]
-  set through [expr {$macro_time - [arrival [$buffer findITerm A]]}]
-  set raised_time [expr {[arrival [$parent findITerm A]] + $through}]
-  if {abs($raised_time - $target) < abs($macro_time - $target)} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
-    lassign [$parent getLocation] x y
-    $buffer setLocation $x $y
-    incr raised
+  set chain [list $leaf]
+  while {[llength $chain] < 3} {
+    set driver [[[[lindex $chain end] findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    lappend chain [$driver getInst]
+  }
+  dict set levels $buffer $chain
+}
+
+set times {}
+for {set level 0} {$level < 3} {incr level} {
+  foreach entry $hung {
+    lassign $entry pin buffer leaf
+    set chain [dict get $levels $buffer]
+    if {$level < [llength $chain]} {
+      hang $buffer [lindex $chain $level]
+    }
+  }
+  estimate_parasitics -placement
+  foreach entry $hung {
+    lassign $entry pin buffer leaf
+    if {$level < [llength [dict get $levels $buffer]]} {
+      dict lappend times $buffer [arrival [macro_clock_pin $pin]]
+    }
   }
 }
-puts "cts_repair: [llength $hung] macro clock pins hung on the register tree, $raised of them one level higher"
+
+set counts {0 0 0}
+foreach entry $hung {
+  lassign $entry pin buffer leaf
+  set sink [macro_clock_pin $pin]
+  set clock [get_name [lindex [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] clocks] 0]]
+  set target [median [dict get $registers $clock]]
+  set candidates [dict get $times $buffer]
+  set best 0
+  for {set level 1} {$level < [llength $candidates]} {incr level} {
+    if {abs([lindex $candidates $level] - $target) < abs([lindex $candidates $best] - $target)} {
+      set best $level
+    }
+  }
+  hang $buffer [lindex [dict get $levels $buffer] $best]
+  lset counts $best [expr {[lindex $counts $best] + 1}]
+  puts [format "cts_repair: %s/%s hung %d levels up, %s ps at the levels, median %.1f ps" \
+    [[$sink getInst] getName] [[$sink getMTerm] getName] $best \
+    [join [lmap time $candidates {format %.1f $time}] /] $target]
+}
+puts "cts_repair: [llength $hung] macro clock pins hung on the register tree, [join $counts /] of them 0/1/2 levels higher"
 detailed_placement
 estimate_parasitics -placement
 

@@ -201,14 +201,24 @@ foreach port {clk_core clk_fab} {
 # Macro clock pins
 # The tree builder gives macros a tree of their own, clocked apart from the
 # registers. Their clock pins are taken off here and hung on the register
-# tree once it is built (cts_repair.tcl).
+# tree once it is built (cts_repair.tcl). Where a clock gate drives the pin,
+# the gate's clock input is parked in its place, and its output net gets the
+# clock wire RC.
 set ::parked_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
-    lappend ::parked_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      [$iterm getNet] setSigType CLOCK
+      set iterm [[$driver getInst] findITerm CLK]
+    }
+    set held [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    lappend ::parked_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
     $iterm disconnect
+    [$iterm getInst] setDoNotTouch $held
   }
 }
 puts "cts_trunks: [llength $::parked_clock_pins] macro clock pins parked"
@@ -305,8 +315,16 @@ foreach {prefix port} $controllers {
 }
 
 # The register port's clock select drives a trunk to the middle of its registers.
+# Synthesis maps the select to a weak RVT cell, which gave 227 ps of slew into
+# the trunk on trial-2, so it takes the SLVT x2 cell of the same function.
 set cfg_net [get_nets [[[$block findBTerm clk_cfg] getNet] getName]]
 set select [get_cells -of_objects [get_pins -of_objects $cfg_net -filter "direction == input"]]
+set select_inst [sta::sta_to_db_inst $select]
+set strong_select [[ord::get_db] findMaster [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$select_inst getMaster] getName] x2_ASAP7_75t_SL]]
+if {$strong_select ne "NULL"} {
+  puts "cts_trunks: cfg clock select [[$select_inst getMaster] getName] -> [$strong_select getName]"
+  $select_inst swapMaster $strong_select
+}
 set root [get_pins -of_objects $select -filter "direction == output"]
 set sinks [get_pins -of_objects [get_nets -of_objects $root] -filter "direction == input"]
 lappend tree_nets [trunk [get_nets -of_objects $root] $sinks [location_of $root] [middle_of $sinks] cfg_trunk]

@@ -68,7 +68,8 @@ foreach net [$block getNets] {
       if {$output eq "NULL"} continue
       set leaf 1
       foreach sink [$output getITerms] {
-        if {[$sink isInputSignal] && ([is_clock_buffer [$sink getInst]] || [[[$sink getInst] getMaster] isBlock])} {
+        set sink_master [[$sink getInst] getMaster]
+        if {[$sink isInputSignal] && ([is_clock_buffer [$sink getInst]] || [$sink_master isBlock] || [string match ICG* [$sink_master getName]])} {
           set leaf 0
         }
       }

@@ -53,10 +53,11 @@ foreach inst [$block getInsts] {
 }
 
 # The controllers' clock gates and mux keep their SLVT masters too, so that
-# repair never trades them for slower ones on the clock path.
+# repair never trades them for slower ones on the clock path. The macros'
+# clock gates stay free, or repair could not buffer the nets into them.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master] || ([string match OR2* $master] && [string match *u_mux [$inst getName]])} {
+  if {([string match ICG* $master] && [string match occ_* [$inst getName]]) || ([string match OR2* $master] && [string match *u_mux [$inst getName]])} {
     $inst setDoNotTouch 1
   }
 }
