@@ -275,7 +275,7 @@ CHECKS := build/scripts
 # it simulates the RTL as read_slang elaborates it, written out by Yosys.
 XPROP_FRONTEND ?= slang
 
-.PHONY: occ occ-bad scan-shift scan-shift-bad check-targets check-targets-bad \
+.PHONY: occ occ-bad scan-shift scan-shift-bad gates gates-bad check-targets check-targets-bad \
 	check-crossings check-crossings-bad xprop xprop-bad
 
 # Scan shift through every chain of the netlist written from the database
@@ -289,6 +289,19 @@ scan-shift-bad: $(CHECK_DB)
 		echo "scan shift passed tests/cases/scan_chain_broken.tcl"; exit 1; fi
 	grep -E "^chain +5 .*FAIL" $(CHECKS)/scan_bad.log
 	grep "^SCAN FAIL: 1 of 16 chains" $(CHECKS)/scan_bad.log
+
+# Macro clock gates in shift, capture and functional mode on the same
+# netlist, and a context macro whose gate enable is tied high
+gates: $(CHECK_DB)
+	ODB=$(CHECK_DB) tests/gates/run.sh
+
+gates-bad: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@if ODB=$(CHECK_DB) GATES_BUILD=$(CHECKS)/gates_bad CASE=tests/cases/gates_enable_high.tcl \
+		tests/gates/run.sh > $(CHECKS)/gates_bad.log 2>&1; then \
+		echo "macro clock gate simulation passed tests/cases/gates_enable_high.tcl"; exit 1; fi
+	grep -E "^cache\.store\.g_bank\[0\]\.g_half\[0\]\.sram\.macro/clk .*FAIL" $(CHECKS)/gates_bad.log
+	grep "^GATES FAIL: 1 of 18 macro clock pins" $(CHECKS)/gates_bad.log
 
 # SLVT share, outline and utilisation
 check-targets: $(CHECK_DB)
@@ -430,6 +443,7 @@ SIGNOFF_OUT := build/signoff/leduc_mrx
 SIGNOFF_JOBS ?= 10
 RELEASE_CORES := 14
 OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad scan-shift scan-shift-bad \
+	gates gates-bad \
 	check-targets check-targets-bad check-crossings check-crossings-bad \
 	clock-tree clock-tree-bad check-floorplan check-floorplan-bad views-check views-check-bad \
 	rtl-parser-cosim rtl-parser-cosim-bad

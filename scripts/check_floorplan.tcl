@@ -172,6 +172,34 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
   result [expr {$intruders == 0}] keep_outs "$intruders cells in macro halos or narrow channels, [llength [$block getBlockages]] channel blockages"
 }
 
+# Macro clock gates: each macro clock pin driven by a clock gate within 10 um
+# of the pin, so that the gate's unbuffered output stays short
+set far {}
+set gated 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend far "$name has no clock gate"
+      continue
+    }
+    set pin [$iterm getBBox]
+    set gate [[$driver getInst] getBBox]
+    set distance [expr {int(abs(([$gate xMin] + [$gate xMax] - [$pin xMin] - [$pin xMax]) / 2.0) +
+                        abs(([$gate yMin] + [$gate yMax] - [$pin yMin] - [$pin yMax]) / 2.0))}]
+    if {[um $distance] > 10.0} {
+      lappend far [format "%s's gate lies %.1f um away" $name [um $distance]]
+    } else {
+      incr gated
+    }
+  }
+}
+result [expr {[llength $far] == 0 && $gated > 0}] macro_clock_gates \
+  [expr {[llength $far] ? [join $far "; "] : "$gated macro clock pins, each with its gate within 10 um"}]
+
 # Pin sides: ingress west, DDP port east, everything else south
 set die [$block getDieArea]
 set misplaced {}

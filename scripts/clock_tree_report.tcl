@@ -135,9 +135,9 @@ foreach inst [$block getInsts] {
 }
 set sinks [lsort -unique $sinks]
 
-# Each sink's root: the first cell above it, through buffers, inverters and
-# delay cells, that is none of them (a controller's pulse gate or a clock
-# select), or a port
+# Each sink's root: the first cell above it, through buffers, inverters,
+# delay cells and the clock gates of macros and register banks, that is none
+# of them (a controller's pulse gate or a clock select), or a port
 proc root_of {net} {
   upvar #0 roots roots
   if {[dict exists $roots $net]} {
@@ -149,12 +149,15 @@ proc root_of {net} {
     set root [expr {[llength $bterms] > 0 ? [[lindex $bterms 0] getName] : "undriven"}]
   } else {
     set inst [$driver getInst]
-    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set input [lindex [lmap iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set iterm
       }] 0]
       set root [root_of [$input getNet]]
+    } elseif {[string match ICG* $master] && ![string match occ_* [$inst getName]]} {
+      set root [root_of [[$inst findITerm CLK] getNet]]
     } else {
       set root [$inst getName]
     }
