@@ -318,3 +318,82 @@ figures, and the run that covers it is named.
        changed the database, and stops at a round that finds nothing (``ECO_ROUTE_ROUNDS`` = 2).
      - eco-rounds-1 (the stop at a round that finds nothing); release-6 needed no route step, so two
        rounds with a route have not run
+
+Clock-gating cases
+==================
+
+Release 1.2 puts a clock gate in front of every SRAM clock pin. The gating plan (the specification's
+section on clock gating), the RTL wrappers and the flow's tree scripts were read by a fresh reviewer
+before any run with the gates, who also timed release-6's routed database with a gate placed at each
+macro pin in memory. The reviewer found no functional fault in shift, in capture, at a reset of one
+domain alone, in the sweep after reset or in the abort sweep. The cases below are about the physical
+flow, the simulation models and the power figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 35 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Each gate adds 31 to 38 ps at SS at its macro pin. The FIFO write clocks sat at 330.0 to 346.3
+       ps in release-6, so with the gate hung in the pin's old place they reach about 367 to 384 ps
+       against the 350 ps insertion limit, and about 91 ps of skew against 80. The one-level raise
+       of the tree stage estimated the new arrival rather than measuring it.
+     - serious
+     - The tree stage hangs each gate's buffer on the leaf's input net and on the nets one and two
+       levels higher in turn, measures the arrival at the macro pin at each level with the gate in,
+       and keeps the level nearest the median register arrival (flow/cts_repair.tcl).
+     - TRIAL_G1
+   * - G2
+     - At FF the later macro clock takes hold margin from the macro data pins. In the reviewer's
+       in-memory trial 11 inputs missed, the worst at -8.1 ps (``g_bank[3].g_half[0]``
+       ``wd_in[50]``).
+     - moderate
+     - The earlier hang of G1. Hold repair after the tree and eco-route's 2 ps class at the macro
+       pins take the rest.
+     - TRIAL_G2
+   * - G3
+     - The scan swap made every ICG dont_touch, so the nets into the macro gates could not be
+       buffered. The first trial placement stopped in repair_design with RSZ-3006 on a context
+       macro's ``ce_in``.
+     - moderate
+     - Only the controllers' gates are held (flow/scan_swap.tcl). The macro gates cannot be resized
+       into another cell, since every ICG is on the don't-use list.
+     - trial-2 (placement completes)
+   * - G4
+     - The plan placed each gate beside its macro's clock pin, but no script did so, and global
+       placement pulls a gate towards its enable logic. The gate's output wire to the pin is then
+       long and unbuffered.
+     - moderate
+     - Each gate is moved just outside the macro halo at its pin after global placement
+       (flow/macro_gates.tcl), and the floorplan check fails a gate more than 10 um from its pin. Its
+       bad case moves one gate 50 um away.
+     - ``make check-floorplan`` and ``make check-floorplan-bad``
+   * - G5
+     - The saving rests on one workload. In it the context macros are enabled in 2% of cycles,
+       nearly all of it the 256-cycle sweep after reset, and the FIFO macros' write and read clocks
+       in 58% and 53%. More active connections than cache entries, or the FIFO at its full rate of
+       five granules a cycle, would keep the gates open more often.
+     - moderate
+     - The specification's section on power states the workload that the figure assumes and what
+       other traffic would cost. The bench is locked for this release, so no second workload was run.
+     - open: one workload only
+   * - G6
+     - The models make read data unknown after an edge without an enable, which shows a read used a
+       cycle late. With the gate that edge does not come in function, so such a fault would no longer
+       show in simulation. The plan's claim that read data hold was also wrong in shift.
+     - minor
+     - The sentence is corrected. Every use of read data today is in the cycle after its access (the
+       cache's install, the abort sweep's write phase, the FIFO's row register), as the reviewer
+       traced. No simulation-only check was added, so a later change of that kind would go unseen.
+     - open: read by the reviewer only
+   * - G7
+     - eco-route counted a clock buffer that drives a macro gate as a tree leaf, and could move a
+       register from a branch net onto it.
+     - minor
+     - A buffer that drives a clock gate is not a leaf (flow/eco_route.tcl).
+     - TRIAL_G7

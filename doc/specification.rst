@@ -672,6 +672,74 @@ Data flows from west to east:
 Signals and clocks route on M1 to M7.
 
 
+Power
+=====
+
+Power is judged at TT on the testbench's workload run, over the whole run of 15,452 ns at the
+functional periods. The run opens four connections through the register port, one for each cache
+entry, and sends 8,000 beats of FPDUs of 32 bytes and more over them at 32 bytes a cycle with
+``ddp_tready`` high, so this window has no cache miss. It then opens a fifth connection and sends
+2,400 beats of FPDUs of 8 to 31 bytes on it, and drains. The context macros are enabled in 2% of the
+cycles, nearly all of them the sweep of 256 rows after reset. The FIFO macros are written in 58% of the
+core cycles and read in 53% of the fabric cycles. Each figure of power therefore assumes this traffic.
+With more active connections than cache entries, every miss enables two context macros for the fill
+and two for the write-back, and the FIFO's write clocks run in every cycle at its full rate of five
+granules.
+
+Release 1.1 drew 123.0 mW on this run (signoff-13), split as follows (power-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - mW
+     - share
+   * - FIFO macros (five ``fakeregfile_128x64``)
+     - 36.5
+     - 30%
+   * - context macros (eight ``fakeram_256x64``)
+     - 32.1
+     - 26%
+   * - FIFO write side
+     - 7.5
+     - 6%
+   * - length parser
+     - 7.1
+     - 6%
+   * - CRC checker
+     - 6.6
+     - 5%
+   * - realigner
+     - 5.4
+     - 4%
+   * - aligner, cache, stripper, ingress, FIFO read side, DDP port, register file and the rest
+     - 15.7
+     - 13%
+   * - clock trees (clk_core 10.9, the other three 1.1)
+     - 12.0
+     - 10%
+
+By cell class that is 68.7 mW in the macros, 23.1 mW in registers, 19.2 mW in combinational cells and
+12.0 mW in the clock network. The macros' part includes the fixed power of the section on the power
+grid (17.1 mW in all). The other 51.6 mW comes from the kit's SRAM views, which charge the clock pins
+on every edge whether the macro is enabled or not, so it did not follow the traffic. That is why each
+macro clock is gated (see the section on clock gating). The saving is measured with these views and
+is an estimate, since a compiled SRAM's idle clock may cost less than the views charge.
+
+The datapath moves 32 bytes in every cycle, so its register banks load in almost every cycle. In the
+workload, every bank wider than 32 bits in the stripper, realigner, parser, aligner, CRC checker and
+FIFO write side loads in at least 99.9% of cycles, and gating them would save nothing. Seven banks load
+rarely, because they hold state for stalls, misses and register accesses: the ingress queue (610
+bits), the cache's skid register (312), victim register (128), tags (40) and CRC groups (128, 0.7% of
+cycles), the register file's context data (128) and the cache entries (372, 9%). Their registers drew
+about 2.2 mW in release 1.1, so gating them would save about 2 to 3 mW with their share of the tree.
+They are not gated in release 1.2. A gate with its own subtree adds a cell and a few levels to a
+clk_core tree whose latest register sat at 346.9 ps against the 350 ps limit, and the tree builder
+does not balance gated branches against the rest. Gating them needs one gate for each leaf cluster,
+hung on the tree as the macro gates are. The error counters (320 bits) have no enable and change in
+9.3% of cycles. power-1 lists every bank.
+
 Power grid
 ==========
 
@@ -696,6 +764,31 @@ can balance to us. We plan about 100 ps for the controller and trunk and 220 ps 
 leaves 30 ps. Thirteen macro clock pins scattered over the die, with controllers at the south pins
 and a stock tree, would have given about 400 ps of insertion and about 165 ps of skew. The measured
 insertion and skew per domain and mode are given in the run records.
+
+Clock gating
+------------
+
+The kit's SRAM views charge a full clock event on every rising edge, whether the macro is enabled or
+not, so each macro clock pin is driven by a clock gate of its own (an SLVT ``ICGx4``) inside the
+macro's wrapper. A context macro's gate opens with the macro's chip enable, which is high on a read,
+a write-back, a fill, the sweep after reset and the abort sweep. A FIFO macro has one gate on its
+write clock, opened by that macro's write enable, and one on its read clock, opened by the read side's
+row read. The macro's own enable pins keep their logic, including the hold by ``scan_en`` that stops
+every access in shift. The gates' test enables are tied low, because no macro is part of a scan chain.
+
+An edge that the gate stops is an edge on which the macro would not have been enabled, so the stored
+words are unchanged. In function the read data then hold their value, where the kit's model makes them
+unknown after an edge without an enable. The design samples read data only in the cycle after the
+access that produced it (the cache's fill and the abort sweep's read-modify-write in the store, the
+row register behind the FIFO's read data), so it sees no difference. Note that a read used a cycle too
+late would no longer show as unknown in a functional simulation. In shift the gates follow their
+functional enables and pass edges while the macros' enable pins are held low, so the read data go
+unknown there as before. In capture the two pulses reach a macro when its enable, computed from the
+captured state, is high.
+
+Each gate is placed beside its macro's clock pin. Its clock input takes the place that the macro's
+clock pin had on the register tree, so insertion and skew are measured at the macro pins through the
+gates.
 
 The timing corners are SS (0.63 V, 100 C) for setup and SS and FF for hold, with 3% setup and 10 ps
 hold uncertainty and 5% OCV. The fakeram views are typical only, so they carry a 10% derate and every
