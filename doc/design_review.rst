@@ -347,7 +347,7 @@ flow, the simulation models and the power figure.
      - The tree stage hangs each gate's buffer on the leaf's input net and on the nets one and two
        levels higher in turn, measures the arrival at the macro pin at each level with the gate in,
        and keeps the level nearest the median register arrival (flow/cts_repair.tcl).
-     - TRIAL_G1
+     - trial-2 to trial-4 (the tree stage), release-7
    * - G2
      - At FF the later macro clock takes hold margin from the macro data pins. In the reviewer's
        in-memory trial 11 inputs missed, the worst at -8.1 ps (``g_bank[3].g_half[0]``
@@ -355,7 +355,7 @@ flow, the simulation models and the power figure.
      - moderate
      - The earlier hang of G1. Hold repair after the tree and eco-route's 2 ps class at the macro
        pins take the rest.
-     - TRIAL_G2
+     - release-7 (hold at FF in signoff)
    * - G3
      - The scan swap made every ICG dont_touch, so the nets into the macro gates could not be
        buffered. The first trial placement stopped in repair_design with RSZ-3006 on a context
@@ -396,4 +396,4 @@ flow, the simulation models and the power figure.
        register from a branch net onto it.
      - minor
      - A buffer that drives a clock gate is not a leaf (flow/eco_route.tcl).
-     - TRIAL_G7
+     - read only; no run has had a register to move since
