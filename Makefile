@@ -243,10 +243,12 @@ picture: $(PLACED)
 	ODB=$(PLACED) OUT=$(BUILD)/placed.boxes openroad -no_init -exit scripts/dump_placement.tcl
 	python3 scripts/placement_picture.py $(BUILD)/placed.boxes $(BUILD)/placed.png
 
-# Picture of the routed database, macros, cells and wires of every layer
+# Picture of the routed database, macros, cells and wires of every layer, and
+# a copy of 128 colours for the README (ImageMagick), which keeps it under 500 KB
 layout-picture: $(RESULTS)/6_final.odb
-	ODB=$(RESULTS)/6_final.odb OUT=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	ODB=$(RESULTS)/6_final.odb OUT=$(BUILD)/final.png WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(BUILD)/final.png -colors 128 PNG8:$(BUILD)/final_small.png
 
 # CI: the bench and its mutants beside synthesis and global placement, then
 # the early sign-off and the floorplan check on the globally placed database,
