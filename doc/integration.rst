@@ -2,16 +2,16 @@
 LEDUC-MRX integration notes
 ==============================
 
-LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 261.38 x 187.94 um (the LEF gives
+LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 261.66 x 188.14 um (the LEF gives
 the exact outline). One copy serves each 200 GbE port. Its west edge abuts the TCP receive engine and
 its east edge the DDP layer, and its register, test, clock and reset pins are on the south edge. The
 port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX specification.
 
-The database handed over is release 1.1. It comes from run release-6, one ``make signoff`` from a
-clean checkout of commit 4e6bef3 with an empty build folder, and no ECO follows it. Its sign-off run
-(signoff-13) reads SIGNOFF PASS, and every check of our own passes on the same database (checks-11).
-Its release run (``signoff run --release``) is signoff-14. Every figure below names the run that gave
-it.
+The database handed over is release 1.2. It comes from run release-7, one ``make signoff`` from a
+clean checkout of commit 0f2f4a9 with an empty build folder, and no ECO follows it. Its sign-off run
+(signoff-15) reads SIGNOFF PASS, and every check of our own passes on the same database (checks-12).
+Its release run (``signoff run --release``, signoff-16) reads SIGNOFF PASS as well. Every figure below names the run
+that gave it.
 
 Clocks
 ======
@@ -47,10 +47,12 @@ trees to that insertion delay so that the port budgets below hold. Both PLL cloc
 mode too, because each clock controller takes its decisions on its PLL clock, in shift as well as in
 capture.
 
-The trees of release-6 at SS, from the clock-tree report on its routed extraction (checks-11), are
-given below. The arrivals are late ones with the 5% OCV derate, in ps from the clock pin. Each
-controller's own flops (13 on each PLL clock) sit ahead of its gate, at 93.2 to 93.7 ps on clk_core
-and 69.3 to 69.8 ps on clk_fab in every mode.
+Every SRAM clock pin is driven by a clock gate of its own (an SLVT ``ICGx4`` in the macro's wrapper),
+placed beside the pin. The 18 macro clock pins count among the sinks of the core and fabric trees,
+measured through their gates. The trees of release-7 at SS, from the clock-tree report on its routed
+extraction (checks-12), are given below. The arrivals are late ones with the 5% OCV derate, in ps
+from the clock pin. Each controller's own flops (13 on each PLL clock) sit ahead of its gate, at 84.7
+to 85.6 ps on clk_core and 65.6 to 66.6 ps on clk_fab in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -68,80 +70,80 @@ and 69.3 to 69.8 ps on clk_fab in every mode.
      - core
      - clk_core
      - 12,997
-     - 292.8
-     - 319.8
-     - 346.9
-     - 54.1
+     - 288.7
+     - 314.6
+     - 336.9
+     - 48.2
    * - func
      - fabric
      - clk_fab
      - 1,132
-     - 204.7
-     - 226.9
-     - 248.7
-     - 44.1
+     - 211.6
+     - 221.1
+     - 240.2
+     - 28.6
    * - func
      - cfg
      - clk_cfg
      - 121
-     - 160.7
-     - 172.8
-     - 179.1
-     - 18.4
+     - 144.1
+     - 152.0
+     - 159.4
+     - 15.3
    * - shift
      - core
      - scan_clk
      - 12,997
-     - 289.9
-     - 316.8
-     - 343.9
-     - 54.1
+     - 293.8
+     - 319.8
+     - 342.0
+     - 48.2
    * - shift
      - fabric
      - scan_clk
      - 1,132
-     - 265.3
-     - 287.5
-     - 309.3
-     - 44.1
+     - 281.9
+     - 291.4
+     - 310.5
+     - 28.6
    * - shift
      - cfg
      - scan_clk
      - 121
-     - 254.0
-     - 266.1
-     - 272.4
-     - 18.4
+     - 242.1
+     - 250.0
+     - 257.4
+     - 15.3
    * - capture
      - core
      - clk_core
      - 12,997
-     - 292.8
-     - 319.8
-     - 346.9
-     - 54.1
+     - 288.7
+     - 314.6
+     - 336.9
+     - 48.2
    * - capture
      - fabric
      - clk_fab
      - 1,132
-     - 204.7
-     - 226.9
-     - 248.7
-     - 44.1
+     - 211.6
+     - 221.1
+     - 240.2
+     - 28.6
    * - capture
      - cfg
      - scan_clk
      - 121
-     - 254.0
-     - 266.1
-     - 272.4
-     - 18.4
+     - 242.1
+     - 250.0
+     - 257.4
+     - 15.3
 
-clk_core reaches 346.9 ps of the 350 ps allowed in func and capture.
+The core tree reaches 342.0 ps of the 350 ps allowed in shift, and 336.9 ps in func and capture.
 
-The report does not measure FF. There the Liberty models of release-6 give the latest clock-tree
+The report does not measure FF. There the Liberty models of release-7 give the latest clock-tree
 path (rising edge, with the derate and the models' 2 ps margin) of each clock pin. The models leave
-out the driving cell of the clock pin, which the report above counts, so at SS they read 4 to 32 ps
+out the driving cell of the clock pin, which the report above counts, so at SS they read 4 to 36 ps
 below its latest arrivals (22 ps on clk_core).
 
 .. list-table::
@@ -154,35 +156,35 @@ below its latest arrivals (22 ps on clk_core).
      - ``clk_cfg``
      - ``scan_clk``
    * - func, SS
-     - 324.8
-     - 235.3
-     - 174.7
+     - 314.6
+     - 226.9
+     - 155.6
      - not a clock
    * - func, FF
-     - 231.9
-     - 158.6
-     - 106.8
+     - 225.3
+     - 148.2
+     - 104.8
      - not a clock
    * - shift, SS
-     - 71.6
-     - 56.4
+     - 63.2
+     - 53.2
      - no sinks
-     - 314.8
+     - 309.5
    * - shift, FF
-     - 56.5
-     - 43.7
+     - 49.2
+     - 40.7
      - no sinks
-     - 222.1
+     - 220.2
    * - capture, SS
-     - 324.8
-     - 235.3
+     - 314.6
+     - 226.9
      - no sinks
-     - 240.4
+     - 221.8
    * - capture, FF
-     - 231.9
-     - 158.6
+     - 225.3
+     - 148.2
      - no sinks
-     - 142.5
+     - 140.5
 
 In shift the PLL clocks reach only the controllers' flops, and scan_clk carries every tree.
 
@@ -462,15 +464,16 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
-from above. Sign-off run signoff-13 on release-6 gives 123.0 mW at the typical corner on the
-workload, the macros' part of it taken from their Liberty views (an estimate, see below).
+from above. Sign-off run signoff-15 on release-7 gives 89.4 mW at the typical corner on the
+workload. The macros' part of it, 34.9 mW, is their Liberty views' figure plus the fixed 1.2 mW for each context macro and 1.5 mW for each FIFO macro (17.1 mW in all), an estimate (see below).
 
-Static IR drop in signoff-13, with ideal supplies on the 24 M7 pin shapes of each rail, is 9.77 mV on
-VDD (1.40%) and 9.94 mV on VSS (1.42%), both at ``g_fifo[1].sram.macro``. The drop in the chip grid
-down to these pins adds to ours, so of a 3% budget per rail the block takes 1.40% on VDD and 1.42% on
-VSS. The chip grid from the bumps to the block's M7 pins must therefore stay within 1.60% (11.2 mV)
-on VDD and 1.58% (11.1 mV) on VSS. The block's own sign-off limit is the whole 3% at its pins, so a
-later run that drops more takes a larger share.
+Static IR drop in signoff-15, with ideal supplies on the 24 M7 pin shapes of each rail, is 13.57 mV
+on VDD (1.94%) and 8.24 mV on VSS (1.18%), both at clock tree buffers (``clkbuf_5_1_0_aligner.clk``
+on VDD, ``clkbuf_0_ddp_port.clk`` on VSS). The drop in the chip grid down to these pins adds to ours,
+so of a 3% budget per rail the block takes 1.94% on VDD and 1.18% on VSS. The chip grid from the bumps
+to the block's M7 pins must therefore stay within 1.06% (7.4 mV) on VDD and 1.82% (12.8 mV) on VSS.
+The block's own sign-off limit is the whole 3% at its pins, so a later run that drops more takes a
+larger share.
 
 Estimates
 =========
@@ -480,8 +483,8 @@ the flow reads them at every corner with a 10% derate each way. The following fi
 are estimates:
 
 * The timing of every path into or out of an SRAM, at every corner and in every mode.
-* The arrival at the SRAM clock pins, which load the core and fabric trees with the typical pin
-  capacitance, and with it the trees' insertion and skew above.
+* The arrival at the SRAM clock pins, which load their clock gates with the typical pin capacitance,
+  and with it the trees' insertion and skew above.
 * The block's power and the IR drop, where the macros count with the fixed 1.2 mW and 1.5 mW.
 
 Every input lands in a flip-flop and every output leaves one, so the port arcs of the Liberty models
@@ -541,9 +544,9 @@ The second model of each pair therefore carries the earliest arrival. Read them 
 -max leduc_mrx_func_WC.lib`` and ``read_liberty -min leduc_mrx_func_WC_min.lib``, and likewise for the
 other modes and corners. Setup, hold and clock-tree arcs are the same in both.
 
-The figures below are from release-6, functional mode, in ps from the block's pins. An output arc is
-read at its load (4 fF on ``in_tready``) plus the model pin's own capacitance (8.92 fF), as OpenSTA
-reads it at the top. The models moved 3,838 to 4,528 tables each, by up to 107.9 ps (in the shift
+The figures below are from release-7, functional mode, in ps from the block's pins. An output arc is
+read at its load (4 fF on ``in_tready``) plus the model pin's own capacitance (8.99 fF), as OpenSTA
+reads it at the top. The models moved 3,837 to 4,528 tables each, by up to 117.9 ps (in the shift
 models at SS).
 
 .. list-table::
@@ -556,40 +559,40 @@ models at SS).
      - handed over
    * - ``in_tdata[0]`` setup, rising data
      - SS
-     - 14.7
-     - 16.7
+     - 14.8
+     - 16.8
    * - ``in_tdata[0]`` setup, rising data
      - FF
-     - -46.5
-     - -44.5
+     - -48.7
+     - -46.7
    * - ``in_tdata[0]`` hold, rising data
      - SS
-     - 81.4
-     - 83.4
+     - 81.5
+     - 83.5
    * - ``in_tdata[0]`` hold, rising data
      - FF
-     - 99.3
-     - 101.3
+     - 103.3
+     - 105.3
    * - ``in_tready`` latest clock to output
      - SS
-     - 478.6
-     - 480.6
+     - 465.4
+     - 467.4
    * - ``in_tready`` earliest clock to output (``_min``)
      - SS
-     - 402.1
-     - 400.1
+     - 391.4
+     - 389.4
    * - ``in_tready`` latest clock to output
      - FF
-     - 294.5
-     - 296.5
+     - 284.8
+     - 286.8
    * - ``in_tready`` earliest clock to output (``_min``)
      - FF
-     - 249.4
-     - 247.4
+     - 241.0
+     - 239.0
 
 ``make views-check`` times every boundary arc of every mode and corner flat again, in a session of its
 own for each, and compares all twelve models with it. It fails when an arc is optimistic by more than
-1 ps or when flat timing has an arc that a model lacks. In checks-11 each model has 2,190 to 2,264 arcs
+1 ps or when flat timing has an arc that a model lacks. In checks-12 each model has 2,190 to 2,264 arcs
 against flat timing and the least margin is +2.0 ps in every one. The 32 clock-to-output arcs of
 ``scan_out`` in the functional and capture ``_min`` models are not timed flat, because those modes
 bound ``scan_out`` by a maximum delay only. The check and the widening share the flat figures'

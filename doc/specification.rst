@@ -724,8 +724,10 @@ By cell class that is 68.7 mW in the macros, 23.1 mW in registers, 19.2 mW in co
 12.0 mW in the clock network. The macros' part includes the fixed power of the section on the power
 grid (17.1 mW in all). The other 51.6 mW comes from the kit's SRAM views, which charge the clock pins
 on every edge whether the macro is enabled or not, so it did not follow the traffic. That is why each
-macro clock is gated (see the section on clock gating). The saving is measured with these views and
-is an estimate, since a compiled SRAM's idle clock may cost less than the views charge.
+macro clock is gated (see the section on clock gating). With the gates, release 1.2 draws 89.4 mW on the
+same run (release-7, signoff-15): 34.9 mW in the macros, 23.1 mW in registers, 19.3 mW in
+combinational cells and 12.0 mW in the clock network. The saving is measured with these views and is
+an estimate, since a compiled SRAM's idle clock may cost less than the views charge.
 
 The datapath moves 32 bytes in every cycle, so its register banks load in almost every cycle. In the
 workload, every bank wider than 32 bits in the stripper, realigner, parser, aligner, CRC checker and
