@@ -174,8 +174,8 @@ Open:
   so the check shows that each model covers flat timing as that file defines it. The `_min` models leave
   the 32 clock-to-output arcs of `scan_out` in func and capture as written, since flat timing bounds
   them by a maximum delay only.
-- CI: `make ci NUM_CORES=8` took 15 min 36 s on this machine at 4e6bef3 beside release-6's placement
-  (ci-3), under the aim of 20.
+- CI: `make ci NUM_CORES=8` took 12 min 24 s on this machine in a clean clone of d46136a with nothing
+  beside it (ci-4), under the aim of 20.
 
 ## Building
 
