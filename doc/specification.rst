@@ -614,6 +614,10 @@ all, route-3's RTL) shows where the cells go:
 The aligner's S8 layout and CRC lanes and the write queues' 64-bit slots are wide by design (32 bytes
 a cycle at one FPDU a cycle), so no setting in range brings the block near the first estimate.
 
+Release 1.2 gives 117,697 cells at synthesis and 125,415 placed in its final database, fillers and
+taps aside (release-7). We report the size as the RTL gives it, with no logic added to reach the
+estimate and none cut to approach it.
+
 Floorplan
 =========
 
@@ -796,6 +800,20 @@ The timing corners are SS (0.63 V, 100 C) for setup and SS and FF for hold, with
 hold uncertainty and 5% OCV. The fakeram views are typical only, so they carry a 10% derate and every
 figure that rests on them is an estimate. SLVT cells may be at most 32% of all cells.
 
+Building the trees
+------------------
+
+The tree stage adds three steps to the stock builder, each for a reason seen in a run:
+
+* Each SRAM's clock gate is hung at the tree level, up to two above the leaf, whose measured arrival
+  lies nearest the median. A gate adds 31 to 38 ps at SS, and hung where the macro pin was it would
+  have taken the FIFO write clocks to about 367 to 384 ps (review case G1).
+* Each synchroniser pair outside the controllers takes its clock from a buffer of its own (a BUFx4)
+  driven from its leaf's input net, so that the first stage does not sit on a slow leaf. This took the
+  worst stage-to-stage time from 59.72 to 56.81 ps (checks-11 and checks-12).
+* Each tree buffer whose loads see more than 60 ps of slew becomes a BUFx16f (27 on clk_core's tree in
+  release-7), and the cfg clock select is the SLVT AO21x2 (trial-4).
+
 
 Registers
 =========
@@ -810,3 +828,33 @@ The cache protocol and the pipeline's ownership rules, with operation beats and 
 are model-checked in Murphi before the cache RTL is written. The models live in model/, and their
 findings, what their writer had to decide and what each model leaves out are listed in
 model/README.rst. ``make model`` runs them, outside CI.
+
+
+Timing closure
+==============
+
+Setup is repaired to a margin of 25 ps at placement, after the clock tree and at global route,
+because that is what detailed routing took back in route-2 (drift-1). After the tree, hold is also
+repaired in shift and capture, each mode in a session of its own with its own constraints
+(flow/modes_hold.tcl). The shift and capture constraints bound the controllers' scan-leg enables and
+the scan ports as crossings, each with its reason (integration notes, section Timing exceptions).
+
+The ECO stage (``make eco``, also run by ``make final``) swaps cell flavors on the routed database for
+setup, hold, slew and capacitance, in one OpenSTA session for each mode and corner
+(flow/eco_vt.tcl). A swap needs no new wire. In release-1, for example, four swaps took func at SS
+from -7.20 to +0.01 ps. In release-6 and release-7 the swaps alone were enough (four and one setup
+swaps at SS), so no route step ran.
+
+What no swap mends goes to the route step, ``make eco-route`` (flow/eco_route.tcl), the last step of
+``make eco``. It changes the netlist in three cases and routes the changed nets again:
+
+* A net over its capacitance limit at FF is split by a buffer (eco-route-1).
+* A register that the tree builder left on a branch net of a clock tree is moved to the nearest leaf
+  of that branch (eco-5 moved one register 4.4 um).
+* A macro pin with less than 2 ps of hold at FF gets a buffer of its own (eco-6).
+
+The step costs a detailed route over the whole die (eco-route-1 took 42 min and 46 GB at 14 threads).
+After a round that changed the database it looks again on its own extraction, up to
+``ECO_ROUTE_ROUNDS`` = 2 rounds. Note that a register on a branch net is caused at the tree stage. A
+tree-stage version of the move has had no full run, so the route step's move stands in for it. The
+trees of release-4, release-6 and release-7 left no such register.
