@@ -397,3 +397,95 @@ flow, the simulation models and the power figure.
      - minor
      - A buffer that drives a clock gate is not a leaf (flow/eco_route.tcl).
      - read only; no run has had a register to move since
+
+Area-recovery cases
+===================
+
+Release 1.3 reworks seven units to recover area (runs/README.rst, area-1). Before the reworks landed,
+a fresh reviewer read the requirements, the specification, the five unit studies and the reworked
+RTL on its branches. The reviewer compared each changed unit with release 1.2's cycle by cycle at
+its ports (the aligner over 4,000,000 random cycles, the FIFO write side over 1,200,000 with every
+ring slot compared, the parser behind the reworked stripper and realigner over 2,400,000), ran the
+locked testbench on the merged tree (18 of 18 items pass, 15,453 cycles, the same rates) and the
+four-state reset simulation (``tests/xprop/run.sh``, passing). The stripper's equivalence proof and
+the other units' reading are in the review's notes below. No functional fault was found. Stalls with
+back-pressure, two FPDU ends in one beat, segment ends inside a granule, a reset of one domain alone
+and the abort sweep were covered only as far as the bench and the random comparisons reach them.
+Scan shift and capture were judged from the RTL alone, and timing with wires was left to the layout
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 9 35 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The parser's MAX_ULPDU check moved from a compare per lane in S5 to one compare after the
+       header select in S6. Unit synthesis shows ``len_error`` at 494.0 to 541.5 ps and
+       ``parse_wr_fields`` at 524.1 to 540.7 ps, without wires. The header-loop registers did not
+       get slower, but these endpoints are deeper than before.
+     - risk
+     - Kept if routed slack of these endpoints holds release 1.2's margin, otherwise the per-lane
+       ``too_long`` bits come back (31 flip-flops).
+     - Routed slack at SS of ``parser.len_error``, ``parse_wr_fields``, ``state`` and ``out_beat``
+       in the release run (``scripts/endpoint_slack.tcl``)
+   * - A2
+     - The aligner's carry is now picked from ``s8_merged`` and ``s8_head_stream`` instead of its
+       own 56-bit register, a new path from S8 back into S8 (370 to 379 ps against 233 ps, under
+       the 461 ps worst into ``s8_merged``, without wires).
+     - risk
+     - Kept if routed slack holds, otherwise the 56-bit carry register comes back.
+     - Routed slack at SS of ``aligner.s8_merged[55:0]`` in the release run
+   * - A3
+     - The 240-bit ``s8_head_stream`` holds only if the parser never sends a head whose payload
+       starts below lane 2. The parser keeps that rule, and the assertion ``head_behind_length``
+       states it.
+     - note
+     - The rule is written into the specification's section on the length parser as a property of
+       its output.
+     - The reviewer's parser comparison (no head below lane 2 in 2,400,000 cycles), the assertion
+   * - A4
+     - The banked ring is correct only when DEPTH is a multiple of three. With DEPTH = 4, slots 3
+       and 0 share lane 0 and a two-entry list from slot 3 loads entry 0 into slot 0. The block
+       uses 6, so nothing fails today.
+     - note
+     - An elaboration check stops a build with DEPTH not a multiple of three.
+     - Elaboration of the FIFO write side with DEPTH = 4 stops (run once, listed in area-1)
+   * - A5
+     - Mutant ``load_copy[4]`` stuck at 1 in the parser survives. Placed into release 1.2's parser
+       it shows wrong ``out_beat`` and ``in_ready`` from cycle 104, so it reaches the ports. The
+       locked testbench has no back-pressure while a beat with several headers waits in S5.
+     - note
+     - Listed as a survivor (runs/README.rst). The testbench gets the case once it is unlocked.
+     - The mutant run of the release
+   * - A6
+     - Icarus 13 rejects the parser's new ``tail_case[outcome].hole_covered`` assignment, as it
+       already rejected three lines of release 1.2, so the project reads the RTL with slang. The
+       ``marker_case[found_too_long]`` pick is unknown until S5 first loads, where the old gated
+       form gave 0, but slang maps it to a mux with equal inputs.
+     - note
+     - None needed for the flow. A simulator reading the RTL directly would show X there.
+     - ``tests/xprop/run.sh`` with slang (passes)
+   * - A7
+     - The CRC checker's nibble flags put an OR of four bits in front of ``tail_difference`` and
+       ``head_difference``. The merged XOR tree saves a level on the same path (620.0 to 591.7 ps).
+     - note
+     - None.
+     - Routed slack of ``crc.tail_difference`` in the release run
+   * - A8
+     - The realigner decodes ``s3_waiting`` from ``s3_fill`` in S4, so five flip-flops drive 32
+       compares and 256 byte selects. Unit synthesis cannot show the buffering after placement.
+     - note
+     - None unless layout shows it.
+     - Routed slack of the realigner's S4 endpoints in the release run
+   * - A9
+     - A third beat pushed into the full two-entry ingress queue with nothing leaving overwrites
+       entry 1, where the old ring overwrote the head. Only an overflow reaches it, and the rule
+       behind ``in_tready`` prevents one.
+     - note
+     - None.
+     - The testbench's stall cases
