@@ -204,13 +204,32 @@ module leduc_mrx_marker_stripper
   logic [22:0] seq_high_next;
   logic [22:0] seq_high_previous;
 
+  // The four marker bytes sit in consecutive lanes, one in each lane class mod 4. Each class picks
+  // its byte out of 8 lanes, and a rotation by the start lane mod 4 puts the classes in byte order.
+  logic [LANES-1:0] in_marker;
+  logic [7:0] class_byte [4];
+  logic [3:0] start_phase;
+
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      in_marker[lane] = |start_hit[lane +: 4];
+    end
+    for (int r = 0; r < 4; r++) begin
+      class_byte[r] = 8'd0;
+      for (int k = 0; k < LANES / 4; k++) begin
+        class_byte[r] = class_byte[r] | (in_marker[4*k + r] ? data[8*(4*k + r) +: 8] : 8'd0);
+      end
+      start_phase[r] = 1'b0;
+      for (int s = 0; s < STARTS; s++) begin
+        if ((s + 1) % 4 == r) begin
+          start_phase[r] = start_phase[r] | start_hit[s];
+        end
+      end
+    end
     for (int j = 0; j < 4; j++) begin
       marker_byte[j] = 8'd0;
-      for (int s = 0; s < STARTS; s++) begin
-        if ((s + j >= 3) && (s + j < LANES + 3) && start_hit[s]) begin
-          marker_byte[j] = marker_byte[j] | data[8*(s+j-3) +: 8];
-        end
+      for (int p = 0; p < 4; p++) begin
+        marker_byte[j] = marker_byte[j] | (start_phase[p] ? class_byte[(p + j) % 4] : 8'd0);
       end
     end
   end
