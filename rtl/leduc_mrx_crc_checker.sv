@@ -1,9 +1,10 @@
 // CRC32c checker, S7-S8 beside the aligner.
 // In S7 we lay the covered bytes of an emission (tail part, covered marker bytes, head part) into
 // a 36-byte frame, right-aligned so that the last byte sits in the last position. In S8 one fixed
-// 36-byte XOR matrix per part gives the CRC register, the tail starting from the running register
-// injected at its first byte and the head from the initial value, and we compare against the
-// residue (advanced by the head's length for a tail) one cycle later, off the register loop.
+// 36-byte XOR matrix per part gives the CRC register, with the running register injected at the
+// tail's first byte and the initial value's share taken from a table by the part's start. We
+// compare against the residue (advanced by the head's length for a tail) one cycle later, off the
+// register loop.
 module leduc_mrx_crc_checker
   import leduc_mrx_pkg::*;
 (
@@ -89,20 +90,59 @@ module leduc_mrx_crc_checker
     return value;
   endfunction
 
+  // Entry s is what 0xFFFFFFFF placed at bytes s to s+3 of the frame adds to the register. Bytes
+  // past the frame's end go straight into the register's low bytes.
+  function automatic logic [64*32-1:0] initial_table();
+    logic [64*32-1:0] table_value;
+    logic [FRAME_BITS+31:0] frame;
+    for (int s = 0; s < 64; s++) begin
+      frame = '0;
+      for (int p = s; p < s + 4 && p < FRAME + 4; p++) begin
+        frame[8 * p +: 8] = 8'hFF;
+      end
+      table_value[32 * s +: 32] = frame_crc(frame[FRAME_BITS-1:0]) ^ frame[FRAME_BITS +: 32];
+    end
+    return table_value;
+  endfunction
+
+  // residue that a tail must leave, by the head's start (the head takes 36 - start bytes)
+  function automatic logic [64*32-1:0] expected_table();
+    logic [64*32-1:0] table_value;
+    table_value = '0;
+    for (int s = 0; s <= FRAME; s++) begin
+      table_value[32 * s +: 32] = RESIDUE[32 * (FRAME - s) +: 32];
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [64*32-1:0] INITIAL = initial_table();
+  localparam logic [64*32-1:0] EXPECTED = expected_table();
+
+  // Table reads are written as a mux tree on the index bits. A plain index lets synthesis turn the
+  // table into a ROM and move the 6-bit start registers behind it as 32-bit data registers.
+  function automatic logic [31:0] table_entry(input logic [64*32-1:0] table_value, input logic [5:0] index);
+    logic [64*32-1:0] level;
+    level = table_value;
+    for (int b = 0; b < 6; b++) begin
+      for (int k = 0; k < (32 >> b); k++) begin
+        level[32 * k +: 32] = index[b] ? level[32 * (2 * k + 1) +: 32] : level[32 * 2 * k +: 32];
+      end
+    end
+    return level[31:0];
+  endfunction
+
   // S7 part decode; a segment's last beat can hold nothing but covered marker bytes, which the
   // parser marks with hole_covered on an invalid tail
   logic is_data;
   logic tail_lanes;
   logic tail_on;
   logic head_on;
-  logic [5:0] head_bytes;
 
   // the parser clears both parts, hole flags too, of anything but framed data
   assign is_data = in_beat.kind == KIND_DATA;
   assign tail_lanes = in_beat.tail.valid;
   assign head_on = in_beat.head.valid;
   assign tail_on = tail_lanes || (!head_on && in_beat.hole.valid && in_beat.tail.hole_covered);
-  assign head_bytes = {1'b0, in_beat.head.hi} - {1'b0, in_beat.head.lo} + 6'd1;
 
   // marker bytes, in stream order from the first one present
   logic [2:0] hole_count;
@@ -154,14 +194,11 @@ module leduc_mrx_crc_checker
     end
   end
 
-  // part lengths including their marker bytes, and the byte masks that S8 applies
-  logic [5:0] head_length;
+  // part starts including their marker bytes, and the byte masks that S8 applies
   logic [5:0] tail_start;
   logic [5:0] head_start;
   logic [FRAME-1:0] tail_mask;
   logic [FRAME-1:0] head_mask;
-  logic [FRAME+3:0] tail_initial;
-  logic [FRAME+3:0] head_initial;
   logic [FRAME-1:0] tail_inject;
 
   // the covered lanes run from first_lane to last_lane, with the marker bytes among them; the
@@ -169,22 +206,17 @@ module leduc_mrx_crc_checker
   logic [2:0] head_marker;
 
   assign head_marker = (in_beat.hole.valid && in_beat.head.hole_covered) ? hole_count : 3'd0;
-  assign head_length = head_on ? head_bytes + 6'(head_marker) : 6'd0;
   assign head_start = head_on ? 6'd35 - {1'b0, in_beat.head.hi} + {1'b0, in_beat.head.lo} - 6'(head_marker)
                               : 6'(FRAME);
   assign tail_start = has_lanes ? 6'd35 - {1'b0, last_lane} + {1'b0, first_lane} - 6'(hole_size)
                                 : 6'(FRAME) - 6'(hole_size);
 
-  // an initial value goes into the frame; the running register is injected in S8
+  // byte masks and the injection point
   always_comb begin
     for (int p = 0; p < FRAME; p++) begin
       tail_mask[p] = 6'(p) >= tail_start && 6'(p) < head_start;
       head_mask[p] = 6'(p) >= head_start;
       tail_inject[p] = tail_on && !in_beat.tail.fpdu_start && 6'(p) == tail_start;
-    end
-    for (int p = 0; p < FRAME + 4; p++) begin
-      tail_initial[p] = tail_on && in_beat.tail.fpdu_start && 6'(p) >= tail_start && 7'(p) < {1'b0, tail_start} + 7'd4;
-      head_initial[p] = head_on && in_beat.head.fpdu_start && 6'(p) >= head_start && 7'(p) < {1'b0, head_start} + 7'd4;
     end
   end
 
@@ -205,12 +237,13 @@ module leduc_mrx_crc_checker
   logic s8_save;
   logic [INDEX_WIDTH-1:0] s8_index;
   logic [31:0] s8_written;
-  logic [31:0] s8_expected;
   logic [FRAME_BITS-1:0] s8_aligned;
   logic [FRAME-1:0] s8_tail_mask;
   logic [FRAME-1:0] s8_head_mask;
-  logic [FRAME+3:0] s8_tail_initial;
-  logic [FRAME+3:0] s8_head_initial;
+  logic s8_tail_initial;
+  logic s8_head_initial;
+  logic [5:0] s8_tail_start;
+  logic [5:0] s8_head_start;
 
   always_ff @(posedge clk) begin
     if (in_take) begin
@@ -223,32 +256,31 @@ module leduc_mrx_crc_checker
       s8_save <= in_beat.seg_last && (is_data || in_beat.kind == KIND_CTX_WRITE);
       s8_index <= in_beat.index;
       s8_written <= in_beat.data[119:88];
-      s8_expected <= RESIDUE[32 * head_length +: 32];
       s8_aligned <= aligned;
       s8_tail_mask <= tail_mask;
       s8_head_mask <= head_mask;
-      s8_tail_initial <= tail_initial;
-      s8_head_initial <= head_initial;
+      s8_tail_initial <= tail_on && in_beat.tail.fpdu_start;
+      s8_head_initial <= head_on && in_beat.head.fpdu_start;
+      s8_tail_start <= tail_start;
+      s8_head_start <= head_start;
     end
   end
 
-  // S8 part frames
-  logic [FRAME_BITS+31:0] s8_tail_frame;
-  logic [FRAME_BITS+31:0] s8_head_frame;
-  logic [FRAME_BITS+31:0] s8_aligned_wide;
-  logic [FRAME+3:0] s8_tail_keep;
-  logic [FRAME+3:0] s8_head_keep;
-
-  assign s8_aligned_wide = {32'd0, s8_aligned};
-  assign s8_tail_keep = {4'd0, s8_tail_mask};
-  assign s8_head_keep = {4'd0, s8_head_mask};
+  // S8 part frames and initial values
+  logic [FRAME_BITS-1:0] s8_tail_frame;
+  logic [FRAME_BITS-1:0] s8_head_frame;
+  logic [31:0] s8_tail_start_value;
+  logic [31:0] s8_head_start_value;
 
   always_comb begin
-    for (int p = 0; p < FRAME + 4; p++) begin
-      s8_tail_frame[8 * p +: 8] = {8{s8_tail_initial[p]}} ^ (s8_aligned_wide[8 * p +: 8] & {8{s8_tail_keep[p]}});
-      s8_head_frame[8 * p +: 8] = {8{s8_head_initial[p]}} ^ (s8_aligned_wide[8 * p +: 8] & {8{s8_head_keep[p]}});
+    for (int p = 0; p < FRAME; p++) begin
+      s8_tail_frame[8 * p +: 8] = s8_aligned[8 * p +: 8] & {8{s8_tail_mask[p]}};
+      s8_head_frame[8 * p +: 8] = s8_aligned[8 * p +: 8] & {8{s8_head_mask[p]}};
     end
   end
+
+  assign s8_tail_start_value = s8_tail_initial ? table_entry(INITIAL, s8_tail_start) : 32'd0;
+  assign s8_head_start_value = s8_head_initial ? table_entry(INITIAL, s8_head_start) : 32'd0;
 
   // S8 start value, injected at the tail's first byte
   // The register holds the value for the emission in S8: the running CRC, or the cache's at a
@@ -341,11 +373,11 @@ module leduc_mrx_crc_checker
     end
   end
 
-  // The frame's own bytes do not wait for the base, so they have their own XOR trees and the
-  // base's part joins them at the end.
-  assign tail_value = frame_crc(s8_tail_frame[FRAME_BITS-1:0]) ^ s8_tail_frame[FRAME_BITS +: 32]
-    ^ frame_crc(seed_frame[FRAME_BITS-1:0]) ^ seed_frame[FRAME_BITS +: 32];
-  assign head_value = frame_crc(s8_head_frame[FRAME_BITS-1:0]) ^ s8_head_frame[FRAME_BITS +: 32];
+  // The seed joins the tail's bytes at the leaves of one XOR tree. The tail's bytes are ready a
+  // level before the seed select, so the shared tree is no deeper than a tree of the seed alone.
+  assign tail_value = frame_crc(s8_tail_frame ^ seed_frame[FRAME_BITS-1:0]) ^ seed_frame[FRAME_BITS +: 32]
+    ^ s8_tail_start_value;
+  assign head_value = frame_crc(s8_head_frame) ^ s8_head_start_value;
 
   assign result = ({32{s8_take_written}} & s8_written) | ({32{s8_take_head}} & head_value)
     | ({32{s8_take_tail}} & tail_value) | ({32{s8_take_base}} & base);
@@ -389,7 +421,7 @@ module leduc_mrx_crc_checker
   end
 
   always_ff @(posedge clk) begin
-    tail_difference <= tail_value ^ s8_expected;
+    tail_difference <= tail_value ^ table_entry(EXPECTED, s8_head_start);
     head_difference <= head_value ^ RESIDUE[31:0];
   end
 
