@@ -82,7 +82,6 @@ module leduc_mrx_realigner
   logic [4:0] fill;
   logic [5:0] total;
   logic [255:0] rotated;
-  logic [31:0] waiting;
   logic [5:0] hole_at;
   logic [2:0] hole_size;
   logic [5:0] split_lane;
@@ -101,18 +100,20 @@ module leduc_mrx_realigner
   assign split_lane = 6'd32 - {1'b0, fill};
   assign hole_before_split = beat.hole.valid & (beat.hole.pos != 6'd0) & (beat.hole.pos <= split_lane);
   // the lane and marker bytes make at most 36, so only the low byte is added
-  logic [7:0] split_offset;
+  // Both sums are formed at once, and the late hole compare only picks one.
+  logic [8:0] split_low_bare;
+  logic [8:0] split_low_hole;
   logic [8:0] split_low;
 
-  assign split_offset = {2'd0, split_lane} + (hole_before_split ? {5'd0, hole_size} : 8'd0);
-  assign split_low = {1'b0, beat.seq0[7:0]} + {1'b0, split_offset};
+  assign split_low_bare = {1'b0, beat.seq0[7:0]} + {3'd0, split_lane};
+  assign split_low_hole = {1'b0, beat.seq0[7:0]} + {3'd0, split_lane} + {6'd0, hole_size};
+  assign split_low = hole_before_split ? split_low_hole : split_low_bare;
   assign seq_after = {split_low[8] ? beat.seq0[31:8] + 24'd1 : beat.seq0[31:8], split_low[7:0]};
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       source[lane] = 5'(lane) - fill;
       rotated[8*lane +: 8] = beat_data[8*source[lane] +: 8];
-      waiting[lane] = 5'(lane) < fill;
     end
   end
 
@@ -130,7 +131,6 @@ module leduc_mrx_realigner
   stripped_beat_t s3_beat;
   logic [4:0] s3_fill;
   logic [5:0] s3_total;
-  logic [31:0] s3_waiting;
   logic [31:0] s3_seq_after;
   logic [1:0] s3_outputs;
   logic s3_consume;
@@ -167,7 +167,6 @@ module leduc_mrx_realigner
       s3_beat <= staged;
       s3_fill <= fill;
       s3_total <= total;
-      s3_waiting <= waiting;
       s3_seq_after <= seq_after;
       s3_outputs <= outputs;
     end
@@ -203,7 +202,7 @@ module leduc_mrx_realigner
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      low[8*lane +: 8] = s3_waiting[lane] ? accumulator[8*lane +: 8] : s3_data[8*lane +: 8];
+      low[8*lane +: 8] = (5'(lane) < s3_fill) ? accumulator[8*lane +: 8] : s3_data[8*lane +: 8];
     end
   end
 
