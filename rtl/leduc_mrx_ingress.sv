@@ -84,18 +84,16 @@ module leduc_mrx_ingress
     end
   end
 
-  // skid queue
+  // skid queue, entry 0 is the head
   port_beat_t queue [2];
   logic [1:0] queue_count;
-  logic       queue_head;
-  logic       queue_tail;
   logic       from_queue;
   logic       head_valid;
   port_beat_t head;
 
   assign from_queue = queue_count != 2'd0;
   assign head_valid = from_queue || capture_valid;
-  assign head = from_queue ? queue[queue_head] : captured;
+  assign head = from_queue ? queue[0] : captured;
 
   // output and operation slot
   logic between;
@@ -133,29 +131,30 @@ module leduc_mrx_ingress
     end
   end
 
+  logic [1:0] queue_count_next;
+  logic [1:0] queue_left;
+
+  assign queue_count_next = queue_count + 2'(push) - 2'(pop && from_queue);
+  assign queue_left = queue_count - 2'(pop && from_queue);
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_tail] <= captured;
+    if (pop && from_queue) begin
+      queue[0] <= queue[1];
+    end
+    if (push && queue_left == 2'd0) begin
+      queue[0] <= captured;
+    end
+    if (push && queue_left != 2'd0) begin
+      queue[1] <= captured;
     end
   end
-
-  logic [1:0] queue_count_next;
-  assign queue_count_next = queue_count + 2'(push) - 2'(pop && from_queue);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= 2'd0;
-      queue_head <= 1'b0;
-      queue_tail <= 1'b0;
       between <= 1'b1;
     end else begin
       queue_count <= queue_count_next;
-      if (push) begin
-        queue_tail <= ~queue_tail;
-      end
-      if (pop && from_queue) begin
-        queue_head <= ~queue_head;
-      end
       if (pop) begin
         between <= head.last;
       end
