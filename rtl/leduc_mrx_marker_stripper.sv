@@ -95,13 +95,10 @@ module leduc_mrx_marker_stripper
 
   // marker start, one-hot over lanes -3 to 31
   // The base arrives late from the cache, so every candidate lane's sequence number is formed
-  // from seq alone and the base only meets 35 equality compares.
+  // from seq alone and the base only meets equality compares.
   localparam int STARTS = LANES + 3;
 
   logic [STARTS-1:0] start_hit;
-  logic [STARTS-1:0] wraps_up;
-  logic [STARTS-1:0] wraps_down;
-  logic [9:0] candidate [STARTS];
   logic searching;
 
   logic [255:0] data;
@@ -109,12 +106,27 @@ module leduc_mrx_marker_stripper
   assign data = beat.data;
   assign searching = fields.markers_on & (beat.kind == KIND_DATA);
 
+  // With s + 1 = 4q + r, the candidate's low two bits depend on r alone and its upper seven are
+  // seq[8:2] + q - 1 plus the low carry, so 10 upper compares serve all 35 starts.
+  logic [6:0] upper_sum [10];
+  logic [9:0] upper_equal;
+  logic [3:0] low_equal;
+  logic [3:0] low_carry;
+
   always_comb begin
+    for (int m = 0; m < 10; m++) begin
+      upper_sum[m] = beat.seq[8:2] + 7'(m) - 7'd1;
+      upper_equal[m] = upper_sum[m] == fields.marker_base[8:2];
+    end
+    for (int r = 0; r < 4; r++) begin
+      logic [2:0] low_sum;
+      low_sum = {1'b0, beat.seq[1:0]} + 3'(r);
+      low_equal[r] = low_sum[1:0] == fields.marker_base[1:0];
+      low_carry[r] = low_sum[2];
+    end
     for (int s = 0; s < STARTS; s++) begin
-      candidate[s] = {1'b0, beat.seq[8:0]} + 10'(s) - 10'd3;
-      start_hit[s] = searching & (candidate[s][8:0] == fields.marker_base);
-      wraps_up[s] = (s >= 3) & candidate[s][9];
-      wraps_down[s] = (s < 3) & candidate[s][9];
+      start_hit[s] = searching & low_equal[(s + 1) % 4]
+                     & (low_carry[(s + 1) % 4] ? upper_equal[(s + 1) / 4 + 1] : upper_equal[(s + 1) / 4]);
     end
   end
 
@@ -174,9 +186,17 @@ module leduc_mrx_marker_stripper
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       logic [8:0] group_seq;
+      logic [6:0] group_upper;
+      logic [2:0] group_low;
+      logic [1:0] group_upper_equal;
       group_seq = skid_select[group] ? skid_beat.seq[8:0] : in_beat.seq[8:0];
+      group_upper = group_seq[8:2] - 7'd1;
+      group_upper_equal[0] = group_upper == fields.marker_base[8:2];
+      group_upper_equal[1] = group_seq[8:2] == fields.marker_base[8:2];
       for (int s = 0; s < 3; s++) begin
-        early_hit[3*group + s] = searching & (9'(group_seq + 9'(s) - 9'd3) == fields.marker_base);
+        group_low = {1'b0, group_seq[1:0]} + 3'(s + 1);
+        early_hit[3*group + s] = searching & (group_low[1:0] == fields.marker_base[1:0])
+                                 & group_upper_equal[group_low[2]];
       end
     end
   end
@@ -237,13 +257,21 @@ module leduc_mrx_marker_stripper
   assign seq_high_next = beat.seq[31:9] + 23'd1;
   assign seq_high_previous = beat.seq[31:9] - 23'd1;
 
+  // A start at or after lane 0 that matched a base below the beat's own low seq bits crossed into
+  // the next 512-byte block, and one before lane 0 that matched a higher base came from the last.
+  logic base_below;
+  logic base_above;
+
+  assign base_below = fields.marker_base < beat.seq[8:0];
+  assign base_above = fields.marker_base > beat.seq[8:0];
+
   always_comb begin
     hole.valid = |marker_mask;
     hole.pos = {1'b0, hole_lane};
     hole.mask = marker_mask;
-    if (|(start_hit & wraps_up)) begin
+    if ((|start_hit[STARTS-1:3]) & base_below) begin
       hole.seq = {seq_high_next, fields.marker_base};
-    end else if (|(start_hit & wraps_down)) begin
+    end else if ((|start_hit[2:0]) & base_above) begin
       hole.seq = {seq_high_previous, fields.marker_base};
     end else begin
       hole.seq = {beat.seq[31:9], fields.marker_base};
@@ -258,22 +286,28 @@ module leduc_mrx_marker_stripper
   end
 
   // lane 0 moves past the marker bytes it lost
-  logic [31:0] seq_after [1:4];
+  // The four sums share one upper incrementer, and each low sum picks it with its own carry.
+  logic [3:0] seq_low_after [1:4];
+  logic [28:0] seq_upper_next;
   logic [31:0] seq0;
   logic marker_at_lane0;
 
   always_comb begin
     for (int k = 1; k <= 4; k++) begin
-      seq_after[k] = beat.seq + 32'(k);
+      seq_low_after[k] = {1'b0, beat.seq[2:0]} + 4'(k);
     end
   end
 
+  assign seq_upper_next = beat.seq[31:3] + 29'd1;
   assign marker_at_lane0 = |start_hit[3:0];
 
   always_comb begin
     seq0 = beat.seq;
     if (marker_at_lane0 & (removed != 3'd0)) begin
-      seq0 = seq_after[removed];
+      seq0[2:0] = seq_low_after[removed][2:0];
+      if (seq_low_after[removed][3]) begin
+        seq0[31:3] = seq_upper_next;
+      end
     end
   end
 
