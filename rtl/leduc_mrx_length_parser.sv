@@ -85,18 +85,22 @@ module leduc_mrx_length_parser
     return fields;
   endfunction
 
-  // L plus a signed bias of -128 to 127, with bit 17 the sign: the bias goes into the low byte,
-  // and the high byte is taken as it is or stepped by one from that sum's carry or borrow
-  function automatic logic [17:0] add_bias(logic [15:0] length, logic [7:0] bias);
-    logic [9:0] low;
+  // FPDU end, 4 * floor((L + 1) / 4) + bias, with bit 17 the sign
+  // Only L[15:2] takes part in the add, and bits 1:0 are the bias's own. The rounding carry from
+  // L[1:0] enters as an extra low bit of both operands. The high byte is taken as it is or
+  // stepped by one from the low sum's carry or borrow.
+  function automatic logic [17:0] end_offset(logic [15:0] length, logic [6:0] bias);
+    logic [8:0] sum;
+    logic [7:0] low;
     logic [8:0] high;
-    low = {2'b00, length[7:0]} + {{2{bias[7]}}, bias};
-    case (low[9:8])
+    sum = {2'b00, length[7:2], &length[1:0]} + {{3{bias[6]}}, bias[6:2], &length[1:0]};
+    low = sum[8:1];
+    case (low[7:6])
       2'b01: high = {1'b0, length[15:8]} + 9'd1;
       2'b11: high = {1'b0, length[15:8]} - 9'd1;
       default: high = {1'b0, length[15:8]};
     endcase
-    return {high[8] & (low[9:8] == 2'b11), high, low[7:0]};
+    return {high[8] & (low[7:6] == 2'b11), high, low[5:0], bias[1:0]};
   endfunction
 
   function automatic logic [1:0] pad_of(logic [1:0] length_low);
@@ -194,23 +198,18 @@ module leduc_mrx_length_parser
   logic [HEADS-1:0][16:0] next_offset;
   logic [HEADS-1:0][4:0] next_lane;
   logic [HEADS-1:0] more;
-  logic [HEADS-1:0] too_long;
   logic [15:0] lane_length [HEADS];
-  logic [1:0] lane_round [HEADS];
   logic [17:0] lane_relative [HEADS];
 
-  // The end, lane + L + 9 rounded down to a multiple of 4, less the count, is L plus a small
-  // bias, because rounding down only takes (L + 1) mod 4 off. A negative end means the next
-  // header lies in this beat, and then the offset is not used.
+  // The end is lane + S less the count, and lane + S is 4 * floor((L + 1) / 4) + 8 + lane. A
+  // negative end means the next header lies in this beat, and then the offset is not used.
   always_comb begin
     for (int lane = 0; lane < HEADS; lane++) begin
       lane_length[lane] = {arrival_data[8*lane +: 8], arrival_data[8*(lane+1) +: 8]};
-      lane_round[lane] = lane_length[lane][1:0] + 2'd1;
-      lane_relative[lane] = add_bias(lane_length[lane], 8'(9 + lane) - {2'b00, arrival.count} - {6'd0, lane_round[lane]});
+      lane_relative[lane] = end_offset(lane_length[lane], 7'(8 + lane) - {1'b0, arrival.count});
       next_offset[lane] = lane_relative[lane][16:0];
-      next_lane[lane] = lane_length[lane][4:0] + 5'(9 + lane) - {3'd0, lane_round[lane]};
+      next_lane[lane] = {lane_length[lane][4:2] + 3'(lane / 4 + 2) + {2'd0, &lane_length[lane][1:0]}, 2'(lane)};
       more[lane] = lane_relative[lane][17];
-      too_long[lane] = lane_length[lane] > max_ulpdu;
     end
   end
 
@@ -225,7 +224,6 @@ module leduc_mrx_length_parser
   logic writer_ahead;
   logic [7:0] split_guess;
   logic [15:0] split_guess_length;
-  logic [1:0] split_round;
   logic [4:0] split_lane;
   logic [17:0] split_relative;
   logic [4:0] arrival_last_lane;
@@ -240,9 +238,8 @@ module leduc_mrx_length_parser
   assign loaded_fields = (parse_wr_en & (parse_wr_index == arrival.index)) ? parse_wr_fields : parse_rd_fields;
   assign split_guess = (opens & ~writer_ahead) ? loaded_fields.len_byte : last_byte;
   assign split_guess_length = {split_guess, arrival_data[7:0]};
-  assign split_round = split_guess_length[1:0] + 2'd1;
-  assign split_lane = split_guess_length[4:0] + 5'd8 - {3'd0, split_round};
-  assign split_relative = add_bias(split_guess_length, 8'd8 - {2'b00, arrival.count} - {6'd0, split_round});
+  assign split_lane = {split_guess_length[4:2] + 3'd1 + {2'd0, &split_guess_length[1:0]}, 2'b11};
+  assign split_relative = end_offset(split_guess_length, 7'd7 - {1'b0, arrival.count});
   assign arrival_last_lane = 5'(arrival.count - 6'd1);
   assign arrival_last = arrival_data[8*arrival_last_lane +: 8];
 
@@ -253,10 +250,10 @@ module leduc_mrx_length_parser
 
   assign expect_base = arrival.hole.seq[15:0] - arrival.seq0[15:0];
 
-  logic [HEADS-1:0][16:0] s5_next_offset;
+  logic [HEADS-1:0][16:2] s5_next_offset;
   logic [HEADS-1:0][4:2] s5_next_lane;
   logic [HEADS-1:0] s5_more;
-  logic [HEADS-1:0] s5_too_long;
+  logic [15:0] s5_max_ulpdu;
   stripped_beat_t s5_beat;
   logic [16:0] s5_split_next_offset;
   logic [4:0] s5_split_lane;
@@ -315,11 +312,10 @@ module leduc_mrx_length_parser
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < HEADS; lane++) begin
       if (load_copy[lane / GROUP_LANES]) begin
-        s5_next_offset[lane] <= next_offset[lane];
+        s5_next_offset[lane] <= next_offset[lane][16:2];
         s5_next_lane[lane] <= next_lane[lane][4:2];
         // a header on the last lane is split, so it never has a next header in the beat
         s5_more[lane] <= more[lane] & (6'(lane + 1) < arrival.count);
-        s5_too_long[lane] <= too_long[lane];
       end
     end
   end
@@ -350,10 +346,11 @@ module leduc_mrx_length_parser
       s5_split_lane <= split_lane;
       s5_split_more <= split_relative[17];
       s5_split_too_long <= split_guess_length > max_ulpdu;
+      s5_max_ulpdu <= max_ulpdu;
       s5_expect_low <= expect_base[7:0];
       s5_pointer_lane <= expect_base[7:0] - arrival.hole.bytes[31:24];
       s5_pointer_high <= arrival.hole.bytes[23:16] == expect_base[15:8];
-      s5_pointer_high_less <= arrival.hole.bytes[23:16] == expect_base[15:8] - 8'd1;
+      s5_pointer_high_less <= arrival.hole.bytes[23:16] + 8'd1 == expect_base[15:8];
       last_index <= arrival.index;
       last_writer <= (arrival.kind == KIND_DATA) | (arrival.kind == KIND_CTX_WRITE);
       if (arrival.kind == KIND_CTX_WRITE) begin
@@ -394,10 +391,9 @@ module leduc_mrx_length_parser
   logic split_header;
   logic full_header;
   logic has_tail;
-  logic [LANES-1:0][16:0] offset_table;
+  logic [LANES-1:0][16:2] offset_table;
   logic [LANES-1:0][4:0] lane_table;
   logic [LANES-1:0] more_table;
-  logic [LANES-1:0] too_long_table;
   logic [16:0] found_offset;
   logic [4:0] found_lane;
   logic found_more;
@@ -416,7 +412,7 @@ module leduc_mrx_length_parser
   assign full_header = has_header & ~split_header;
   assign has_tail = beat_start & has_bytes & (state.split | (state.offset != 17'd0));
 
-  assign offset_table = {17'd0, s5_next_offset};
+  assign offset_table = {15'd0, s5_next_offset};
   // An FPDU is a multiple of four bytes long, so the next header keeps this lane's low two bits.
   always_comb begin
     lane_table = '0;
@@ -425,22 +421,26 @@ module leduc_mrx_length_parser
     end
   end
   assign more_table = {1'b0, s5_more};
-  assign too_long_table = {1'b0, s5_too_long};
   always_comb begin
     found_offset = 17'd0;
     found_lane = 5'd0;
     found_more = 1'b0;
-    found_too_long = 1'b0;
     header_length = 16'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      found_offset = found_offset | (offset_table[lane] & {17{lane_select[0][lane]}});
+      found_offset[16:2] = found_offset[16:2] | (offset_table[lane] & {15{lane_select[0][lane]}});
       found_lane = found_lane | (lane_table[lane] & {5{lane_select[1][lane]}});
       found_more = found_more | (more_table[lane] & lane_select[1][lane]);
-      found_too_long = found_too_long | (too_long_table[lane] & lane_select[1][lane]);
       header_length[15:8] = header_length[15:8] | (beat_data[8*lane +: 8] & {8{lane_select[2][lane]}});
       header_length[7:0] = header_length[7:0] | (beat_data[8*((lane+1)%LANES) +: 8] & {8{lane_select[3][lane]}});
     end
+    // Every FPDU is a multiple of four bytes, so an offset's low bits are those of lane - count.
+    // Lane 31 has no table entry and gives 0.
+    found_offset[1:0] = (header_lane[1:0] - count[1:0]) & {2{~lane_select[0][LANES-1]}};
   end
+
+  // One compare after the select serves every lane. The limit is sampled as the beat loads S5,
+  // so a MAX_ULPDU write takes effect at the same beat as with a compare per lane.
+  assign found_too_long = ~lane_select[1][LANES-1] & (header_length > s5_max_ulpdu);
 
   assign split_length = {state.split_byte, beat_data[7:0]};
 
@@ -597,52 +597,68 @@ module leduc_mrx_length_parser
   end
 
   // errors, first in stream order wins
+  // The head's length compare comes late, after its length select, so we work out the errors
+  // and parts for both of its outcomes and let found_too_long pick one at the end.
   logic tail_length_bad;
-  logic head_length_bad;
   logic tail_marker_bad;
-  logic head_marker_bad;
-  logic marker_bad;
-  logic length_bad;
+  logic head_marker_base;
+  logic head_marker_late;
+  logic [1:0] marker_case;
+  logic [1:0] length_case;
+  part_t tail_case [2];
+  part_t head_case [2];
 
   assign tail_length_bad = state.split & has_bytes & s5_split_too_long;
-  assign head_length_bad = full_header & found_too_long;
   assign tail_marker_bad = tail_owned
     & pointer_mismatch(hole.mask[3:2], hole.bytes[31:16], tail_expect)
     & ~(tail_length_bad & (hole_pos != 6'd0));
-  assign head_marker_bad = head_owned
-    & head_pointer_bad
-    & ~tail_length_bad
-    & ~(head_length_bad & (hole_pos > ({1'b0, header_lane} + 6'd1)));
-  assign marker_bad = framed_data & (tail_marker_bad | head_marker_bad);
-  assign length_bad = framed_data & (tail_length_bad | head_length_bad) & ~marker_bad;
+  assign head_marker_base = head_owned & head_pointer_bad & ~tail_length_bad;
+  assign head_marker_late = hole_pos > ({1'b0, header_lane} + 6'd1);
 
-  // parts as emitted
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      logic head_length_bad;
+      logic marker_bad_here;
+      logic length_bad_here;
+      head_length_bad = full_header & outcome[0];
+      marker_bad_here = framed_data
+        & (tail_marker_bad | (head_marker_base & ~(head_length_bad & head_marker_late)));
+      length_bad_here = framed_data & (tail_length_bad | head_length_bad) & ~marker_bad_here;
+      marker_case[outcome] = marker_bad_here;
+      length_case[outcome] = length_bad_here;
+
+      // parts as emitted
+      if (~framed_data) begin
+        tail_case[outcome] = '0;
+      end else if (marker_bad_here) begin
+        tail_case[outcome] = cut_part(tail, hole_pos, 6'd0);
+      end else if (length_bad_here & tail_length_bad) begin
+        tail_case[outcome] = '0;
+      end else begin
+        tail_case[outcome] = tail;
+        tail_case[outcome].hole_covered = tail_owned & tail_cover;
+      end
+
+      if (~framed_data | length_bad_here) begin
+        head_case[outcome] = '0;
+      end else if (marker_bad_here) begin
+        head_case[outcome] = cut_part(head, hole_pos, {1'b0, 5'(header_lane + 5'd1)});
+      end else begin
+        head_case[outcome] = head;
+        head_case[outcome].hole_covered = head_owned & head_cover;
+      end
+    end
+  end
+
+  logic marker_bad;
+  logic length_bad;
   part_t tail_out;
   part_t head_out;
 
-  always_comb begin
-    if (~framed_data) begin
-      tail_out = '0;
-    end else if (marker_bad) begin
-      tail_out = cut_part(tail, hole_pos, 6'd0);
-    end else if (length_bad & tail_length_bad) begin
-      tail_out = '0;
-    end else begin
-      tail_out = tail;
-      tail_out.hole_covered = tail_owned & tail_cover;
-    end
-  end
-
-  always_comb begin
-    if (~framed_data | length_bad) begin
-      head_out = '0;
-    end else if (marker_bad) begin
-      head_out = cut_part(head, hole_pos, {1'b0, 5'(header_lane + 5'd1)});
-    end else begin
-      head_out = head;
-      head_out.hole_covered = head_owned & head_cover;
-    end
-  end
+  assign marker_bad = marker_case[found_too_long];
+  assign length_bad = length_case[found_too_long];
+  assign tail_out = tail_case[found_too_long];
+  assign head_out = head_case[found_too_long];
 
   // state after this emission
   state_t next;
