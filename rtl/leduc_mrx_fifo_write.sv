@@ -244,7 +244,8 @@ module leduc_mrx_fifo_write
   // steers its own queue only.
   logic [4:0] open_copy;
 
-  // one queue per macro: a ring of DEPTH slots with one-hot write and read slots
+  // one queue per macro: a ring of DEPTH slots with one-hot write and read slots, DEPTH a
+  // multiple of three for the lanes
   logic [4:0] queue_fit;
   logic [4:0] row_written;
   logic [7:0] publish_row;
@@ -260,8 +261,7 @@ module leduc_mrx_fifo_write
     logic [2:0] count;
     logic [2:0] count_next;
 
-    // the listed entries in order: first granule, second granule, descriptor; each with its
-    // verdict flags (tail, head)
+    // first and second granule of this macro, with their verdict flags (tail, head)
     logic [63:0] first_granule;
     logic [63:0] second_granule;
     logic [1:0] first_flags;
@@ -269,9 +269,6 @@ module leduc_mrx_fifo_write
     logic has_first;
     logic has_second;
     logic has_descriptor;
-    logic [2:0][63:0] entry_data;
-    logic [2:0][6:0] entry_row;
-    logic [2:0][1:0] entry_flags;
     logic [1:0] entries;
 
     assign has_first = list_first[m];
@@ -301,64 +298,100 @@ module leduc_mrx_fifo_write
       end
     end
 
+    assign entries = 2'(has_first) + 2'(has_second) + 2'(has_descriptor);
+
+    // first listed entry, which an empty queue writes straight to its macro
+    logic [63:0] straight_data;
+    logic [6:0] straight_row;
+    logic [1:0] straight_flags;
+
     always_comb begin
       if (has_first) begin
-        entry_data[0] = first_granule;
-        entry_row[0] = list_first_row[m];
-        entry_flags[0] = first_flags;
+        straight_data = first_granule;
+        straight_row = list_first_row[m];
+        straight_flags = first_flags;
       end else if (has_second) begin
-        entry_data[0] = second_granule;
-        entry_row[0] = list_second_row[m];
-        entry_flags[0] = second_flags;
+        straight_data = second_granule;
+        straight_row = list_second_row[m];
+        straight_flags = second_flags;
       end else begin
-        entry_data[0] = list_descriptor;
-        entry_row[0] = list_descriptor_row;
-        entry_flags[0] = {1'b0, list_descriptor_verdict};
+        straight_data = list_descriptor;
+        straight_row = list_descriptor_row;
+        straight_flags = {1'b0, list_descriptor_verdict};
       end
-      if (has_first && has_second) begin
-        entry_data[1] = second_granule;
-        entry_row[1] = list_second_row[m];
-        entry_flags[1] = second_flags;
-      end else begin
-        entry_data[1] = list_descriptor;
-        entry_row[1] = list_descriptor_row;
-        entry_flags[1] = {1'b0, list_descriptor_verdict};
+      if (straight_flags[0]) begin
+        straight_data[54] = in_tail_ok;
       end
-      entry_data[2] = list_descriptor;
-      entry_row[2] = list_descriptor_row;
-      entry_flags[2] = {1'b0, list_descriptor_verdict};
-      for (int k = 0; k < 3; k++) begin
-        if (entry_flags[k][0]) begin
-          entry_data[k][54] = in_tail_ok;
+      if (straight_flags[1]) begin
+        straight_data[54] = in_head_ok;
+      end
+    end
+
+    // Ring lanes. The entries of a list go into the ring from the write slot on, at most three
+    // slots, and three slots in a row always fall in three different lanes (slot i is in lane
+    // i mod 3). So we rotate the entries into the lanes once, and every slot loads from its own
+    // lane only. An empty queue writes its first entry straight, which moves the rest up by one.
+    logic empty;
+    logic [1:0] pushed;
+    logic [2:0] write_lane;
+    logic [2:0] lane_first;
+    logic [2:0] lane_second;
+    logic [2:0] lane_descriptor;
+    logic [2:0][63:0] lane_data;
+    logic [2:0][6:0] lane_row;
+    logic [DEPTH-1:0] slot_load;
+
+    assign pushed = (empty && entries != 2'd0) ? entries - 2'd1 : entries;
+
+    always_comb begin
+      write_lane = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        write_lane[i % 3] = write_lane[i % 3] | write_slot[i];
+      end
+    end
+
+    for (genvar j = 0; j < 3; j++) begin : g_lane
+      logic [1:0] flags;
+
+      // lane j holds the write slot's entry, or the next one when the lane follows the write slot
+      assign lane_first[j] = has_first && !empty && write_lane[j];
+      assign lane_second[j] = has_second
+        && (has_first ? (empty ? write_lane[j] : write_lane[(j + 2) % 3]) : (!empty && write_lane[j]));
+      assign lane_descriptor[j] = !lane_first[j] && !lane_second[j];
+
+      always_comb begin
+        lane_data[j] = ({64{lane_first[j]}} & first_granule)
+          | ({64{lane_second[j]}} & second_granule)
+          | ({64{lane_descriptor[j]}} & list_descriptor);
+        lane_row[j] = ({7{lane_first[j]}} & list_first_row[m])
+          | ({7{lane_second[j]}} & list_second_row[m])
+          | ({7{lane_descriptor[j]}} & list_descriptor_row);
+        flags = ({2{lane_first[j]}} & first_flags)
+          | ({2{lane_second[j]}} & second_flags)
+          | {1'b0, lane_descriptor[j] && list_descriptor_verdict};
+        if (flags[0]) begin
+          lane_data[j][54] = in_tail_ok;
         end
-        if (entry_flags[k][1]) begin
-          entry_data[k][54] = in_head_ok;
+        if (flags[1]) begin
+          lane_data[j][54] = in_head_ok;
         end
       end
     end
 
-    assign entries = 2'(has_first) + 2'(has_second) + 2'(has_descriptor);
-
-    // An empty queue hands its first entry straight to the macro, and the rest go into the ring
-    // from the write slot on. A list only comes with three free slots there, so those slots load
-    // whenever a list is in, and only the count decides which of them hold entries.
-    logic empty;
-    logic [1:0] pushed;
-
-    assign pushed = (empty && entries != 2'd0) ? entries - 2'd1 : entries;
+    // A list only comes with three free slots, so the slots load whenever a list is in and only
+    // the count decides which of them hold entries. An empty queue loads only two.
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_load[i] = list_here[m] && (write_slot[i] || write_slot[(i + DEPTH - 1) % DEPTH]
+          || (!empty && write_slot[(i + DEPTH - 2) % DEPTH]));
+      end
+    end
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < DEPTH; i++) begin
-        for (int k = 0; k < 3; k++) begin
-          if (list_here[m] && write_slot[(i + DEPTH - k) % DEPTH]) begin
-            if (empty && k < 2) begin
-              row[i] <= entry_row[k + 1];
-              data[i] <= entry_data[k + 1];
-            end else if (!empty) begin
-              row[i] <= entry_row[k];
-              data[i] <= entry_data[k];
-            end
-          end
+        if (slot_load[i]) begin
+          row[i] <= lane_row[i % 3];
+          data[i] <= lane_data[i % 3];
         end
       end
     end
@@ -399,8 +432,8 @@ module leduc_mrx_fifo_write
         head_data = head_data | ({64{read_slot[i]}} & data[i]);
       end
       if (empty) begin
-        head_row = entry_row[0];
-        head_data = entry_data[0];
+        head_row = straight_row;
+        head_data = straight_data;
       end
     end
 
