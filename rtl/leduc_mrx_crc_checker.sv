@@ -399,8 +399,10 @@ module leduc_mrx_crc_checker
   end
 
   // residue checks in the next cycle
-  logic [31:0] tail_difference;
-  logic [31:0] head_difference;
+  logic [7:0] tail_difference;
+  logic [7:0] head_difference;
+  logic [31:0] tail_residue;
+  logic [31:0] head_residue;
   logic tail_check;
   logic head_check;
 
@@ -420,12 +422,19 @@ module leduc_mrx_crc_checker
     end
   end
 
+  // One level of the compare goes before the register, no deeper than the result select on the
+  // base path, so that a nibble needs one flag.
+  assign tail_residue = tail_value ^ table_entry(EXPECTED, s8_head_start);
+  assign head_residue = head_value ^ RESIDUE[31:0];
+
   always_ff @(posedge clk) begin
-    tail_difference <= tail_value ^ table_entry(EXPECTED, s8_head_start);
-    head_difference <= head_value ^ RESIDUE[31:0];
+    for (int n = 0; n < 8; n++) begin
+      tail_difference[n] <= |tail_residue[4 * n +: 4];
+      head_difference[n] <= |head_residue[4 * n +: 4];
+    end
   end
 
-  assign tail_ok = tail_difference == 32'd0;
-  assign head_ok = head_difference == 32'd0;
+  assign tail_ok = tail_difference == 8'd0;
+  assign head_ok = head_difference == 8'd0;
 
 endmodule
