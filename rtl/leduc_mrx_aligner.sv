@@ -94,7 +94,8 @@ module leduc_mrx_aligner
   logic chunk_first_q;
   logic chunk_last_q;
   logic [31:0] chunk_seq_q;
-  logic [55:0] carry_q;
+  logic [4:0] carry_merged_q;
+  logic [3:0] carry_stream_q;
   logic chunk_near_full_q;
   logic [5:0] chunk_room_q;
   logic [2:0] chunk_full_granules_q;
@@ -109,7 +110,9 @@ module leduc_mrx_aligner
   logic [3:0] s8_tail_count;
   logic [2:0] s8_head_count;
   logic [319:0] s8_merged;
-  logic [255:0] s8_head_stream;
+  // A head's payload starts behind its two length bytes, so head_stream bytes 30 and 31 are always
+  // zero and S8 does not keep them.
+  logic [239:0] s8_head_stream;
   logic [63:0] s8_descriptor_a;
   logic [63:0] s8_descriptor_b;
   logic [63:0] s8_descriptor_h;
@@ -137,6 +140,11 @@ module leduc_mrx_aligner
   logic s8_hold_a;
   logic s8_hold_b;
   logic s8_hold_h;
+  logic [LIST-1:0][63:0] merged_granule;
+  logic [4:0][63:0] stream_granule;
+
+  assign merged_granule = {192'd0, s8_merged};
+  assign stream_granule = {80'd0, s8_head_stream};
 
   logic take;
   logic advance;
@@ -314,6 +322,21 @@ module leduc_mrx_aligner
     endcase
   end
 
+  // The open chunk's partial granule is still in S8, since S8 and the chunk state load on the same
+  // take, so we pick it from there by a one-hot select rather than keep a copy. Its bytes past the
+  // carry count are zero, and the select is clear while no chunk is open, so no byte mask is needed.
+  logic [55:0] carry;
+
+  always_comb begin
+    carry = '0;
+    for (int g = 0; g < 5; g++) begin
+      carry = carry | ({56{carry_merged_q[g]}} & merged_granule[g][55:0]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      carry = carry | ({56{carry_stream_q[g]}} & stream_granule[g][55:0]);
+    end
+  end
+
   // tail piece behind the carry: merged byte p is carry byte p below carry_before, then payload
   // The tail's payload starts at lane 0 or 1, so we clear the lanes past its end, move it down by
   // one lane at most and then up behind the carry, by copies of the carry count kept for the shift.
@@ -345,11 +368,7 @@ module leduc_mrx_aligner
     for (int group = 0; group < SHIFT_COPIES; group++) begin
       merged[64 * group +: 64] = 64'((tail_wide << {carry_shift[group], 3'b000}) >> (64 * group));
     end
-    for (int p = 0; p < 7; p++) begin
-      if (3'(p) < carry_before) begin
-        merged[8 * p +: 8] = merged[8 * p +: 8] | carry_q[8 * p +: 8];
-      end
-    end
+    merged[55:0] = merged[55:0] | carry;
   end
 
   // head piece at byte 0, lanes past its end cleared first
@@ -427,6 +446,7 @@ module leduc_mrx_aligner
       list_fits: assert (list_count <= 4'(LIST));
       parts_framed: assert (!(beat.tail.valid || beat.head.valid) || (is_data && !beat.discard));
       tail_from_lane_1: assert (!tail_payload || beat.tail.payload_lo <= 5'd1);
+      head_behind_length: assert (!head_payload || beat.head.payload_lo >= 5'd2);
       chunk_continues: assert (!chunk_open_q || (is_data && !beat.seg_first));
     end
   end
@@ -442,7 +462,6 @@ module leduc_mrx_aligner
   logic chunk_first_next;
   logic chunk_last_next;
   logic [31:0] chunk_seq_next;
-  logic [63:0] carry_granule;
 
   assign open_h_chunk = head_bytes && !closes_h;
   assign open_b_chunk = split && !closes_b;
@@ -472,8 +491,18 @@ module leduc_mrx_aligner
 
   // The partial granule of a chunk left open follows its whole granules, also behind a split's
   // first chunk, so its place comes from the byte count alone.
-  assign carry_granule = open_h_chunk ? 64'(head_stream >> {head_length[5:3], 6'd0})
-                                      : 64'(merged >> {merged_bytes[5:3], 6'd0});
+  logic [4:0] carry_merged_next;
+  logic [3:0] carry_stream_next;
+
+  always_comb begin
+    carry_merged_next = '0;
+    carry_stream_next = '0;
+    if (open_h_chunk) begin
+      carry_stream_next[head_length[4:3]] = 1'b1;
+    end else begin
+      carry_merged_next[merged_bytes[5:3]] = 1'b1;
+    end
+  end
 
   // chunks closed here, all and with abort set, counted in S8
   logic [4:0] closed_flags;
@@ -501,6 +530,8 @@ module leduc_mrx_aligner
       chunk_near_full_q <= 1'b0;
       chunk_room_q <= 6'd0;
       chunk_full_granules_q <= 3'd0;
+      carry_merged_q <= '0;
+      carry_stream_q <= '0;
     end else begin
       s8_valid <= s8_valid_next;
       in_ready_q <= !s8_valid_next || out_ready_next;
@@ -511,6 +542,8 @@ module leduc_mrx_aligner
         chunk_near_full_q <= keep_open && chunk_count_next > 9'd224;
         chunk_room_q <= 6'(9'd256 - chunk_count_next);
         chunk_full_granules_q <= 3'(6'd32 - chunk_count_next[8:3]);
+        carry_merged_q <= keep_open ? carry_merged_next : 5'd0;
+        carry_stream_q <= keep_open ? carry_stream_next : 4'd0;
       end
       // a fabric reset loses the open chunk and aborts every open ULPDU
       if (fifo_drain) begin
@@ -518,6 +551,8 @@ module leduc_mrx_aligner
         chunk_open_q <= 1'b0;
         chunk_count_q <= 9'd0;
         chunk_near_full_q <= 1'b0;
+        carry_merged_q <= '0;
+        carry_stream_q <= '0;
       end
     end
   end
@@ -545,7 +580,6 @@ module leduc_mrx_aligner
       chunk_first_q <= chunk_first_next;
       chunk_last_q <= chunk_last_next;
       chunk_seq_q <= chunk_seq_next;
-      carry_q <= carry_granule[55:0];
       s8_kind <= beat.kind;
       s8_index <= beat.index;
       s8_conn <= beat.conn;
@@ -554,7 +588,7 @@ module leduc_mrx_aligner
       s8_tail_count <= is_op ? 4'd2 : tail_count;
       s8_head_count <= head_count;
       s8_merged <= merged_or_op;
-      s8_head_stream <= head_stream;
+      s8_head_stream <= head_stream[239:0];
       s8_descriptor_a <= descriptor_a;
       s8_descriptor_b <= descriptor_b;
       s8_descriptor_h <= descriptor_h;
@@ -629,12 +663,11 @@ module leduc_mrx_aligner
   assign pad_granules = 3'd4 - alloc_column;
 
   // S8 lays out the tail region and, behind it, the head region from the registered pieces.
-  // Every list position picks its granule by a one-hot select decoded from the S8 flops, so that
-  // no wide shift by the tail count lies between the S8 registers and the write side.
+  // Each tail position picks its granule by a one-hot select decoded from the S8 flops. The head's
+  // data granules are shifted behind the tail in three granule stages instead, which takes fewer
+  // cells than a select at every position and is no slower to the write side.
   logic [63:0] descriptor_v;
   logic [63:0] descriptor_x;
-  logic [LIST-1:0][63:0] merged_granule;
-  logic [4:0][63:0] stream_granule;
   logic [LIST-1:0][63:0] s8_granule;
   logic [LIST-1:0] s8_write;
   logic [LIST-1:0] s8_tail_flags;
@@ -642,8 +675,18 @@ module leduc_mrx_aligner
 
   assign descriptor_v = descriptor(32'd0, s8_conn, 9'd0, 1'b0, 1'b0, 1'b1, s8_abort_t);
   assign descriptor_x = descriptor(32'd0, s8_conn, 9'd0, 1'b0, 1'b1, 1'b0, 1'b1);
-  assign merged_granule = {192'd0, s8_merged};
-  assign stream_granule = {64'd0, s8_head_stream};
+
+  // head data granules behind the head descriptor
+  logic [3:0][63:0] head_data;
+  logic [LIST-1:0][63:0] head_placed;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      head_data[j] = (s8_head_bytes && 3'(j + 1) < s8_head_count) ? stream_granule[j] : 64'd0;
+    end
+  end
+
+  assign head_placed = {192'd0, head_data, 64'd0} << {s8_tail_count, 6'd0};
 
   always_comb begin
     for (int p = 0; p < LIST; p++) begin
@@ -655,7 +698,6 @@ module leduc_mrx_aligner
       logic pick_previous;
       logic pick_h;
       logic pick_x;
-      logic [4:0] pick_stream;
 
       // tail region
       in_tail = 4'(p) < s8_tail_count;
@@ -667,9 +709,6 @@ module leduc_mrx_aligner
 
       // head region: its descriptor, data granules, and an abort chunk at the end of the list
       pick_h = s8_head_bytes && 4'(p) == s8_tail_count;
-      for (int j = 0; j < 5; j++) begin
-        pick_stream[j] = s8_head_bytes && 4'(p) == s8_tail_count + 4'(j + 1) && 3'(j + 1) < s8_head_count;
-      end
       pick_x = s8_abort_here && 4'(p + 1) == s8_count;
 
       s8_granule[p] = ({64{pick_v}} & descriptor_v)
@@ -679,9 +718,7 @@ module leduc_mrx_aligner
         | ({64{pick_previous && p != 0}} & merged_granule[(p + LIST - 1) % LIST])
         | ({64{pick_h}} & s8_descriptor_h)
         | ({64{pick_x}} & descriptor_x);
-      for (int j = 0; j < 5; j++) begin
-        s8_granule[p] = s8_granule[p] | ({64{pick_stream[j]}} & stream_granule[j]);
-      end
+      s8_granule[p] = s8_granule[p] | head_placed[p];
 
       // every listed granule is written but a reserved descriptor slot of a chunk left open
       s8_write[p] = 4'(p) < s8_count && !(p == 0 && s8_hold_a) && !(s8_hold_b && 3'(p) == s8_granules_a)
