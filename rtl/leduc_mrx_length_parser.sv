@@ -243,12 +243,25 @@ module leduc_mrx_length_parser
   assign arrival_last_lane = 5'(arrival.count - 6'd1);
   assign arrival_last = arrival_data[8*arrival_last_lane +: 8];
 
-  // A header's FPDUPTR must be the marker's distance from it, expect_base less the header lane.
+  // A header's FPDUPTR must be the marker's distance from it, hole.seq - seq0 less the header lane.
   // We check it per byte: the low byte matches when s5_pointer_lane is the header lane, and the
-  // high byte is expect_base's, less one when the lane borrows from the low byte.
-  logic [15:0] expect_base;
+  // high byte is expect_high less the borrow of the low difference, less one more when the lane
+  // borrows from the low byte. Each borrow picks one of three compares, so that no 16-bit
+  // subtract comes before them.
+  logic [7:0] expect_low;
+  logic expect_borrow;
+  logic [7:0] expect_high;
+  logic [2:0] pointer_high_match;
 
-  assign expect_base = arrival.hole.seq[15:0] - arrival.seq0[15:0];
+  assign expect_low = arrival.hole.seq[7:0] - arrival.seq0[7:0];
+  assign expect_borrow = arrival.hole.seq[7:0] < arrival.seq0[7:0];
+  assign expect_high = arrival.hole.seq[15:8] - arrival.seq0[15:8];
+
+  always_comb begin
+    for (int less = 0; less < 3; less++) begin
+      pointer_high_match[less] = arrival.hole.bytes[23:16] + 8'(less) == expect_high;
+    end
+  end
 
   logic [HEADS-1:0][16:2] s5_next_offset;
   logic [HEADS-1:0][4:2] s5_next_lane;
@@ -256,7 +269,7 @@ module leduc_mrx_length_parser
   logic [15:0] s5_max_ulpdu;
   stripped_beat_t s5_beat;
   logic [16:0] s5_split_next_offset;
-  logic [4:0] s5_split_lane;
+  logic [4:2] s5_split_lane;
   logic s5_split_more;
   logic s5_split_too_long;
   logic [7:0] s5_expect_low;
@@ -343,14 +356,15 @@ module leduc_mrx_length_parser
       s5_beat.count <= arrival.count;
       s5_beat.hole <= arrival.hole;
       s5_split_next_offset <= split_relative[16:0];
-      s5_split_lane <= split_lane;
+      // bits 1:0 are always 3, and a register loading a constant trips the rtl check
+      s5_split_lane <= split_lane[4:2];
       s5_split_more <= split_relative[17];
       s5_split_too_long <= split_guess_length > max_ulpdu;
       s5_max_ulpdu <= max_ulpdu;
-      s5_expect_low <= expect_base[7:0];
-      s5_pointer_lane <= expect_base[7:0] - arrival.hole.bytes[31:24];
-      s5_pointer_high <= arrival.hole.bytes[23:16] == expect_base[15:8];
-      s5_pointer_high_less <= arrival.hole.bytes[23:16] + 8'd1 == expect_base[15:8];
+      s5_expect_low <= expect_low;
+      s5_pointer_lane <= expect_low - arrival.hole.bytes[31:24];
+      s5_pointer_high <= expect_borrow ? pointer_high_match[1] : pointer_high_match[0];
+      s5_pointer_high_less <= expect_borrow ? pointer_high_match[2] : pointer_high_match[1];
       last_index <= arrival.index;
       last_writer <= (arrival.kind == KIND_DATA) | (arrival.kind == KIND_CTX_WRITE);
       if (arrival.kind == KIND_CTX_WRITE) begin
@@ -590,7 +604,7 @@ module leduc_mrx_length_parser
     end else if (~has_bytes) begin
       tail_cover = 1'b1;
     end else if (s5_split_more) begin
-      tail_cover = (7'(hole_pos) + 7'd4) <= 7'(s5_split_lane);
+      tail_cover = (7'(hole_pos) + 7'd4) <= {2'd0, s5_split_lane, 2'b11};
     end else begin
       tail_cover = (cover_limit <= 8'sd0) | (s5_split_next_offset >= 17'(cover_limit));
     end
@@ -766,15 +780,26 @@ module leduc_mrx_length_parser
     end
   end
 
+  // one-hot lane decodes
+  logic [LANES-1:0] found_select;
+  logic [LANES-1:0] fresh_select;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      found_select[lane] = found_lane == 5'(lane);
+      fresh_select[lane] = fresh_lane == 5'(lane);
+    end
+  end
+
   for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_lane_select
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_select[copy] <= LANES'(1);
       end else if (fire_copy[LANE_GROUP + 1 + copy] & ~advance) begin
-        lane_select[copy] <= LANES'(1) << found_lane;
+        lane_select[copy] <= found_select;
       end else if (load_copy[LANE_GROUP + 1 + copy]) begin
-        lane_select[copy] <= LANES'(1) << fresh_lane;
+        lane_select[copy] <= fresh_select;
       end
     end
   end
