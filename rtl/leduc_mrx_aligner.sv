@@ -110,8 +110,8 @@ module leduc_mrx_aligner
   logic [3:0] s8_tail_count;
   logic [2:0] s8_head_count;
   logic [319:0] s8_merged;
-  // A head's payload starts behind its two length bytes, so head_stream bytes 30 and 31 are always
-  // zero and S8 does not keep them.
+  // head_stream bytes 30 and 31 are not kept, because a head's payload starts behind its two
+  // length bytes and leaves them zero.
   logic [239:0] s8_head_stream;
   logic [63:0] s8_descriptor_a;
   logic [63:0] s8_descriptor_b;
@@ -322,9 +322,9 @@ module leduc_mrx_aligner
     endcase
   end
 
-  // The open chunk's partial granule is still in S8, since S8 and the chunk state load on the same
-  // take, so we pick it from there by a one-hot select rather than keep a copy. Its bytes past the
-  // carry count are zero, and the select is clear while no chunk is open, so no byte mask is needed.
+  // We select the open chunk's partial granule from S8 rather than keep a copy of it, because S8
+  // loads on the same take as the chunk state. Its bytes past the carry count are zero and the
+  // select is clear while no chunk is open, which makes a byte mask unnecessary.
   logic [55:0] carry;
 
   always_comb begin
