@@ -301,29 +301,30 @@ module leduc_mrx_fifo_write
     assign entries = 2'(has_first) + 2'(has_second) + 2'(has_descriptor);
 
     // first listed entry, which an empty queue writes straight to its macro
-    logic [63:0] straight_data;
-    logic [6:0] straight_row;
+    logic straight_first;
+    logic straight_second;
+    logic straight_descriptor;
     logic [1:0] straight_flags;
+    logic straight_verdict;
+
+    assign straight_first = has_first;
+    assign straight_second = !has_first && has_second;
+    assign straight_descriptor = !has_first && !has_second;
+    assign straight_flags = ({2{straight_first}} & first_flags) | ({2{straight_second}} & second_flags)
+      | {1'b0, straight_descriptor && list_descriptor_verdict};
 
     always_comb begin
-      if (has_first) begin
-        straight_data = first_granule;
-        straight_row = list_first_row[m];
-        straight_flags = first_flags;
-      end else if (has_second) begin
-        straight_data = second_granule;
-        straight_row = list_second_row[m];
-        straight_flags = second_flags;
-      end else begin
-        straight_data = list_descriptor;
-        straight_row = list_descriptor_row;
-        straight_flags = {1'b0, list_descriptor_verdict};
+      straight_verdict = list_descriptor[54];
+      if (straight_first) begin
+        straight_verdict = first_granule[54];
+      end else if (straight_second) begin
+        straight_verdict = second_granule[54];
       end
       if (straight_flags[0]) begin
-        straight_data[54] = in_tail_ok;
+        straight_verdict = in_tail_ok;
       end
       if (straight_flags[1]) begin
-        straight_data[54] = in_head_ok;
+        straight_verdict = in_head_ok;
       end
     end
 
@@ -421,19 +422,25 @@ module leduc_mrx_fifo_write
     end
 
     // the ring head, or the first listed entry when the ring is empty, to the macro
+    logic [DEPTH-1:0] head_slot;
     logic [6:0] head_row;
     logic [63:0] head_data;
 
+    assign head_slot = empty ? '0 : read_slot;
+
     always_comb begin
-      head_row = '0;
-      head_data = '0;
+      head_row = ({7{empty && straight_first}} & list_first_row[m])
+        | ({7{empty && straight_second}} & list_second_row[m])
+        | ({7{empty && straight_descriptor}} & list_descriptor_row);
+      head_data = ({64{empty && straight_first}} & first_granule)
+        | ({64{empty && straight_second}} & second_granule)
+        | ({64{empty && straight_descriptor}} & list_descriptor);
       for (int i = 0; i < DEPTH; i++) begin
-        head_row = head_row | ({7{read_slot[i]}} & row[i]);
-        head_data = head_data | ({64{read_slot[i]}} & data[i]);
+        head_row = head_row | ({7{head_slot[i]}} & row[i]);
+        head_data = head_data | ({64{head_slot[i]}} & data[i]);
       end
       if (empty) begin
-        head_row = straight_row;
-        head_data = straight_data;
+        head_data[54] = straight_verdict;
       end
     end
 
