@@ -55,6 +55,11 @@ module leduc_mrx_fifo_write
 
   localparam int WINDOW = 16;
 
+  // The ring's lanes repeat every three slots, so DEPTH must be a multiple of three.
+  if (DEPTH % 3 != 0) begin : g_depth_check
+    $error("leduc_mrx_fifo_write: DEPTH must be a multiple of 3");
+  end
+
   // synchronised read pointer and fabric notices
   logic [7:0] read_gray_sync;
   logic [1:0] notice_sync;
