@@ -143,8 +143,15 @@ headers holds S5 for one cycle per header. Each emission carries at most a tail 
 continues the current FPDU, and a head part, which starts a new one.
 
 A length field split across beats takes its second byte from the next beat, and one split across
-segments is kept in ``len_split`` and ``len_byte``. The parser compares every L with MAX_ULPDU and
-every FPDUPTR with the marker's distance from ``header_seq``, byte by byte as the bytes come.
+segments is kept in ``len_split`` and ``len_byte``. The parser compares every FPDUPTR with the
+marker's distance from ``header_seq``, byte by byte as the bytes come. L is compared with MAX_ULPDU
+once, after the header select in S6, against a copy of MAX_ULPDU taken with the beat, so a register
+write still applies from the same beat. The error and output logic is formed for both outcomes of
+that compare, which picks one at the end and so stays off the header loop.
+
+A head's payload always starts behind its two length bytes, at lane 2 or later, since the parser
+drops a head whose payload would begin past the beat. The aligner relies on this and keeps only 240
+bits of the head stream (assertion ``head_behind_length``).
 
 A segment that ends right after a whole length field with L not 0 leaves its ULPDU unstarted, which
 ``to_header`` cannot show. While ``len_split`` is 0 the parser therefore keeps this flag in
@@ -165,9 +172,11 @@ cycle.
 Aligner
 -------
 
-The aligner rotates each ULPDU piece to a granule boundary and keeps a 32-byte carry. When a chunk
-opens, it reserves the chunk's descriptor granule. It fills data granules as bytes come and writes
-the descriptor into the reserved slot when the chunk closes, once count and verdict are known. It also
+The aligner rotates each ULPDU piece to a granule boundary and carries the open chunk's partial
+granule (up to 7 bytes) to the next emission. The carry is picked from the S8 registers that still
+hold it, so it has no register of its own. When a chunk opens, it reserves the chunk's descriptor
+granule. It fills data granules as bytes come and writes the descriptor into the reserved slot when
+the chunk closes, once count and verdict are known. It also
 writes the descriptor-only chunks (late verdicts, aborts and empty ULPDUs), releases cache entries,
 and reports to the register file when an operation beat leaves the pipeline.
 
@@ -180,6 +189,13 @@ side rotates up to five consecutive granules to their macros each cycle, and a s
 front of every macro absorbs the cycles in which two granules need one macro. With back-to-back
 34-byte ULPDUs, for example, a chunk's descriptor and its fifth data granule are five slots apart and
 so fall in the same macro in the same cycle. S7 stalls only when a queue is full.
+
+Each queue is a ring of six 71-bit slots (64 data bits and the 7-bit row) that takes up to three
+entries a cycle: the macro's first granule, the granule five positions later and the descriptor.
+The three entries always go to three consecutive slots, which lie in three different lanes (slot
+number modulo 3), so each queue first forms three lane values and every slot then loads its own
+lane or holds. This is why the ring depth must be a multiple of three. An empty queue hands its first
+entry straight to the macro in the cycle it arrives.
 
 A row is published when every granule in it is written and every chunk in it is closed. The
 published pointer is an 8-bit Gray count, bit 7 being the wrap bit of the 128-row ring, and it moves
