@@ -407,8 +407,9 @@ RTL on its branches. The reviewer compared each changed unit with release 1.2's 
 its ports (the aligner over 4,000,000 random cycles, the FIFO write side over 1,200,000 with every
 ring slot compared, the parser behind the reworked stripper and realigner over 2,400,000), ran the
 locked testbench on the merged tree (18 of 18 items pass, 15,453 cycles, the same rates) and the
-four-state reset simulation (``tests/xprop/run.sh``, passing). The stripper's equivalence proof and
-the other units' reading are in the review's notes below. No functional fault was found. Stalls with
+four-state reset simulation (``tests/xprop/run.sh``, passing). The CRC checker, the stripper, the
+realigner and the ingress were read against release 1.2's RTL, and the stripper also rests on its
+Yosys equivalence proof (area-1). No functional fault was found. Stalls with
 back-pressure, two FPDU ends in one beat, segment ends inside a granule, a reset of one domain alone
 and the abort sweep were covered only as far as the bench and the random comparisons reach them.
 Scan shift and capture were judged from the RTL alone, and timing with wires was left to the layout
