@@ -2,7 +2,8 @@
 
 # A pair is an SLVT DFFHQNx1 whose QN drives the D pin of another one and
 # nothing else. The first stage keeps the row and site nearest to where the
-# placer put it, and the second stage abuts it on the east.
+# placer put it where the row is free, and the second stage abuts it on the
+# east.
 set block [ord::get_db_block]
 set synchroniser_master DFFHQNx1_ASAP7_75t_SL
 
@@ -31,35 +32,37 @@ foreach row [$block getRows] {
   lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
 }
 
-# The row segment nearest to a point, counting the distance along the row
-# to the segment's ends too
-proc row_at {rows x y width} {
-  set best ""
+# Row segments long enough for a pair, nearest to a point first, counting the
+# distance along the row to the segment's ends too
+proc rows_near {rows x y width} {
+  set ranked {}
   foreach row $rows {
     lassign $row row_y row_x0 row_x1
     set along [expr {max(0, $row_x0 - $x, $x + 2 * $width - $row_x1)}]
-    set distance [expr {abs($row_y - $y) + $along}]
-    if {$row_x1 - $row_x0 >= 4 * $width && ($best eq "" || $distance < $best_distance)} {
-      set best $row
-      set best_distance $distance
+    if {$row_x1 - $row_x0 >= 4 * $width} {
+      lappend ranked [list [expr {abs($row_y - $y) + $along}] $row]
     }
   }
-  return $best
+  return [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
 }
 
 # Taps and end caps are fixed already, so a pair must keep clear of them.
-set taken {}
+# Taken spans are kept by row.
+set taken [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![$master isBlock] && [$master getName] ne $synchroniser_master} {
     set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax]]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
 proc free {taken x0 y x1} {
-  foreach box $taken {
-    lassign $box bx0 by bx1
-    if {$by == $y && $x0 < $bx1 && $bx0 < $x1} {
+  if {![dict exists $taken $y]} {
+    return 1
+  }
+  foreach span [dict get $taken $y] {
+    lassign $span bx0 bx1
+    if {$x0 < $bx1 && $bx0 < $x1} {
       return 0
     }
   }
@@ -79,18 +82,32 @@ foreach inst [$block getInsts] {
   set width [[$inst getMaster] getWidth]
   set pair_width [expr {$width + [$second_master getWidth]}]
   lassign [$inst getLocation] x y
-  lassign [row_at $rows $x $y $width] row_y row_x0 row_x1 orient site
-  set x [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
-  set limit [expr {$row_x1 - $pair_width}]
-  set x [expr {min(max($x, $row_x0), $limit)}]
-  while {$x <= $limit && ![free $taken $x $row_y [expr {$x + $pair_width}]]} {
-    incr x $site
+
+  # Nearest free site to the placer's spot, either way along the row, and in
+  # the next rows when the row is full near the first stage. Near a macro or the
+  # core edge a row can fill up on one side.
+  set found 0
+  foreach row [lrange [rows_near $rows $x $y $width] 0 7] {
+    lassign $row row_y row_x0 row_x1 orient site
+    set limit [expr {$row_x1 - $pair_width}]
+    set start [expr {$row_x0 + ((min(max($x, $row_x0), $limit) - $row_x0) / $site) * $site}]
+    for {set step 0} {$step <= ($row_x1 - $row_x0) / $site && !$found} {incr step} {
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate >= $row_x0 && $candidate <= $limit
+            && [free $taken $candidate $row_y [expr {$candidate + $pair_width}]]} {
+          set x $candidate
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} break
   }
-  if {$x > $limit} {
-    puts "synchronizers: no room in the row of [$inst getName], left to the placer"
+  if {!$found} {
+    puts "synchronizers: no room near [$inst getName], left to the placer"
     continue
   }
-  lappend taken [list $x $row_y [expr {$x + $pair_width}]]
+  dict lappend taken $row_y [list $x [expr {$x + $pair_width}]]
 
   foreach stage [list $inst $second] offset [list 0 $width] {
     $stage setPlacementStatus PLACED
