@@ -24,7 +24,7 @@ FLOW := $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 export TMPDIR := /tmp
 
 .PHONY: synth floorplan place cts route final gds views flow-% model bench early global-place \
-	check-floorplan check-floorplan-bad clock-tree clock-tree-bad picture layout-picture ci clean
+	check-floorplan check-floorplan-bad clock-tree clock-tree-bad picture layout-picture pin-table ci clean
 
 # Flow stages. The flow reads the constraints once, after synthesis, and
 # OpenSTA only warns about a name that matches nothing, so its log is searched.
@@ -249,6 +249,10 @@ layout-picture: $(RESULTS)/6_final.odb
 	ODB=$(RESULTS)/6_final.odb OUT=$(BUILD)/final.png WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl
 	convert $(BUILD)/final.png -colors 128 PNG8:$(BUILD)/final_small.png
+
+# Pin positions of the final database for the integration notes (doc/pins.csv)
+pin-table: $(RESULTS)/6_final.odb
+	ODB=$(RESULTS)/6_final.odb CSV=doc/pins.csv openroad -no_init -exit scripts/pin_table.tcl
 
 # CI: the bench and its mutants beside synthesis and global placement, then
 # the early sign-off and the floorplan check on the globally placed database,
