@@ -1,5 +1,7 @@
 # Input pins that the flow's own port buffering skipped, and scan_en freed for repair
 
+source $::env(FLOW_DIR)/sync_buffers.tcl
+
 # buffer_ports leaves an input unbuffered when one of its loads is dont_touch,
 # as the reset pins' synchronisers and the controllers' scan_clk gates are.
 # Each such pin gets one buffer here, with the held cells released meanwhile.
