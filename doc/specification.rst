@@ -631,8 +631,11 @@ The aligner's S8 layout and CRC lanes and the write queues' 64-bit slots are wid
 a cycle at one FPDU a cycle), so no setting in range brings the block near the first estimate.
 
 Release 1.2 gives 117,697 cells at synthesis and 125,415 placed in its final database, fillers and
-taps aside (release-7). We report the size as the RTL gives it, with no logic added to reach the
-estimate and none cut to approach it.
+taps aside (release-7). Release 1.3 reworks the structures that were larger than their function
+needed (runs/README.rst, area-1) and gives 103,743 cells at synthesis, 12,910 um2 of standard cells
+against release 1.2's 14,507 (bench-13). Every rate, the latency and the port behaviour are as before.
+We report the size as the RTL gives it, with no logic added to reach the estimate and none cut to
+approach it.
 
 Floorplan
 =========
