@@ -642,8 +642,9 @@ Floorplan
 
 The core is a rectangle 1.4 times as wide as it is high at 48% utilisation, taken as cells and
 macros over the core area. The first estimate was about 7,000 um\ :sup:`2` of standard cells for about
-48,000 instances. The frozen RTL needs about 16,000 um\ :sup:`2` of cells at placement, so the core is
-sized from the measured netlist (257 x 184 um). The macros add up to 7,022 um\ :sup:`2`:
+48,000 instances. The frozen RTL needed about 16,000 um\ :sup:`2` of cells at placement, so the core is
+sized from the measured netlist (257 x 184 um in release 1.2, 248 x 177 um in release 1.3 after the
+area recovery). The macros add up to 7,022 um\ :sup:`2`:
 
 .. list-table::
    :header-rows: 1
