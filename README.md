@@ -17,6 +17,15 @@ with 28 checks passing, the release bars (`signoff run --release`, signoff-16) r
 checks, the record check passing on all 21 figures, and every own check passes on the same database (checks-12).
 signoff/pending is empty.
 
+**Release 1.3 is in progress on main and not signed off.** Main holds seven reworked units that keep
+every port's cycle behaviour, rate and latency (runs/README.rst, area-1; review cases A1 to A9 in
+[doc/design_review.rst](doc/design_review.rst)). They pass the locked bench, coverage, mutants and
+the rtl check (bench-13) and give 103,743 cells and 12,910 um2 of standard cells at synthesis, 11.0%
+below release 1.2's 14,507. The floorplan re-derives a die of 45,788 um2 (1.3904) from them. The one
+`make signoff` of release 1.3 (release-8, 0bb59a9) reached detailed routing with no overflow and
++11.55 ps of setup at global route before the session ended, so no sign-off figure stands for it yet.
+Everything below is release 1.2's.
+
 ## Targets against measured results
 
 | target | specification | measured | run, commit |
@@ -59,8 +68,9 @@ changed, and the runs before it, are in [runs/README.rst](runs/README.rst), sect
 
 ## RTL freeze
 
-The RTL was frozen at commit d901ccf and has changed once since, at b0d57b4, where the length parser
-stopped storing two bits that always equal the lane's own (45 flip-flops fewer). Later RTL changes
+The RTL was frozen at commit d901ccf and changed at b0d57b4, where the length parser stopped storing
+two bits that always equal the lane's own (45 flip-flops fewer), then for release 1.3's area
+recovery (area-1 and the review's case A4), each commit giving cells and area before and after. Later RTL changes
 need a reason from a report, a review or a failing test. The cause and the checks that followed are in
 [runs/README.rst](runs/README.rst), section RTL freeze.
 
@@ -103,7 +113,13 @@ section Open items: the argument, under the item's heading.
 - **The workload behind the power figure.** The figure holds for the workload only (review case G5).
 - **Late SRAM reads.** A read one cycle late no longer shows as unknown in simulation, and no check
   stands for it (review case G6).
-- **Oversized combinational structures.** They were not reworked, so area is as in release 1.1.
+- **Release 1.3 not yet run to the end.** release-8 stopped in detailed routing. The cell area of
+  about 15,072 um2 at global route is near the target of 15,035 um2, and global route repaired only
+  to +11.55 ps on review case A1's path (runs/README.rst, release-8).
+- **Structures left as they were.** The CRC checker's hole rotators and seed select, the first-granule
+  select and the skid registers were studied and kept (runs/README.rst, area-1).
+- **The IR drop at a clk_core tree buffer** (1.94% on VDD in release 1.2) has not been studied; it
+  needs release 1.3's routed database.
 - **clk_core's insertion margin.** 342.0 ps of 350 in shift, and the tree stage's figure is no guarantee.
 - **Repeatability of the flow.** A second clean run gave the same routed database, but global route
   differs by 12 bytes for a cause not found, and the stages after detailed routing ran once.
@@ -113,7 +129,8 @@ section Open items: the argument, under the item's heading.
 - **The rtl check on a constant register.** `make rtl-constant-case` still shows the check wrong.
 - **`ddp_tready`** reaches only the hold select of the DDP output and skid registers, as AXI4-Stream
   needs (specification, section FIFO read side and DDP port).
-- **Surviving mutants.** Two of thirty and one of twenty in control, numbered 19, 23 and 103.
+- **Surviving mutants.** Release 1.2: 19, 23 and 103. Main's RTL (bench-13): 5, 19, 24, 99 and
+  109, where 5 and 109 are new to the draw and need cases that the locked bench lacks (review case A5).
 - **The timing models' check** shares its definition of flat timing with the widening, and does not
   time the 32 `scan_out` arcs of the func and capture `_min` models flat (integration notes, section
   Hand-off views).
@@ -130,7 +147,7 @@ section Open items: the argument, under the item's heading.
 | model/ | the Murphi models of the cache messages and the pipeline |
 | constraints/ | one SDC per mode (func, shift, capture) |
 | flow/ | the flow settings and our hooks (scan swap, macros, pins, channels, power grid, scan stitch, clock trunks, repair, routing layers, the ECO by flavor swaps, final views) |
-| scripts/ | the floorplan and scan check, the target checks, the crossing-path check, the clock-tree report, the views check, the synchroniser-pair report, and power by unit and register bank loads (power-1) |
+| scripts/ | the floorplan and scan check, the target checks, the crossing-path check, the clock-tree report, the views check, the synchroniser-pair report, power by unit and register bank loads (power-1), a unit's synthesis alone (area-1) and the pin table |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | the table of runs and a record of each run that decided something |
