@@ -331,8 +331,10 @@ The next piece of a ULPDU opens a new chunk, whose ``seq`` places it. If the seg
 ULPDU's last byte but before its CRC field completes, the chunk closes with ``last`` = 1 and
 ``crc_valid`` = 0. The verdict then comes as a descriptor-only chunk with ``count`` = 0, ``first`` = 0,
 ``last`` = 0 and ``crc_valid`` = 1, before any chunk of the connection's next ULPDU. A ULPDU of length 0
-gives one descriptor-only chunk with ``first`` = 1 and ``last`` = 1. Chunks of different connections
-interleave only at chunk boundaries, and the chunks of one connection arrive in stream order.
+gives one descriptor-only chunk with ``first`` = 1 and ``last`` = 1. That chunk carries the verdict
+unless the segment ends before the CRC field completes, and the verdict then follows as a
+descriptor-only chunk, as for any other ULPDU. Chunks of different connections interleave only at
+chunk boundaries, and the chunks of one connection arrive in stream order.
 
 For example, a 600-byte ULPDU that arrives in one segment gives three chunks: 256 bytes with
 ``first`` = 1, then 256 bytes, then 88 bytes with ``last`` = 1 and the verdict. The first chunk takes
@@ -418,8 +420,9 @@ Reset marker
 
 After a core reset or a fabric reset ends, the first beat presented is a reset marker. Its granule 0
 is a descriptor with ``reset_marker`` = 1 and every other field 0, and ``ddp_tkeep``, ``ddp_tdesc`` and
-``ddp_tlast`` are all 5'b00001. It precedes every row written after the reset, and resets that overlap
-give one marker. It may arrive inside a chunk that the DDP layer was receiving. It then ends that chunk
+``ddp_tlast`` are all 5'b00001. It precedes every row written after the reset. Resets whose low times
+overlap give one marker, and so can a reset that comes before the marker of an earlier one has been
+presented. It may arrive inside a chunk that the DDP layer was receiving. It then ends that chunk
 and voids its descriptor, and it voids every open ULPDU.
 
 Latency
@@ -431,7 +434,11 @@ no later than this after the clk_core edge that accepts the ingress beat closing
 * 12 clk_core cycles (ingress register to FIFO write),
 * plus 2 clk_core cycles (publishing),
 * plus 1 clk_core cycle for every further unpublished row ahead of it,
+* plus 1 clk_core cycle when the row ends in a pad chunk,
 * plus 5 clk_fab cycles (pointer synchroniser, row read, read-data register, output register).
+
+The bound assumes that every beat of a segment except its last carries 32 bytes, as the engine sends
+them. With shorter beats inside a segment the latency is not specified.
 
 
 Register port
@@ -551,7 +558,7 @@ Register map
      - CACHE_MISS
      - RO, write clears
      - 0
-     - Context cache misses.
+     - Lookups that find no cache entry, including those of a connection just evicted.
 
 Every other address reads 0, ignores writes and is acknowledged. Writes to ID and STATUS are
 ignored. The counters are 32 bits wide and wrap. A write to a counter, with any data, sets it to the
@@ -608,7 +615,8 @@ CTX_CMD.
      - Raw seq[15:0] of the current FPDU's first byte.
    * - 119:88
      - ``crc``
-     - The CRC register over the covered bytes so far, not inverted.
+     - The CRC register over the covered bytes, and any bytes of the CRC field received so far, not
+       inverted.
    * - 120
      - ``abort``
      - The connection's open ULPDU is aborted. Set in every context by a fabric reset, cleared when
@@ -636,8 +644,9 @@ a segment that ends with a ULPDU_Length of L = 100 leaves ``to_header`` = 106, `
 ``len_split`` = 0 keeps bit 0 as this flag and drops bits 7:1, so a read then returns bits 7:1 as 0
 and not as written.
 
-``pad``, ``header_seq`` and ``crc`` have a meaning only within an FPDU, that is while
-``to_header`` is not 0 or ``len_split`` is 1. The parser's fields have a meaning only while
+``header_seq`` and ``crc`` have a meaning only within an FPDU, that is while ``to_header`` is not 0
+or ``len_split`` is 1. ``pad`` has a meaning only while ``to_header`` is not 0, because it is not
+known before the second ULPDU_Length byte. The parser's fields have a meaning only while
 ``framed`` is 1. A testbench must not compare these fields outside those conditions, except that a
 read with no segment of the connection taken since a write returns the value written, with
 ``len_byte`` as above.
@@ -699,7 +708,8 @@ says the order is free, a testbench must accept either order.
      - The counter is set to that cycle's event count, so no event is lost or counted twice.
    * - MAX_ULPDU write while traffic flows
      - Headers of beats accepted after ``cfg_ack`` rises use the new value. For beats already in the
-       pipeline the order is free.
+       pipeline the order is free. A length field whose two bytes come in beats on either side of the
+       rise of ``cfg_ack`` may use either value.
    * - Back-to-back register requests
      - The handshake serialises them in the order they are made. A request raised before
        ``cfg_ack`` has fallen breaks the protocol, and its outcome is not specified.
@@ -710,9 +720,11 @@ says the order is free, a testbench must accept either order.
      - The presented beat is held unchanged. The FIFO fills 128 rows, then behaves as FIFO full.
        There is no time-out.
    * - Core reset in mid-transfer
-     - ``in_tready`` falls as the reset takes effect and stays low until the context sweep has ended and
-       the FIFO is open again. A beat held on the DDP port stays until it is taken. Unread rows are
-       lost, and the reset marker follows. A register request waits, and is served after the release.
+     - ``in_tready`` falls as the reset takes effect and stays low for the context sweep. If the FIFO
+       is not open again by then, for example because the fabric side is still in reset, beats are
+       taken until the pipeline is full and wait for the FIFO to open. A beat held on the DDP port
+       stays until it is taken. Unread rows are lost, and the reset marker follows. A register request
+       waits, and is served after the release.
    * - Fabric reset in mid-transfer
      - ``ddp_tvalid`` is low during the reset, and a held beat is lost. The core side sees the reset
        at most seven clk_core cycles after ``rst_fab_n`` falls (the fabric reset synchroniser, the
@@ -722,27 +734,33 @@ says the order is free, a testbench must accept either order.
        ``in_tready`` can stay high until the port has taken the last beat of the segment in progress
        there (it falls sooner if the beats waiting in the ingress fill its queue), and falls at once
        when the port is between segments. Because it is registered, one more beat can be taken in
-       the cycle after. It then stays low until the FIFO reopens. Every beat taken that had not entered the
-       pipeline (that extra beat, or beats that waited in the ingress while the pipeline was
+       the cycle after and, when that beat does not end its segment, one more two cycles later. It
+       then stays low until the FIFO reopens. Every beat taken that had not entered the pipeline
+       (those extra beats, or beats that waited in the ingress while the pipeline was
        stalled) waits inside the block. The pipeline drains, ``abort`` is set in every context, the
        FIFO reopens, and only then are the waiting beats processed. Their chunks follow the reset
        marker, and those of a ULPDU that was open at the reset carry ``abort`` = 1. Which segment
        is the last to go through before the reset depends on the synchroniser and on stalls, so for
        segments taken in the cycles around the assertion the order is free. Losses count in
        FAB_RESET_LOSS. Register requests are served meanwhile, and context operations as in the
-       last two rows.
+       last two rows. A fabric reset that comes before the FIFO has reopened after an earlier one is
+       handled with the earlier one, by one drain and one abort sweep, because no segment enters the
+       pipeline in between and every context is left with ``abort`` set.
    * - Cfg reset in mid-transfer
      - ``cfg_ack`` is low during the reset, and the handshake is cleared on both sides. An operation
        already in the core completes, and its acknowledge is discarded. Ingress and DDP traffic go on.
        A request held high across the reset is served after that operation has completed.
    * - Core reset with a register request taken but not yet acknowledged
      - The core side forgets it. If ``cfg_req`` is still high after the release, the request is
-       served again. Every register write gives the same result when repeated, and a context write
-       then lands after the sweep.
+       served again. A repeated register write gives the same result, except a context write. The
+       same reset clears CTX_DATA, so the context write lands after the sweep with CTX_DATA all zeros,
+       and the connection reads all zeros like every other. Software must write CTX_DATA and then
+       CTX_CMD again after a core reset.
    * - Request in the first cycle after a core reset
-     - An ingress beat waits, since ``in_tready`` stays low for the sweep of 256 cycles and until the
-       FIFO reopens. A register request is served, reading STATUS bit 0 as 1 during the sweep. A
-       context operation waits for the end of the sweep.
+     - An ingress beat waits, since ``in_tready`` stays low for the sweep of 256 cycles. If the FIFO
+       is not open again by then, beats are taken until the pipeline is full and wait for the FIFO to
+       open, as in the row on a core reset in mid-transfer. A register request is served, reading
+       STATUS bit 0 as 1 during the sweep. A context operation waits for the end of the sweep.
    * - Request in the first cycle after a fabric reset
      - ``ddp_tvalid`` stays low until the reset marker, which is the first beat. Ingress beats wait
        until the core side has reopened the FIFO.
