@@ -90,8 +90,9 @@ enough that the beats still in flight always find room. Context operations from 
 are inserted only at a segment boundary. The ``hold`` input (core sweep, fabric-reset drain) stops
 the stage's output at the next segment boundary, so that a drain never leaves half a segment in the
 pipeline. While ``hold`` is high, ``in_tready`` falls at the port's next segment boundary. It is
-registered, so the port can take one beat more after that boundary, and the beat waits in the queue
-until ``hold`` falls.
+registered, so the port can take one beat more in the cycle after that boundary and, when that beat
+does not end its segment, one more two cycles later. These beats wait in the queue until ``hold``
+falls.
 
 Context cache and store
 -----------------------
