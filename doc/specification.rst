@@ -405,7 +405,14 @@ the last accepted ingress beat with ``ddp_tready`` high:
 * ``FIGURE ingress_bytes_per_cycle``, over FPDUs of 32 bytes and up with sizes spread over that
   range, markers on, segments of whole beats, and as many active connections as cache entries
   (target 32.0),
-* ``FIGURE fpdus_per_cycle``, over FPDUs of 8 to 31 bytes on one connection (target 1.0).
+* ``FIGURE fpdus_per_cycle``, over FPDUs of 8 to 31 bytes on one connection, markers off and
+  segments of whole beats (target 1.0).
+
+Inside a segment the parser gives one FPDU a cycle. At a segment end the realigner flushes a short
+beat, and the parser spends a cycle on it even when it holds no FPDU header. A segment end whose
+last beat holds no header after the markers are removed therefore costs one cycle. With markers on,
+a segment of whole beats loses its marker bytes and usually ends in such a short beat, which is why
+the FPDU figure is measured with markers off.
 
 A sweep run (``test=sweep``) checks every FPDU size from 8 to 300 bytes against the same rate. The
 figures measured are given in the run records. A cache miss costs the 3-cycle fill, so with more
