@@ -690,8 +690,8 @@ says the order is free, a testbench must accept either order.
      - The write is not inserted in the gap. It waits for the segment's ``in_tlast``, so a segment
        that never ends holds the operation and its ``cfg_ack``.
    * - Context write while the connection's cache entry is being evicted
-     - The operation looks the connection up like a segment. It finds the current copy in the cache,
-       in the victim register or in the store after the write-back, so the write lands on the
+     - The operation looks the connection up like a segment. It finds the current copy in the cache or,
+       once the evicted copy has been written back, in the store, so the write lands on the
        current copy and no older copy is written back over it. Later segments and reads see the
        value written.
    * - Context read while the connection streams

@@ -108,7 +108,8 @@ The first beat of a segment, and every operation beat, looks its connection up. 
 entry's index, which the later beats of the segment carry too. A miss stalls S0 and S1 for a fill of
 3 cycles (miss, store read, install). The victim moves into a 128-bit write-back register in the
 cycle in which the store reads the new word, and it is written in the first cycle in which its bank
-is free. Lookups also hit that register, so a fill and a victim in one bank cost no extra cycle.
+is free, which is the cycle in which the missing beat hits. No later fill reads the store before
+that, so lookups never need the register, and a fill and a victim in one bank cost no extra cycle.
 
 An entry is pinned from a segment's first beat at S1 until that segment's last emission leaves the
 aligner, which then releases it. Operation and abort beats pin their entry the same way. Only
