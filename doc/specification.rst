@@ -227,11 +227,16 @@ nearly all of it serves as buffer while ``ddp_tready`` is low.
 Register file and register port
 -------------------------------
 
-The cfg side (``leduc_mrx_cfg_port``) takes a request, holds its address and data, and passes the
-request level to the core. The register file in the core synchronises the level, does the access,
-and raises an acknowledge level that the cfg side synchronises back. A context operation goes to the
-ingress as an operation beat and completes when the aligner reports it. The register file holds
-MAX_ULPDU, CTX_DATA, CTX_CMD and the counters, and counts the events that the units report each cycle.
+The cfg side (``leduc_mrx_cfg_port``) takes a request, holds its address, data and a one-bit tag
+that toggles with every request, and passes the request level to the core. The register file in the
+core synchronises the level, does the access, and raises an acknowledge level that the cfg side
+synchronises back with the tag of the request served. The cfg side takes an acknowledge only when
+its tag is the current one, and then drops the request level at once rather than when ``cfg_req``
+falls. A core reset can clear the acknowledge after the cfg side has taken it, and the core must not
+find the served request still standing when it leaves the reset and serve it again. A late
+acknowledge of that request is ignored by its tag. A context operation goes to the ingress as an
+operation beat and completes when the aligner reports it. The register file holds MAX_ULPDU,
+CTX_DATA, CTX_CMD and the counters, and counts the events that the units report each cycle.
 
 Infrastructure
 --------------
@@ -578,7 +583,7 @@ part on set_max_delay for asynchronous paths, recommends.
        derate), and its setup is 18.4 ps, so a pair of them needs 61 ps. The second stage is
        therefore a ``DFFHQNx3``, whose setup is 13.2 ps, for about 56 ps in all. RVT flops (75 to
        85 ps) and scan flops (65 to 73 ps) would not fit.
-   * - register handshake (request, address, data, acknowledge, read data)
+   * - register handshake (request, tag, address, data, acknowledge, its tag, read data)
      - 1.0 ns
      - The lower of the two periods. Address and data are held for at least two core cycles before
        use.

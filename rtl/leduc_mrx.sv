@@ -490,10 +490,12 @@ module leduc_mrx
   // register port
   events_t     events;
   logic        request_level;
+  logic        request_tag;
   logic        request_write;
   logic [7:0]  request_addr;
   logic [31:0] request_wdata;
   logic        acknowledge_level;
+  logic        acknowledge_tag;
   logic [31:0] acknowledge_rdata;
 
   always_comb begin
@@ -515,10 +517,12 @@ module leduc_mrx
     .clk               (core_clk),
     .rst               (core_rst),
     .request_level     (request_level),
+    .request_tag       (request_tag),
     .request_write     (request_write),
     .request_addr      (request_addr),
     .request_wdata     (request_wdata),
     .acknowledge_level (acknowledge_level),
+    .acknowledge_tag   (acknowledge_tag),
     .acknowledge_rdata (acknowledge_rdata),
     .op_valid          (op_valid),
     .op_ready          (op_ready),
@@ -545,10 +549,12 @@ module leduc_mrx
     .cfg_ack           (cfg_ack),
     .cfg_rdata         (cfg_rdata),
     .request_level     (request_level),
+    .request_tag       (request_tag),
     .request_write     (request_write),
     .request_addr      (request_addr),
     .request_wdata     (request_wdata),
     .acknowledge_level (acknowledge_level),
+    .acknowledge_tag   (acknowledge_tag),
     .acknowledge_rdata (acknowledge_rdata)
   );
 

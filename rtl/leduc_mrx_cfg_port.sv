@@ -1,10 +1,12 @@
 // Register port, clk_cfg side of the four-phase handshake
 //
-// We pass a request to the core as a level with its address, data and write flag held in registers
-// that stay unchanged while the level is high. The core's acknowledge level comes back through a
-// synchroniser, and the read data, held by the core while it acknowledges, is captured as that level
-// rises. The level falls as soon as the requester drops cfg_req, and cfg_ack falls only once the core
-// has dropped its acknowledge, so a new request never meets the tail of the last one.
+// We pass a request to the core as a level with its address, data, write flag and a one-bit tag held
+// in registers that stay unchanged while the level is high. The tag toggles with every new request.
+// The core's acknowledge level comes back through a synchroniser with the tag of the request that it
+// served, and we take it only when that tag is the current one. We then capture the read data, raise
+// cfg_ack and drop the level at once, so the core never sees a served request still standing after a
+// core reset. cfg_ack falls once cfg_req has fallen and the acknowledge is low again, so a new
+// request never meets the tail of the last one.
 module leduc_mrx_cfg_port (
   input  logic        clk,
   input  logic        rst,
@@ -17,10 +19,12 @@ module leduc_mrx_cfg_port (
   output logic [31:0] cfg_rdata,
 
   output logic        request_level,
+  output logic        request_tag,
   output logic        request_write,
   output logic [7:0]  request_addr,
   output logic [31:0] request_wdata,
   input  logic        acknowledge_level,
+  input  logic        acknowledge_tag,
   input  logic [31:0] acknowledge_rdata
 );
 
@@ -56,28 +60,42 @@ module leduc_mrx_cfg_port (
   );
 
   // handshake
+  logic start;
+  logic served;
+
+  assign start = !request_level && req_q && !acknowledged && !cfg_ack;
+
+  // An acknowledge with another tag belongs to a request served before a core reset, and is ignored.
+  assign served = request_level && acknowledged && acknowledge_tag == request_tag;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       request_level <= 1'b0;
+      request_tag <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= 32'd0;
     end else begin
-      if (!request_level && req_q && !acknowledged && !cfg_ack) begin
+      if (start) begin
         request_level <= 1'b1;
-      end else if (!req_q) begin
+        request_tag <= !request_tag;
+      end else if (served || !req_q) begin
         request_level <= 1'b0;
       end
 
-      cfg_ack <= acknowledged && (request_level || cfg_ack);
+      if (served) begin
+        cfg_ack <= 1'b1;
+      end else if (!req_q && !acknowledged) begin
+        cfg_ack <= 1'b0;
+      end
 
-      if (acknowledged && request_level && !cfg_ack) begin
+      if (served) begin
         cfg_rdata <= acknowledge_rdata;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!request_level && req_q && !acknowledged && !cfg_ack) begin
+    if (start) begin
       request_write <= write_q;
       request_addr <= addr_q;
       request_wdata <= wdata_q;

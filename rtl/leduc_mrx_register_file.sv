@@ -1,10 +1,11 @@
 // Register file and counters, core side of the register port
 //
-// A request arrives as a level from the clk_cfg side, with its address and data held stable, and is
-// taken once when the synchronised level is seen high. Register accesses finish in that cycle. A write
-// of CTX_CMD sends a context operation into the ingress and waits until it has left the pipeline
-// before acknowledging. If the request level falls before that, the cfg side was reset, so we let the
-// operation finish and drop the acknowledge.
+// A request arrives as a level from the clk_cfg side, with its address, data and tag held stable, and
+// is taken once when the synchronised level is seen high. Register accesses finish in that cycle. A
+// write of CTX_CMD sends a context operation into the ingress and waits until it has left the pipeline
+// before acknowledging. The acknowledge carries the request's tag back. If the request level falls
+// before the acknowledge, the cfg side was reset, so we let the operation finish and drop the
+// acknowledge.
 module leduc_mrx_register_file
   import leduc_mrx_pkg::*;
 (
@@ -12,10 +13,12 @@ module leduc_mrx_register_file
   input  logic         rst,
 
   input  logic         request_level,
+  input  logic         request_tag,
   input  logic         request_write,
   input  logic [7:0]   request_addr,
   input  logic [31:0]  request_wdata,
   output logic         acknowledge_level,
+  output logic         acknowledge_tag,
   output logic [31:0]  acknowledge_rdata,
 
   output logic         op_valid,
@@ -165,9 +168,20 @@ module leduc_mrx_register_file
     end
   end
 
+  // The tag is loaded only as the acknowledge rises, so it comes back with a finished access and never
+  // with an operation still in the pipeline. Neither register is reset, because the cfg side can still
+  // be sampling them when a core reset drops the acknowledge.
+  logic acknowledge_raise;
+
+  assign acknowledge_raise = (take && !(take_write && request_addr == ADDR_CTX_CMD))
+    || (state == STATE_WAIT && op_done_valid && !cancelled && requested);
+
   always_ff @(posedge clk) begin
     if (take && !request_write) begin
       acknowledge_rdata <= read_value;
+    end
+    if (acknowledge_raise) begin
+      acknowledge_tag <= request_tag;
     end
   end
 

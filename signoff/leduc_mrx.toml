@@ -73,8 +73,8 @@ reason = "Four-phase request and acknowledge levels of the register port."
 
 [[crossing]]
 scheme = "qualified"
-from = ["*request_write", "*request_addr", "*request_wdata", "*acknowledge_rdata"]
-reason = "Address, data and read data are held stable while the synchronised request or acknowledge level that qualifies them is high."
+from = ["*request_tag", "*request_write", "*request_addr", "*request_wdata", "*acknowledge_tag", "*acknowledge_rdata"]
+reason = "Address, data, tags and read data are held stable while the synchronised request or acknowledge level that qualifies them is high."
 
 # Each FIFO side tells the other of its resets
 [[crossing]]
