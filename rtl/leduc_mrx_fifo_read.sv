@@ -165,7 +165,6 @@ module leduc_mrx_fifo_read (
       marker_pending <= 1'b1;
       remaining <= 6'd0;
       remaining_pad <= 1'b0;
-      read_gray <= 8'd0;
     end else begin
       if ((fetched && !hold_free) || issue) begin
         read_row <= read_row_next;
@@ -180,7 +179,6 @@ module leduc_mrx_fifo_read (
         marker_pending <= 1'b0;
       end
       if (accept && !held_marker) begin
-        read_gray <= commit_next ^ (commit_next >> 1);
         remaining <= remaining_next;
         remaining_pad <= chunk_pad[4];
       end
@@ -188,6 +186,38 @@ module leduc_mrx_fifo_read (
   end
 
   assign read_row_next = (fetched && !hold_free) ? fetched_row : read_row + 8'd1;
+
+  // The Gray pointer keeps its value through a fabric reset and is cleared only once the core's echo
+  // has fallen, which the write side lets happen after it has taken the rows read. So the count of
+  // rows lost never sees the jump back to zero.
+  logic gray_clear;
+  logic [7:0] gray_next;
+  logic [7:0] gray_change;
+
+  assign gray_clear = !core_active_sync || !core_echo_sync;
+
+  always_comb begin
+    if (gray_clear) begin
+      gray_next = 8'd0;
+    end else if (!rst && accept && !held_marker) begin
+      gray_next = commit_next ^ (commit_next >> 1);
+    end else begin
+      gray_next = read_gray;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_gray <= gray_next;
+  end
+
+  // one Gray bit per cycle, except the clears that the write side does not watch
+  assign gray_change = gray_next ^ read_gray;
+
+  always_ff @(posedge clk) begin
+    if (!rst && !gray_clear) begin
+      gray_single_step: assert ((gray_change & (gray_change - 8'd1)) == 8'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (issue) begin

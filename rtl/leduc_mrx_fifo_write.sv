@@ -97,6 +97,7 @@ module leduc_mrx_fifo_write
   logic mode_drain;
   logic [1:0] clear_count;
   logic sweep_seen;
+  logic [1:0] rows_due;
 
   logic next_reset;
   logic next_clear;
@@ -137,7 +138,8 @@ module leduc_mrx_fifo_write
       if (mode_clear && clear_count == 2'd3) begin
         core_active <= 1'b1;
       end
-      core_echo <= fab_active_sync;
+      // the echo of a fabric reset waits until the rows lost are taken
+      core_echo <= fab_active_sync || mode_open || rows_due[0];
     end
   end
 
@@ -547,11 +549,12 @@ module leduc_mrx_fifo_write
 
   // Losses at a fabric reset: rows not yet read back, then every chunk closed while draining. They
   // add up in one count, and a second count follows it by one each cycle, giving one event per
-  // loss. The row loss is formed over two cycles and the chunks are registered first, which only
-  // delays the events.
+  // loss. The chunks are registered first, which only delays the events.
+  // The read side's last step before its reset can cross a cycle after the reset notice, so we take
+  // the rows read two cycles after the notice, from a read_row that then holds every row read before
+  // the reset. The echo falls only then, and the read side keeps read_gray until it sees the echo
+  // low, so its clear cannot reach that read_row.
   logic [7:0] rows_end;
-  logic [7:0] rows_start;
-  logic rows_due;
   logic [7:0] rows_lost_q;
   logic [2:0] chunks_lost_q;
   logic [9:0] losses;
@@ -561,21 +564,22 @@ module leduc_mrx_fifo_write
   assign loss_due = losses_counted != losses;
 
   always_ff @(posedge clk) begin
-    rows_end <= in_row + {7'd0, in_column != 3'd0};
-    rows_start <= read_row;
+    if (mode_open) begin
+      rows_end <= in_row + {7'd0, in_column != 3'd0};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rows_due <= 1'b0;
+      rows_due <= 2'd0;
       rows_lost_q <= 8'd0;
       chunks_lost_q <= 3'd0;
       losses <= 10'd0;
       losses_counted <= 10'd0;
       fab_reset_loss <= 1'b0;
     end else begin
-      rows_due <= mode_open && !fab_active_sync;
-      rows_lost_q <= rows_due ? rows_end - rows_start : 8'd0;
+      rows_due <= {rows_due[0], mode_open && !fab_active_sync};
+      rows_lost_q <= rows_due[1] ? rows_end - read_row : 8'd0;
       chunks_lost_q <= (mode_drain && in_valid) ? in_closed : 3'd0;
       losses <= losses + {2'd0, rows_lost_q} + {7'd0, chunks_lost_q};
       losses_counted <= losses_counted + {9'd0, loss_due};
