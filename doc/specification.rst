@@ -86,12 +86,14 @@ Ingress
 
 The ingress captures every port beat in a register with no logic in front of it. A two-entry skid
 queue holds the beats that arrive while the stage behind it stalls, and ``in_tready`` falls early
-enough that the beats still in flight always find room. Context operations from the register file
-are inserted only at a segment boundary. The ``hold`` input (core sweep, fabric-reset drain) stops
-the stage's output at the next segment boundary, so that a drain never leaves half a segment in the
-pipeline. While ``hold`` is high, ``in_tready`` falls at the port's next segment boundary. It is
-registered, so the port can take one beat more after that boundary, and the beat waits in the queue
-until ``hold`` falls.
+enough that the beats still in flight always find room. A context operation from the register file
+takes its place at the port's next segment boundary. The ingress then counts down the beats accepted
+before that boundary that are still in its register or queue, and inserts the operation once they
+have left. Beats accepted after the boundary wait behind it. The ``hold`` input (core sweep,
+fabric-reset drain) stops the stage's output at the next segment boundary, so that a drain never
+leaves half a segment in the pipeline. While ``hold`` is high, ``in_tready`` falls at the port's
+next segment boundary. It is registered, so the port can take one beat more after that boundary, and
+the beat waits in the queue until ``hold`` falls.
 
 Context cache and store
 -----------------------

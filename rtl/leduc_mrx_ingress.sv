@@ -3,9 +3,10 @@
 // Every port beat lands in the capture register with no logic in front, so a beat accepted while
 // the cache stalls has to wait in a two-entry queue, and in_tready is lowered early enough that the
 // beats still in flight always find room. in_conn and in_seq are only valid on a segment's first beat, so
-// later beats take them from the first as they are captured. Context operations from the register file enter the stream only at a
-// segment boundary. While hold is high the output stops between segments, so a drain never leaves
-// half a segment in the pipeline.
+// later beats take them from the first as they are captured. A context operation from the register
+// file takes its place at the port's next segment boundary. It goes out once every beat accepted
+// before that boundary has left, and ahead of the beats accepted after it. While hold is high the
+// output stops between segments, so a drain never leaves half a segment in the pipeline.
 module leduc_mrx_ingress
   import leduc_mrx_pkg::*;
 (
@@ -97,6 +98,9 @@ module leduc_mrx_ingress
 
   // output and operation slot
   logic between;
+  logic op_marked;
+  logic [1:0] op_ahead;
+  logic op_at_head;
   logic insert_op;
   logic pop;
   logic push;
@@ -106,9 +110,10 @@ module leduc_mrx_ingress
   logic stopped;
 
   assign stopped = hold && between;
-  assign insert_op = op_valid && between && !stopped;
+  assign op_at_head = op_marked && op_ahead == 2'd0;
+  assign insert_op = op_at_head && between && !stopped;
   assign out_valid = !stopped && (insert_op || head_valid);
-  assign pop = out_ready && head_valid && !insert_op && !stopped;
+  assign pop = out_ready && head_valid && !op_at_head && !stopped;
   assign op_ready = out_ready && insert_op;
   assign push = capture_valid && !(pop && !from_queue);
 
@@ -169,6 +174,25 @@ module leduc_mrx_ingress
 
   assign port_between_next = capture_valid ? capture.last : port_between;
   assign room = (3'(queue_count_next) + 3'(in_tready)) <= 3'd1;
+
+  // An operation is marked in the first cycle in which the port is between segments, with the count
+  // of beats accepted before then that are still inside after this cycle's pop. Beats accepted from
+  // then on wait behind it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_marked <= 1'b0;
+      op_ahead <= 2'd0;
+    end else begin
+      if (op_ready) begin
+        op_marked <= 1'b0;
+      end else if (op_valid && !op_marked && port_between_next) begin
+        op_marked <= 1'b1;
+        op_ahead <= queue_count_next;
+      end else if (op_marked && pop) begin
+        op_ahead <= op_ahead - 2'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
