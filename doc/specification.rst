@@ -444,7 +444,8 @@ chunks while the FIFO is closed and learns how many published rows were still un
 reset came. It takes the rows read two cycles after it has seen the reset, since the read pointer's
 last step can cross a cycle later than the reset notice, and only then echoes the reset. The read
 side keeps its pointer through the reset and clears it only when it sees that echo, so the count
-never sees the pointer's jump back to zero.
+never sees the pointer's jump back to zero. Chunks that the write side discards are not counted in
+ABORT_CHUNKS, even when they carry ``abort``.
 
 
 Resets

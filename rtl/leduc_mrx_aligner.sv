@@ -838,7 +838,12 @@ module leduc_mrx_aligner
   assign align_wr_index = s8_index;
   assign align_wr_fields = s8_flags;
 
+  // Chunks that leave S8 while the FIFO drains are discarded by the write side and counted there as
+  // lost, so they do not count as written with abort.
   logic [3:0] abort_pending;
+  logic abort_written;
+
+  assign abort_written = advance && !fifo_drain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -848,7 +853,7 @@ module leduc_mrx_aligner
     end else begin
       release_valid <= advance && s8_seg_last;
       op_done_valid <= advance && (s8_kind == KIND_CTX_WRITE || s8_kind == KIND_CTX_READ);
-      abort_pending <= abort_pending + (advance ? {1'b0, s8_aborted} : 4'd0) - {3'd0, abort_pending != 4'd0};
+      abort_pending <= abort_pending + (abort_written ? {1'b0, s8_aborted} : 4'd0) - {3'd0, abort_pending != 4'd0};
     end
   end
 
