@@ -440,12 +440,13 @@ chunk and sends an abort chunk. The checker gives the CRC verdicts.
 
 Every unit reports its events each cycle, and the register file adds them to the counters. FPDU_OK
 and CRC_ERR can count two in one cycle. FAB_RESET_LOSS is counted on the write side, which discards
-chunks while the FIFO is closed and learns how many published rows were still unread when the fabric
-reset came. It takes the rows read two cycles after it has seen the reset, since the read pointer's
-last step can cross a cycle later than the reset notice, and only then echoes the reset. The read
-side keeps its pointer through the reset and clears it only when it sees that echo, so the count
-never sees the pointer's jump back to zero. Chunks that the write side discards are not counted in
-ABORT_CHUNKS, even when they carry ``abort``.
+chunks while the FIFO is closed and learns how many of the rows it had allocated were still unread
+when the fabric reset came. It takes the rows allocated a cycle after it has seen the reset, so that
+they include the list taken in the last open cycle, and the rows read a cycle later, since the read
+pointer's last step can cross a cycle later than the reset notice. Only then does it echo the reset.
+The read side keeps its pointer through the reset and clears it only when it sees that echo, so the
+count never sees the pointer's jump back to zero. Chunks that the write side discards are not
+counted in ABORT_CHUNKS, even when they carry ``abort``.
 
 
 Resets

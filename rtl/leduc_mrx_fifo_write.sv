@@ -550,10 +550,11 @@ module leduc_mrx_fifo_write
   // Losses at a fabric reset: rows not yet read back, then every chunk closed while draining. They
   // add up in one count, and a second count follows it by one each cycle, giving one event per
   // loss. The chunks are registered first, which only delays the events.
-  // The read side's last step before its reset can cross a cycle after the reset notice, so we take
-  // the rows read two cycles after the notice, from a read_row that then holds every row read before
-  // the reset. The echo falls only then, and the read side keeps read_gray until it sees the echo
-  // low, so its clear cannot reach that read_row.
+  // The rows allocated are taken a cycle after the reset notice, so they include the list taken in
+  // the last open cycle. The read side's last step before its reset can cross a cycle after the
+  // notice, so we take the rows read two cycles after it, from a read_row that then holds every row
+  // read before the reset. The echo falls only then, and the read side keeps read_gray until it sees
+  // the echo low, so its clear cannot reach that read_row.
   logic [7:0] rows_end;
   logic [7:0] rows_lost_q;
   logic [2:0] chunks_lost_q;
@@ -564,7 +565,7 @@ module leduc_mrx_fifo_write
   assign loss_due = losses_counted != losses;
 
   always_ff @(posedge clk) begin
-    if (mode_open) begin
+    if (rows_due[0]) begin
       rows_end <= in_row + {7'd0, in_column != 3'd0};
     end
   end
