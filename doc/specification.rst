@@ -86,13 +86,15 @@ Ingress
 
 The ingress captures every port beat in a register with no logic in front of it. A two-entry skid
 queue holds the beats that arrive while the stage behind it stalls, and ``in_tready`` falls early
-enough that the beats still in flight always find room. Context operations from the register file
-are inserted only at a segment boundary. The ``hold`` input (core sweep, fabric-reset drain) stops
-the stage's output at the next segment boundary, so that a drain never leaves half a segment in the
-pipeline. While ``hold`` is high, ``in_tready`` falls at the port's next segment boundary. It is
-registered, so the port can take one beat more in the cycle after that boundary and, when that beat
-does not end its segment, one more two cycles later. These beats wait in the queue until ``hold``
-falls.
+enough that the beats still in flight always find room. A context operation from the register file
+takes its place at the port's next segment boundary. The ingress then counts down the beats accepted
+before that boundary that are still in its register or queue, and inserts the operation once they
+have left. Beats accepted after the boundary wait behind it. The ``hold`` input (core sweep,
+fabric-reset drain) stops the stage's output at the next segment boundary, so that a drain never
+leaves half a segment in the pipeline. While ``hold`` is high, ``in_tready`` falls at the port's
+next segment boundary. It is registered, so the port can take one beat more in the cycle after that
+boundary and, when that beat does not end its segment, one more two cycles later. These beats wait
+in the queue until ``hold`` falls.
 
 Context cache and store
 -----------------------
@@ -229,11 +231,16 @@ nearly all of it serves as buffer while ``ddp_tready`` is low.
 Register file and register port
 -------------------------------
 
-The cfg side (``leduc_mrx_cfg_port``) takes a request, holds its address and data, and passes the
-request level to the core. The register file in the core synchronises the level, does the access,
-and raises an acknowledge level that the cfg side synchronises back. A context operation goes to the
-ingress as an operation beat and completes when the aligner reports it. The register file holds
-MAX_ULPDU, CTX_DATA, CTX_CMD and the counters, and counts the events that the units report each cycle.
+The cfg side (``leduc_mrx_cfg_port``) takes a request, holds its address, data and a one-bit tag
+that toggles with every request, and passes the request level to the core. The register file in the
+core synchronises the level, does the access, and raises an acknowledge level that the cfg side
+synchronises back with the tag of the request served. The cfg side takes an acknowledge only when
+its tag is the current one, and then drops the request level at once rather than when ``cfg_req``
+falls. A core reset can clear the acknowledge after the cfg side has taken it, and the core must not
+find the served request still standing when it leaves the reset and serve it again. A late
+acknowledge of that request is ignored by its tag. A context operation goes to the ingress as an
+operation beat and completes when the aligner reports it. The register file holds MAX_ULPDU,
+CTX_DATA, CTX_CMD and the counters, and counts the events that the units report each cycle.
 
 Infrastructure
 --------------
@@ -442,8 +449,13 @@ chunk and sends an abort chunk. The checker gives the CRC verdicts.
 
 Every unit reports its events each cycle, and the register file adds them to the counters. FPDU_OK
 and CRC_ERR can count two in one cycle. FAB_RESET_LOSS is counted on the write side, which discards
-chunks while the FIFO is closed and learns how many published rows were still unread when the fabric
-reset came.
+chunks while the FIFO is closed and learns how many of the rows it had allocated were still unread
+when the fabric reset came. It takes the rows allocated a cycle after it has seen the reset, so that
+they include the list taken in the last open cycle, and the rows read a cycle later, since the read
+pointer's last step can cross a cycle later than the reset notice. Only then does it echo the reset.
+The read side keeps its pointer through the reset and clears it only when it sees that echo, so the
+count never sees the pointer's jump back to zero. Chunks that the write side discards are not
+counted in ABORT_CHUNKS, even when they carry ``abort``.
 
 
 Resets
@@ -587,7 +599,7 @@ part on set_max_delay for asynchronous paths, recommends.
        derate), and its setup is 18.4 ps, so a pair of them needs 61 ps. The second stage is
        therefore a ``DFFHQNx3``, whose setup is 13.2 ps, for about 56 ps in all. RVT flops (75 to
        85 ps) and scan flops (65 to 73 ps) would not fit.
-   * - register handshake (request, address, data, acknowledge, read data)
+   * - register handshake (request, tag, address, data, acknowledge, its tag, read data)
      - 1.0 ns
      - The lower of the two periods. Address and data are held for at least two core cycles before
        use.
