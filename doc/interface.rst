@@ -408,7 +408,8 @@ An abort ends a connection's ULPDU with a descriptor-only chunk that has ``abort
 ``count`` = 0, ``seq`` = 0, ``first`` = 0 and ``crc_valid`` = 0. A sequence gap and a marker error send
 one when the connection has a ULPDU open (``ulpdu_open``) or waiting for its verdict
 (``verdict_pending``), and clear both flags. The DDP layer must void the ULPDU when it sees the chunk.
-Every chunk written with ``abort`` = 1 counts in ABORT_CHUNKS.
+Every chunk written with ``abort`` = 1 counts in ABORT_CHUNKS. A chunk that a fabric reset discards
+counts only in FAB_RESET_LOSS.
 
 A fabric reset sets ``abort`` in every context. Later chunks of a ULPDU that was open then carry
 ``abort`` = 1, up to and including its last chunk, and the bit clears when the connection's next
@@ -548,7 +549,9 @@ Register map
      - FAB_RESET_LOSS
      - RO, write clears
      - 0
-     - Chunks discarded, and unread rows lost, at a fabric reset.
+     - Chunks discarded at a fabric reset, and the rows lost then: the rows that the write side had
+       allocated when the reset reached it, a partly filled row included, less the rows that the read
+       side had handed to the DDP port. A beat held in the port's output registers counts as read.
    * - 0x18
      - BEATS_IN
      - RO, write clears
@@ -657,7 +660,9 @@ Context operations
 
 A write to CTX_CMD becomes an operation beat that travels down the pipeline in order with the traffic.
 The ingress inserts it only between segments, after an accepted ``in_tlast`` beat and before the next
-segment's first beat, and the port can lose one cycle of ``in_tready`` for it. A write sets every field
+segment's first beat, and the port can lose one cycle of ``in_tready`` for it. The operation takes its
+place at the first segment boundary at the port after the request reaches the core, so beats accepted
+before that boundary and still waiting inside the block go ahead of it. A write sets every field
 of the context. Segments accepted before it see the old context and segments after it the new one. A
 read returns the context as it stands after every segment accepted before it. ``cfg_ack`` returns when
 the operation has left the pipeline, so the wait is the rest of the segment in progress plus the
@@ -752,7 +757,8 @@ says the order is free, a testbench must accept either order.
        A request held high across the reset is served after that operation has completed.
    * - Core reset with a register request taken but not yet acknowledged
      - The core side forgets it. If ``cfg_req`` is still high after the release, the request is
-       served again. A repeated register write gives the same result, except a context write. The
+       served again. A request whose acknowledge reached the register port before the reset completes
+       with its own data and is not served again, and every later request gets its own reply. A repeated register write gives the same result, except a context write. The
        same reset clears CTX_DATA, so the context write lands after the sweep with CTX_DATA all zeros,
        and the connection reads all zeros like every other. Software must write CTX_DATA and then
        CTX_CMD again after a core reset.
