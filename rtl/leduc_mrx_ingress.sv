@@ -43,6 +43,15 @@ module leduc_mrx_ingress
     logic [255:0] data;
   } port_beat_t;
 
+  typedef struct packed {
+    logic         last;
+    logic         pause;
+    logic [9:0]   conn;
+    logic [31:0]  seq;
+    logic [5:0]   count;
+    logic [255:0] data;
+  } queued_beat_t;
+
   // capture register
   logic       capture_valid;
   port_beat_t capture;
@@ -66,15 +75,20 @@ module leduc_mrx_ingress
   assign beat_in = capture_valid;
 
   // later beats of a segment numbered from the first
-  logic        port_between;
-  logic [31:0] port_seq;
-  logic [9:0]  port_conn;
-  port_beat_t  captured;
+  // A beat is tagged with pause when in_tvalid is low in the cycle after it. The tag is read from
+  // in_tvalid itself, so that it leaves with the beat when the beat goes straight on.
+  logic         port_between;
+  logic [31:0]  port_seq;
+  logic [9:0]   port_conn;
+  queued_beat_t captured;
 
   always_comb begin
-    captured = capture;
-    captured.seq = port_between ? capture.seq : port_seq;
+    captured.last = capture.last;
+    captured.pause = !in_tvalid;
     captured.conn = port_between ? capture.conn : port_conn;
+    captured.seq = port_between ? capture.seq : port_seq;
+    captured.count = capture.count;
+    captured.data = capture.data;
   end
 
   always_ff @(posedge clk) begin
@@ -85,11 +99,11 @@ module leduc_mrx_ingress
   end
 
   // skid queue, entry 0 is the head
-  port_beat_t queue [2];
-  logic [1:0] queue_count;
-  logic       from_queue;
-  logic       head_valid;
-  port_beat_t head;
+  queued_beat_t queue [2];
+  logic [1:0]   queue_count;
+  logic         from_queue;
+  logic         head_valid;
+  queued_beat_t head;
 
   assign from_queue = queue_count != 2'd0;
   assign head_valid = from_queue || capture_valid;
@@ -125,6 +139,7 @@ module leduc_mrx_ingress
       out_beat.conn = head.conn;
       out_beat.seg_first = between;
       out_beat.seg_last = head.last;
+      out_beat.pause = head.pause;
       out_beat.seq = head.seq;
       out_beat.count = head.count;
       out_beat.data = head.data;

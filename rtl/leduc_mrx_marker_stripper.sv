@@ -320,6 +320,7 @@ module leduc_mrx_marker_stripper
     result.conn = beat.conn;
     result.seg_first = beat.seg_first;
     result.seg_last = beat.seg_last;
+    result.pause = beat.pause;
     result.seq0 = seq0;
     result.count = beat.count - 6'(removed);
     result.hole = hole;

@@ -60,12 +60,14 @@ package leduc_mrx_pkg;
   } aligner_fields_t;
 
   // S1 to S2: a raw beat with its cache entry
+  // pause: in_tvalid was low in the cycle after this beat; inside a segment the open chunk closes
   typedef struct packed {
     kind_t kind;
     logic [INDEX_WIDTH-1:0] index;
     logic [CONN_WIDTH-1:0] conn;
     logic seg_first;
     logic seg_last;
+    logic pause;
     logic [31:0] seq;
     logic [5:0] count;
     logic [255:0] data;
@@ -88,6 +90,7 @@ package leduc_mrx_pkg;
     logic [CONN_WIDTH-1:0] conn;
     logic seg_first;
     logic seg_last;
+    logic pause;
     logic [31:0] seq0;
     logic [5:0] count;
     hole_t hole;
