@@ -2,8 +2,9 @@
 //
 // S3 rotates each stripped beat to the accumulator's fill level, and S4 merges it with the bytes
 // already waiting there, sending out a full 32-byte beat whenever one is complete and flushing the
-// rest at the segment's last beat. A last beat can complete two output beats at once, so S4 keeps
-// a two-beat output queue and the input never stalls for it. The hole rides with the output beat
+// rest at the segment's last beat and at a beat after which the segment pauses. A flushed beat can
+// complete two output beats at once, so S4 keeps a two-beat output queue and the input never stalls
+// for it. The hole rides with the output beat
 // whose lanes it sits between, and a hole on a beat boundary stays with the earlier beat.
 module leduc_mrx_realigner
   import leduc_mrx_pkg::*;
@@ -120,7 +121,7 @@ module leduc_mrx_realigner
   always_comb begin
     if (beat.kind != KIND_DATA) begin
       outputs = 2'd1;
-    end else if (beat.seg_last) begin
+    end else if (beat.seg_last || beat.pause) begin
       outputs = (total > 6'd32) ? 2'd2 : 2'd1;
     end else begin
       outputs = (total >= 6'd32) ? 2'd1 : 2'd0;
@@ -148,7 +149,7 @@ module leduc_mrx_realigner
     if (rst) begin
       fill <= 5'd0;
     end else if (take & (beat.kind == KIND_DATA)) begin
-      fill <= beat.seg_last ? 5'd0 : total[4:0];
+      fill <= (beat.seg_last || beat.pause) ? 5'd0 : total[4:0];
     end
   end
 
@@ -235,6 +236,7 @@ module leduc_mrx_realigner
     first = s3_beat;
     first.seg_first = s3_beat.seg_first | first_pending;
     first.seg_last = s3_beat.seg_last & (s3_total <= 6'd32);
+    first.pause = s3_beat.pause & (s3_total <= 6'd32);
     first.seq0 = (s3_fill == 5'd0) ? s3_beat.seq0 : accumulator_seq0;
     first.count = wraps ? 6'd32 : s3_total;
     first.hole = merged;
@@ -245,7 +247,8 @@ module leduc_mrx_realigner
   always_comb begin
     second = s3_beat;
     second.seg_first = 1'b0;
-    second.seg_last = 1'b1;
+    second.seg_last = s3_beat.seg_last;
+    second.pause = s3_beat.pause;
     second.seq0 = s3_seq_after;
     second.count = s3_total - 6'd32;
     second.hole = merged;
@@ -263,7 +266,7 @@ module leduc_mrx_realigner
       carried.valid = merged.valid & merged_high;
       carried.pos = merged.pos - 6'd32;
     end
-    if (s3_beat.seg_last) begin
+    if (s3_beat.seg_last || s3_beat.pause) begin
       carried.valid = 1'b0;
     end
   end
