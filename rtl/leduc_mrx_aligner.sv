@@ -257,7 +257,7 @@ module leduc_mrx_aligner
   assign active_a = chunk_open || tail_bytes;
   assign full_close = tail_bytes && fills && !(tail_last && !split);
   assign last_a = (chunk_open && chunk_last_q) || (tail_last && !split);
-  assign final_close = is_data && (beat.seg_last || beat.marker_error);
+  assign final_close = is_data && (beat.chunk_end || beat.marker_error);
   assign verdict_a = active_a && !split && !full_close && tail_end;
   assign closes_a = active_a && (full_close || (!split && (tail_end || final_close)));
   assign closes_b = split && (tail_end || final_close);

@@ -352,6 +352,7 @@ module leduc_mrx_length_parser
       s5_beat.conn <= arrival.conn;
       s5_beat.seg_first <= arrival.seg_first;
       s5_beat.seg_last <= arrival.seg_last;
+      s5_beat.pause <= arrival.pause;
       s5_beat.seq0 <= arrival.seq0;
       s5_beat.count <= arrival.count;
       s5_beat.hole <= arrival.hole;
@@ -839,6 +840,8 @@ module leduc_mrx_length_parser
     emission.conn = s5_beat.conn;
     emission.seg_first = s5_beat.seg_first & beat_start;
     emission.seg_last = s5_beat.seg_last & advance;
+    emission.pause = s5_beat.pause;
+    emission.chunk_end = (s5_beat.seg_last | s5_beat.pause) & advance;
     emission.discard = data_beat & ~state.framed;
     emission.marker_error = marker_bad;
     emission.seq0 = s5_beat.seq0;

@@ -123,6 +123,8 @@ package leduc_mrx_pkg;
     logic [CONN_WIDTH-1:0] conn;
     logic seg_first;     // first emission of the segment
     logic seg_last;      // last emission of the segment
+    logic pause;         // the beat has the pause tag
+    logic chunk_end;     // last emission of the segment or of a beat with the pause tag
     logic discard;       // nothing to deliver (not framed, or after an error); seg flags still count
     logic marker_error;  // FPDUPTR mismatch at hole.pos: parts end before it, abort the open ULPDU
     logic [31:0] seq0;
