@@ -656,8 +656,9 @@ module leduc_mrx_aligner
   logic [2:0] pad_granules;
 
   // A pad chunk goes out when S8 has nothing for the write side, nothing but quiet emissions came
-  // for two cycles, no chunk is open and the row is partly filled. All of that is known a cycle
-  // ahead and kept in pad_ready, so only the write side's own flags meet it here.
+  // for two cycles (one after an emission with the pause tag), no chunk is open and the row is
+  // partly filled. All of that is known a cycle ahead and kept in pad_ready, so only the write
+  // side's own flags meet it here.
   assign advance = s8_valid && (out_ready || !s8_needs_out);
   assign pad = pad_ready && fifo_open && out_ready;
   assign pad_granules = 3'd4 - alloc_column;
@@ -803,6 +804,9 @@ module leduc_mrx_aligner
   // An emission with no part, no abort chunk and no chunk open (a discarded segment's, or an
   // operation beat) gives the write side nothing, so we count it as idle and let it share S8 with a
   // pad. Otherwise a long discarded segment holds back a row that a chunk left part-filled.
+  // An emission with the pause tag starts the count at one, since the port took no beat behind it.
+  // The pad then takes the first cycle that S8 has free, and the row does not wait for input that
+  // may be long in coming.
   logic quiet;
   logic s8_busy_next;
   logic [1:0] idle_count_next;
@@ -810,7 +814,8 @@ module leduc_mrx_aligner
 
   assign quiet = beat.kind != KIND_ABORT && !beat.marker_error && !tail_on && !head_on && !chunk_open_q;
   assign s8_busy_next = (take && !quiet) || (s8_valid && !advance);
-  assign idle_count_next = (rst || (in_valid && !quiet)) ? 2'd0
+  assign idle_count_next = rst ? 2'd0
+    : (in_valid && !quiet) ? {1'b0, beat.pause}
     : ((idle_count != 2'd2) ? idle_count + 2'd1 : idle_count);
   assign chunk_open_after = !fifo_drain && (take ? keep_open : chunk_open_q);
 
