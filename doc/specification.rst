@@ -61,7 +61,7 @@ Units
      - Removes marker bytes and passes them on as a sideband.
    * - S3, S4
      - ``leduc_mrx_realigner``
-     - 64-byte accumulator, full 32-byte beats, flush at segment end.
+     - 64-byte accumulator, full 32-byte beats, flush at a segment's end or pause.
    * - S5, S6
      - ``leduc_mrx_length_parser``
      - One header per cycle, emissions of at most one header each.
@@ -92,6 +92,12 @@ the stage's output at the next segment boundary, so that a drain never leaves ha
 pipeline. While ``hold`` is high, ``in_tready`` falls at the port's next segment boundary. It is
 registered, so the port can take one beat more after that boundary, and the beat waits in the queue
 until ``hold`` falls.
+
+Each beat leaves the ingress with a pause tag that is set when ``in_tvalid`` is low in the cycle
+after it. The beat sits in the capture register in that cycle, so the tag is taken from the pin
+through an inverter and goes out with the beat, or into the queue with it. Inside a segment the tag
+makes the realigner flush and the aligner close the open chunk, and on any beat it lets the write
+side pad the row sooner (section FIFO write side).
 
 Context cache and store
 -----------------------
@@ -129,7 +135,10 @@ Realigner
 
 The realigner rotates each stripped beat into a 64-byte accumulator and sends out full 32-byte
 beats. At the end of a segment it flushes what is left as a short beat. Without that flush a short
-segment followed by idle would leave its CRC bytes in the accumulator and its entry pinned.
+segment followed by idle would leave its CRC bytes in the accumulator and its entry pinned. It
+flushes in the same way at a beat with the pause tag, but the segment goes on, so the parser, the
+checker and the aligner also see short beats inside a segment. None of them assumes full beats
+there, because the port already allows any count on any beat.
 
 Length parser
 -------------
@@ -204,7 +213,10 @@ closes and makes several rows publishable at once. When the write side is idle w
 filled, it closes the row with a pad chunk whose count covers the rest of the row, so that a tail is
 published within a few cycles. The write side counts as idle when no chunk is open and nothing that
 writes a granule has arrived for 2 cycles, so the emissions of a discarded segment or an operation beat
-do not hold the pad chunk back. The write side
+do not hold the pad chunk back. After the last emission of a beat with the pause tag one such cycle
+is enough, since the ingress had no beat behind it, and the pad then takes the first cycle that S8
+has free. A pad therefore never takes a write cycle from a chunk, and a chunk closed at a pause
+never waits for input that the port has not taken. The write side
 stalls when the next row would overwrite a row that the read side has not read.
 
 FIFO read side and DDP port
@@ -300,6 +312,18 @@ A chunk closes at every segment end because the context has no room for the alig
 up to 28 bytes of connection A across a segment of connection B would need them stored per
 connection, and holding B instead would stall the in-order pipeline. A closed chunk's rows can be
 published, and the next piece of the ULPDU opens a new chunk that its sequence number places.
+
+A chunk also closes where its segment pauses, at the last emission of a beat with the pause tag. A
+row is published only when every chunk in it is closed, and the next chunk reserves its descriptor
+slot in the row where the last one ended, so without this close a chunk would wait for the next
+chunk of the row for as long as that chunk's segment paused. Padding the row at every close instead
+would cost write cycles at full rate, where FPDUs of 32 to 40 bytes already take all five. While the
+ingress streams, a chunk can still wait for the last chunk that opens in its row, of its own segment
+or of the next one when no idle cycle comes between. That chunk closes at its CRC field, at 256
+bytes, or at a pause or end of its segment. It starts within three granules of the first chunk's
+end, so its closing byte lies at most 24 + 264 + 4 = 292 bytes on (small FPDUs in between, an FPDU
+with L = 255, one marker). Its closing beat is therefore at most ten beats of 32 bytes after the
+first chunk's.
 
 A chunk of 256 bytes takes 33 granules, so it can span seven rows. The descriptor slot is reserved in
 the first of them, and none of these rows is published until the chunk closes. Segments pass the
@@ -418,6 +442,12 @@ stalls. The stages S0 to S10 take 11, which leaves one cycle for the holding tha
 ULPDU that starts within a beat can cause in the realigner. The CRC checker runs beside the aligner
 rather than before it to keep this cycle. The bound at the ports is given in the interface
 specification, section Latency, and the latency run (``test=latency``) checks it.
+
+A chunk that closes at a pause, or at a segment end with an idle cycle behind it, meets that bound
+with its pad. A chunk that shares its last row with the next chunk of a streaming segment waits for
+that chunk, whose closing beat is at most ten beats of 32 bytes later (section Chunks and the
+descriptor), so the bound carries a term for it. A pause costs no rate, because the port left a
+cycle idle for the extra chunk and the pad.
 
 
 Errors and counters
