@@ -282,7 +282,7 @@ CHECKS := build/scripts
 XPROP_FRONTEND ?= slang
 
 .PHONY: occ occ-bad scan-shift scan-shift-bad gates gates-bad check-targets check-targets-bad \
-	check-crossings check-crossings-bad xprop xprop-bad
+	check-crossings check-crossings-bad xprop xprop-bad metastability
 
 # Scan shift through every chain of the netlist written from the database
 scan-shift: $(CHECK_DB)
@@ -346,6 +346,11 @@ xprop-bad:
 		tests/xprop/run.sh > $(CHECKS)/xprop_bad.log 2>&1; then \
 		echo "four-state simulation passed tests/cases/xprop_no_reset.sed"; exit 1; fi
 	grep "^XPROP FAIL" $(CHECKS)/xprop_bad.log
+
+# The bench's exact FAB_RESET_LOSS test with a synchroniser model whose
+# captures are late by a cycle at random, over three seeds
+metastability:
+	tests/metastability/run.sh
 
 # Netlist simulation of both clock controllers, and a controller whose pulse
 # gate is held open
@@ -448,7 +453,7 @@ FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/leduc_mrx
 SIGNOFF_JOBS ?= 10
 RELEASE_CORES := 14
-OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad scan-shift scan-shift-bad \
+OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad metastability scan-shift scan-shift-bad \
 	gates gates-bad \
 	check-targets check-targets-bad check-crossings check-crossings-bad \
 	clock-tree clock-tree-bad check-floorplan check-floorplan-bad views-check views-check-bad \
