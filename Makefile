@@ -282,7 +282,7 @@ CHECKS := build/scripts
 XPROP_FRONTEND ?= slang
 
 .PHONY: occ occ-bad scan-shift scan-shift-bad gates gates-bad check-targets check-targets-bad \
-	check-crossings check-crossings-bad xprop xprop-bad metastability
+	check-crossings check-crossings-bad xprop xprop-bad metastability metastability-bad
 
 # Scan shift through every chain of the netlist written from the database
 scan-shift: $(CHECK_DB)
@@ -351,6 +351,13 @@ xprop-bad:
 # captures are late by a cycle at random, over three seeds
 metastability:
 	tests/metastability/run.sh
+
+metastability-bad:
+	@mkdir -p $(CHECKS)
+	@if METASTABILITY_BUILD=$(CHECKS)/metastability_bad SEEDS=1 CASE=tests/cases/metastability_read_pointer_cleared.sed \
+		tests/metastability/run.sh > $(CHECKS)/metastability_bad.log 2>&1; then \
+		echo "the synchroniser model run passed tests/cases/metastability_read_pointer_cleared.sed"; exit 1; fi
+	grep "^BENCH FAIL FAB_RESET_LOSS" $(CHECKS)/metastability_bad.log
 
 # Netlist simulation of both clock controllers, and a controller whose pulse
 # gate is held open
@@ -453,7 +460,7 @@ FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/leduc_mrx
 SIGNOFF_JOBS ?= 10
 RELEASE_CORES := 14
-OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad metastability scan-shift scan-shift-bad \
+OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad metastability metastability-bad scan-shift scan-shift-bad \
 	gates gates-bad \
 	check-targets check-targets-bad check-crossings check-crossings-bad \
 	clock-tree clock-tree-bad check-floorplan check-floorplan-bad views-check views-check-bad \

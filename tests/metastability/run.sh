@@ -13,9 +13,22 @@ seeds=${SEEDS:-1 2 3}
 # RTL_DIR points at another checkout's rtl/, for example a snapshot of a commit
 rtl_dir=${RTL_DIR:-rtl}
 
+# CASE names a sed script that is run over a copy of the RTL, to see the test fail on a broken copy
+case_file=${CASE:-}
+
 rm -rf "$build"
 mkdir -p "$build/rtl"
 cp "$rtl_dir"/*.sv "$build/rtl/"
+if [ -n "$case_file" ]; then
+  sed -i -f "$case_file" "$build"/rtl/*.sv
+  changed=$(diff -rq "$rtl_dir" "$build/rtl" | wc -l || true)
+  if [ "$changed" -eq 0 ]; then
+    echo "FAIL: $case_file changes no RTL file"
+    exit 1
+  fi
+  echo "applied $case_file:"
+  diff -r "$rtl_dir" "$build/rtl" || true
+fi
 cp tests/metastability/leduc_mrx_synchronizer.sv "$build/rtl/"
 
 # Cell models: the Liberty function of the OR gate, and our own clock gate model
