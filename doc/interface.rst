@@ -10,7 +10,8 @@ everything that can be seen at these ports, so that a testbench can be written f
 design behind it is in the specification.
 
 Every output is driven by a flip-flop, and every input lands in a flip-flop before any logic wider
-than a buffer. Bytes travel lane 0 first. Multi-byte MPA fields are big-endian unless stated
+than a buffer, except ``in_tvalid``. It also feeds the ingress's ready and capture logic and the
+select that tags a beat followed by a pause, a few gates in all. Bytes travel lane 0 first. Multi-byte MPA fields are big-endian unless stated
 otherwise.
 
 
@@ -325,10 +326,13 @@ cases:
 * its ULPDU's CRC field completes, and the descriptor then carries the verdict,
 * it holds 256 bytes and its ULPDU has more bytes,
 * the segment ends (``in_tlast``), or the rest of the segment is discarded after a marker error,
+* the segment pauses, that is a beat of the segment other than its last is accepted and ``in_tvalid``
+  is low in the next clk_core cycle, and the chunk then holds the ULPDU's bytes up to the end of
+  that beat,
 * an abort ends its ULPDU.
 
-The next piece of a ULPDU opens a new chunk, whose ``seq`` places it. If the segment ends after the
-ULPDU's last byte but before its CRC field completes, the chunk closes with ``last`` = 1 and
+The next piece of a ULPDU opens a new chunk with ``first`` = 0, whose ``seq`` places it. If the segment
+ends or pauses after the ULPDU's last byte but before its CRC field completes, the chunk closes with ``last`` = 1 and
 ``crc_valid`` = 0. The verdict then comes as a descriptor-only chunk with ``count`` = 0, ``first`` = 0,
 ``last`` = 0 and ``crc_valid`` = 1, before any chunk of the connection's next ULPDU. A ULPDU of length 0
 gives one descriptor-only chunk with ``first`` = 1 and ``last`` = 1. That chunk carries the verdict
