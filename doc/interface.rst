@@ -440,7 +440,13 @@ no later than this after the clk_core edge that accepts the ingress beat closing
 * plus 2 clk_core cycles (publishing),
 * plus 1 clk_core cycle for every further unpublished row ahead of it,
 * plus 1 clk_core cycle when the row ends in a pad chunk,
+* plus, when later chunks open in the same row, 10 clk_core cycles and every cycle in which
+  ``in_tready`` is low meanwhile,
 * plus 5 clk_fab cycles (pointer synchroniser, row read, read-data register, output register).
+
+A later chunk opens in the row only while its segment streams, or when the next segment follows with
+no idle cycle. It then closes no later than ten beats of 32 bytes after the closing beat, at its CRC
+field, at 256 bytes, at its segment's end or at a pause.
 
 The bound assumes that every beat of a segment except its last carries 32 bytes, as the engine sends
 them. With shorter beats inside a segment the latency is not specified.
