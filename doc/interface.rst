@@ -437,6 +437,7 @@ With the DDP port idle and ``ddp_tready`` high, the row that holds a chunk's las
 no later than this after the clk_core edge that accepts the ingress beat closing the chunk:
 
 * 12 clk_core cycles (ingress register to FIFO write),
+* plus the parser's backlog at the closing beat, in clk_core cycles (below),
 * plus 2 clk_core cycles (publishing),
 * plus 1 clk_core cycle for every further unpublished row ahead of it,
 * plus 1 clk_core cycle when the row ends in a pad chunk,
@@ -447,6 +448,12 @@ no later than this after the clk_core edge that accepts the ingress beat closing
 A later chunk opens in the row only while its segment streams, or when the next segment follows with
 no idle cycle. It then closes no later than ten beats of 32 bytes after the closing beat, at its CRC
 field, at 256 bytes, at its segment's end or at a pause.
+
+The parser takes one cycle for each beat after the markers are removed (32 bytes, or fewer at a
+segment end or a pause) and one more for each FPDU header in that beat after the first. Its backlog
+starts at 0. Each accepted ingress beat adds the cycles of the parser beats that it completes, less
+one, and every clk_core cycle in which no beat is accepted takes one off, down to 0. A cycle in
+which a context operation is inserted counts as an accepted beat.
 
 The bound assumes that every beat of a segment except its last carries 32 bytes, as the engine sends
 them. With shorter beats inside a segment the latency is not specified.
