@@ -490,3 +490,162 @@ runs.
      - note
      - None.
      - The testbench's stall cases
+
+Repair cases
+============
+
+The repairs for context-operation order, the register handshake after a core reset, chunks
+closed at a pause, ABORT_CHUNKS during a drain and FAB_RESET_LOSS at a fabric reset changed the
+architecture, so a fresh reviewer read the interface specification, the specification and the RTL
+changes against the requirements while the layout run with them was in progress. No case below
+needs an RTL change for that run, and the change proposed in B2 is for the next one. The reviewer
+ran the project's testbench on the merged tree (18 of 18 items pass, 14,933 cycles, 32 bytes and 1.001
+FPDUs a cycle) and the four-state reset simulation (``tests/xprop/run.sh`` with slang, passing). The
+other runs named below are throwaway tests on a copy of the testbench, kept out of the tree. Those
+marked "late capture" were built with the synchroniser model of ``tests/metastability``, which
+captures a changed bit a cycle late at random. Timing was judged by unit synthesis of the ingress
+at SS without wires and by reading the changed cones. Scan shift and capture, a core reset with an
+operation marked in the ingress and timing with wires were judged from the RTL alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 31 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The interface specification, section Latency, gives no term for a chunk whose last row is
+       shared with a later chunk while the ingress streams, although the specification derives
+       one of ten beats. Markers on, whole beats, ``ddp_tready`` high: FPDUs with L = 1 and
+       L = 17 fill one beat, three empty ULPDUs and an L = 256 ULPDU with a marker follow. The
+       17-byte chunk ends in granule 0 and its row waits for the 256-byte chunk, so it is
+       presented 28.7 ns after its closing beat against the 19.5 ns stated. The testbench allows
+       9 cycles for this wait and fails the case (10.0 cycles measured). The same wait across two
+       back-to-back segments of different connections measured 9.7 cycles, where the testbench
+       allows none.
+     - serious
+     - No RTL change, because a pad at every close would cost write cycles at full rate. The
+       Latency section gets the term (up to 10 clk_core cycles when the last chunk that opens in
+       the row belongs to the same segment, or to the next one with no idle cycle between), the
+       testbench allows 10 cycles and also across a segment boundary, and the README's latency
+       row is measured again against that bound.
+     - Throwaway runs of both layouts (40 and 20 trials); the bench's ``test=latency`` notes, up
+       to 7.0 cycles in its own runs
+   * - B2
+     - A register write cut by a 16-cycle core reset is served twice although its acknowledge
+       reached the register port before the reset. In 20 of 240 reset moments (22.0 to 26.75 ns
+       after ``cfg_req`` rose) ``cfg_ack`` rose 1.5 to 5.5 ns after the release, so from the
+       acknowledge given before the reset. The core left the reset while the request level was
+       still high and took the MAX_ULPDU write again, which then read back as written instead of
+       0x0000FFFF. In the same window a read taken again reloads ``acknowledge_rdata`` within 1 ns
+       of the edge at which the cfg side captures it, against the rule of a qualified crossing, so
+       in silicon a counter read can return a mix of two values. The next request got its own
+       reply at every moment.
+     - minor
+     - The interface row on a core reset with a request taken is corrected now. It says that a
+       request acknowledged within about two clk_cfg cycles of the reset may be served again, so
+       that a write lands again and a read may return the value after the reset. In the next RTL change the
+       register file waits 10 core cycles after a core reset before it takes a request, by which
+       time the cfg side has dropped the level of a request that it has served.
+     - Throwaway sweep of 240 moments (RTL, and late capture with 3 seeds, 16 to 25 moments
+       each)
+   * - B3
+     - The README's latency row still reads "met with 1.155 ns to spare". The bench's latency
+       runs now give 1.001 ns of least slack against the row bound, and chunks that share their
+       row exceed the stated bound as in B1.
+     - moderate
+     - Measured again once the term of B1 is in the interface, and written with the new layout's
+       results.
+     - ``test=latency``
+   * - B4
+     - The interface specification, section Chunks, says a ULPDU of length 0 carries its verdict
+       unless the segment ends before the CRC field completes. A pause inside that CRC field also
+       closes the chunk without the verdict, which then follows as a descriptor-only chunk.
+     - minor
+     - The sentence says "ends or pauses", as the paragraph before it does. No RTL change.
+     - Throwaway sweep with three empty ULPDUs (the reference model agrees with the RTL)
+   * - B5
+     - A pause at every byte position: after a first beat of 1 to 32 bytes, with a marker from 6
+       bytes before to 2 bytes after the pause, in two FPDU ends within one beat, inside the CRC
+       field, between the two length bytes, around the 256-byte chunk limit, and with a bad
+       FPDUPTR, a bad CRC or a too-long length in the segment.
+     - note
+     - None. Every chunk matched the reference model. The bench's pauses are only after CRC
+       beats and in random cuts, so this sweep is worth adding to ``test=segments``.
+     - Throwaway sweeps, 2,502 trials and about 20,600 chunks per seed, 2 seeds
+   * - B6
+     - Pauses with back-pressure and cache misses: 8 connections on 4 cache entries, 40 to 50% of
+       beats followed by a gap of 1 to 6 cycles, whole and random beat counts, ``ddp_tready`` high
+       in 15% or 70% of cycles. A context read or write requested inside a pause, also with the
+       FIFO filling.
+     - note
+     - None. The operation waits for ``in_tlast``, and chunks, counters and contexts match.
+     - Throwaway runs, about 14,800 beats and 11,500 chunks per seed, 5 seeds; 16 operations, 3
+       seeds
+   * - B7
+     - A fabric reset while a segment with pauses streams, 3 to 26 beats after its start, and a
+       core reset inside paused traffic with ``ddp_tready`` low or random.
+     - note
+     - None. ABORT_CHUNKS equals the chunks with ``abort`` = 1 seen at the port, FAB_RESET_LOSS
+       counts, and the next ULPDU comes out whole. The abort sweep also marks a ULPDU that opened
+       during the drain, as the interface requires.
+     - Throwaway runs, 24 resets with 3 seeds and late capture; 6 core resets with 3 seeds
+   * - B8
+     - An operation marked in the ingress but not yet inserted when a reset comes. At a fabric
+       reset the beats counted ahead of it wait behind ``hold`` and go first. A core reset clears
+       the mark with the queue and the register file, and the request is served again after the
+       sweep, as the interface states.
+     - note
+     - None.
+     - ``test=reset_fab`` (context operations during a fabric reset, also with late capture); the
+       core reset read only
+   * - B9
+     - A cfg reset at 120 moments through a read, and through a context read that waits on a
+       full FIFO, followed by reads of MAX_ULPDU, CTX_CMD and ID. The tag restarts at 0, and the
+       acknowledge tag in the core, which has no reset, is loaded whenever the acknowledge rises.
+     - note
+     - None. Every reply was the request's own. With late capture the bench's check that
+       ``cfg_ack`` is low three clk_cfg edges after ``rst_cfg_n`` falls fails by one edge, since
+       the reset synchroniser can capture late too. That is a limit of the check, not of the RTL.
+     - Throwaway runs (RTL, and late capture with 3 seeds)
+   * - B10
+     - FAB_RESET_LOSS with the read pointer held. Its last step is launched at least one clk_fab
+       cycle before ``fab_active`` falls and has the tighter bound, so it is seen at most one
+       core cycle after the notice, and the rows read are taken a cycle later still.
+     - note
+     - None.
+     - ``test=reset_fab`` exact count, abort count and context operations, each with late
+       capture and 3 seeds
+   * - B11
+     - Flip-flops without reset after a scan load: ``read_gray``, the acknowledge tag and the
+       rows allocated. ``read_gray`` is cleared while the core's notice is low, which holds in
+       every core reset, the one after power-up and test included. The other two are written
+       before they are used.
+     - note
+     - None in the RTL. The integration notes should say that leaving test mode needs all three
+       resets low with the clocks running, as at power-up.
+     - Four-state reset simulation (18,188 samples); RTL read for shift and capture
+   * - B12
+     - Timing of the new logic. ``in_tvalid`` reaches ``out_beat.pause`` through one gate
+       (444 ps at SS without wires, four loads), and the cache's S1 register adds one mux. The
+       parser's ``chunk_end`` is formed from the same late ``advance`` as ``seg_last``. The
+       aligner's close takes a flip-flop in place of another, and ``idle_count_next == 2`` keeps
+       its function, so ``pad_ready`` and the S7 to S8 carry path gain no depth.
+     - risk
+     - None unless routed slack shows it at the cache's S1 pause bit. The interface's Ports
+       section should say that ``in_tvalid`` feeds the transfer and capture logic, since
+       ``in_tready`` does not depend on it.
+     - Unit synthesis of the ingress; routed slack at SS of ``cache.stage_beat`` and
+       ``cache.skid_beat`` pause bits in the layout run
+   * - B13
+     - Back-to-back one-beat segments of connections that miss in the cache, ``ddp_tready``
+       high. A fill stalls S0 and S1 while the port keeps taking beats into the skid queue, and a
+       chunk was presented 0.95 ns past the stated bound. By the RTL the stall is older than these
+       repairs, but the earlier RTL was not run.
+     - minor
+     - The Latency section says that the bound assumes no cache fill between the closing beat's
+       acceptance and its FIFO write, as the 12-cycle target does.
+     - Throwaway run with the latency check on
