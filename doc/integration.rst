@@ -205,7 +205,8 @@ the DDP layer's first beat is then a reset marker. Software can poll STATUS (bit
 before it writes the first contexts, although a context operation issued earlier simply waits.
 
 In test mode the reset synchronisers are bypassed, so the reset pins act directly as synchronous
-resets. The tester holds them high during shift.
+resets. The tester holds them high during shift. Scan leaves registers without a reset in any state,
+the read side's Gray pointer among them, so leaving test mode needs all three resets, as at power-up.
 
 
 Modes

@@ -336,7 +336,7 @@ ends or pauses after the ULPDU's last byte but before its CRC field completes, t
 ``crc_valid`` = 0. The verdict then comes as a descriptor-only chunk with ``count`` = 0, ``first`` = 0,
 ``last`` = 0 and ``crc_valid`` = 1, before any chunk of the connection's next ULPDU. A ULPDU of length 0
 gives one descriptor-only chunk with ``first`` = 1 and ``last`` = 1. That chunk carries the verdict
-unless the segment ends before the CRC field completes, and the verdict then follows as a
+unless the segment ends or pauses before the CRC field completes, and the verdict then follows as a
 descriptor-only chunk, as for any other ULPDU. Chunks of different connections interleave only at
 chunk boundaries, and the chunks of one connection arrive in stream order.
 
@@ -456,7 +456,8 @@ one, and every clk_core cycle in which no beat is accepted takes one off, down t
 which a context operation is inserted counts as an accepted beat.
 
 The bound assumes that every beat of a segment except its last carries 32 bytes, as the engine sends
-them. With shorter beats inside a segment the latency is not specified.
+them, and that no cache fill stalls the pipeline meanwhile. With shorter beats inside a segment the
+latency is not specified, and each fill adds its 3 cycles.
 
 
 Register port
