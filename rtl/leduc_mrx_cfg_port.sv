@@ -4,9 +4,9 @@
 // in registers that stay unchanged while the level is high. The tag toggles with every new request.
 // The core's acknowledge level comes back through a synchroniser with the tag of the request that it
 // served, and we take it only when that tag is the current one. We then capture the read data, raise
-// cfg_ack and drop the level at once, so the core never sees a served request still standing after a
-// core reset. cfg_ack falls once cfg_req has fallen and the acknowledge is low again, so a new
-// request never meets the tail of the last one.
+// cfg_ack and drop the level at once. The core waits long enough after its own reset for that drop to
+// reach it. cfg_ack falls once cfg_req has fallen and the acknowledge is low again, so a new request
+// never meets the tail of the last one.
 module leduc_mrx_cfg_port (
   input  logic        clk,
   input  logic        rst,

@@ -5,7 +5,8 @@
 // write of CTX_CMD sends a context operation into the ingress and waits until it has left the pipeline
 // before acknowledging. The acknowledge carries the request's tag back. If the request level falls
 // before the acknowledge, the cfg side was reset, so we let the operation finish and drop the
-// acknowledge.
+// acknowledge. After a core reset no request is taken for RESET_WAIT cycles, so a request that the
+// cfg side saw acknowledged before the reset is never taken again.
 module leduc_mrx_register_file
   import leduc_mrx_pkg::*;
 (
@@ -46,6 +47,11 @@ module leduc_mrx_register_file
   localparam logic [7:0] ADDR_CTX_CMD = 8'h08;
 
   localparam int COUNTERS = 10;
+
+  // Three clk_cfg periods of 10 ns (the acknowledge synchroniser and the edge that drops the
+  // level), the 1 ns crossing and three core cycles of request synchroniser and take make 34
+  // cycles from the release, rounded up to 40.
+  localparam int RESET_WAIT = 40;
 
   // request level from clk_cfg
   logic requested;
@@ -102,6 +108,20 @@ module leduc_mrx_register_file
     endcase
   end
 
+  // wait after a core reset
+  logic [5:0] wait_count;
+  logic       waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= 6'(RESET_WAIT);
+    end else if (waiting) begin
+      wait_count <= wait_count - 6'd1;
+    end
+  end
+
+  assign waiting = wait_count != 6'd0;
+
   // handshake
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -115,7 +135,7 @@ module leduc_mrx_register_file
   logic   take;
   logic   take_write;
 
-  assign take = state == STATE_IDLE && requested;
+  assign take = state == STATE_IDLE && requested && !waiting;
   assign take_write = take && request_write;
 
   always_ff @(posedge clk) begin
