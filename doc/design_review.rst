@@ -545,13 +545,13 @@ operation marked in the ingress and timing with wires were judged from the RTL a
        in silicon a counter read can return a mix of two values. The next request got its own
        reply at every moment.
      - minor
-     - The interface row on a core reset with a request taken is corrected now. It says that a
-       request acknowledged within about two clk_cfg cycles of the reset may be served again, so
-       that a write lands again and a read may return the value after the reset. In the next RTL change the
-       register file waits 10 core cycles after a core reset before it takes a request, by which
-       time the cfg side has dropped the level of a request that it has served.
-     - Throwaway sweep of 240 moments (RTL, and late capture with 3 seeds, 16 to 25 moments
-       each)
+     - After a core reset the register file takes no request for 40 clk_core cycles, by which
+       time the cfg side has dropped the level of any request that it saw acknowledged (three
+       clk_cfg periods of 10 ns, the 1 ns crossing bound and three core cycles, rounded up). The
+       interface row says so. The wait also stops the core from reloading ``acknowledge_rdata``
+       while it is in reset. The change came after release-9's layout run.
+     - ``register_served`` in ``test=reset_core``: 480 cuts over 60 ns, 96 failing before the
+       change and none after; late capture with 3 seeds passes
    * - B3
      - The README's latency row still reads "met with 1.155 ns to spare". The bench's latency
        runs now give 1.001 ns of least slack against the row bound, and chunks that share their

@@ -485,8 +485,9 @@ The inputs must stay stable while ``cfg_req`` is high. The register file is in t
 the request crosses to it as a synchronised level with address and data held stable. An access other
 than a context operation takes a few clk_cfg cycles (two synchroniser stages each way and the access
 itself), and a testbench must not rely on an exact count. A context operation acknowledges when the
-operation has left the pipeline. While the core domain is in reset, no request completes and
-``cfg_ack`` stays low. The request completes after the release.
+operation has left the pipeline. While the core domain is in reset, no new request is
+taken, and a request completes after the release, except one acknowledged just before the reset,
+whose ``cfg_ack`` can still rise during it.
 
 Register map
 ------------
@@ -774,12 +775,14 @@ says the order is free, a testbench must accept either order.
        already in the core completes, and its acknowledge is discarded. Ingress and DDP traffic go on.
        A request held high across the reset is served after that operation has completed.
    * - Core reset with a register request taken but not yet acknowledged
-     - The core side forgets it. If ``cfg_req`` is still high after the release, the request is
-       served again. A request whose acknowledge reached the register port before the reset completes
-       with its own data and is not served again, and every later request gets its own reply. A repeated register write gives the same result, except a context write. The
-       same reset clears CTX_DATA, so the context write lands after the sweep with CTX_DATA all zeros,
-       and the connection reads all zeros like every other. Software must write CTX_DATA and then
-       CTX_CMD again after a core reset.
+     - The core side forgets it and takes no request for 40 clk_core cycles after the release. A
+       request whose acknowledge reached the register port before the reset completes once, with the
+       data it read before the reset, and is not served again, and every later request gets its own
+       reply. If ``cfg_req`` is still high after the release and the request was not acknowledged,
+       it is served again after that wait. A repeated register write gives the same result, except
+       a context write. The same reset clears CTX_DATA, so the context write lands after the sweep
+       with CTX_DATA all zeros, and the connection reads all zeros like every other. Software must
+       write CTX_DATA and then CTX_CMD again after a core reset.
    * - Request in the first cycle after a core reset
      - An ingress beat waits, since ``in_tready`` stays low for the sweep of 256 cycles. If the FIFO
        is not open again by then, beats are taken until the pipeline is full and wait for the FIFO to
