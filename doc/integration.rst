@@ -2,16 +2,16 @@
 LEDUC-MRX integration notes
 ==============================
 
-LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 261.66 x 188.14 um (the LEF gives
-the exact outline). One copy serves each 200 GbE port. Its west edge abuts the TCP receive engine and
-its east edge the DDP layer, and its register, test, clock and reset pins are on the south edge. The
-port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX specification.
+LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 252.427 x 181.543 um as the LEF
+and the final DEF give it. One copy serves each 200 GbE port. Its west edge abuts the TCP receive
+engine and its east edge the DDP layer, and its register, test, clock and reset pins are on the south
+edge. The port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX specification.
 
-The database handed over is release 1.2. It comes from run release-7, one ``make signoff`` from a
-clean checkout of commit 0f2f4a9 with an empty build folder, and no ECO follows it. Its sign-off run
-(signoff-15) reads SIGNOFF PASS, and every check of our own passes on the same database (checks-12).
-Its release run (``signoff run --release``, signoff-16) reads SIGNOFF PASS as well. Every figure below names the run
-that gave it.
+The database handed over is release 1.3. It comes from run release-9, one ``make signoff`` from a
+clean checkout of commit 929802a with an empty build folder, and no ECO follows it. Its sign-off run
+(signoff-17) reads SIGNOFF PASS, and every check of our own passes on the same database (checks-13).
+Its release run (``signoff run --release``, signoff-18) had not finished when these notes were
+written, so no verdict of it is given here. Every figure below names the run that gave it.
 
 Clocks
 ======
@@ -49,10 +49,10 @@ capture.
 
 Every SRAM clock pin is driven by a clock gate of its own (an SLVT ``ICGx4`` in the macro's wrapper),
 placed beside the pin. The 18 macro clock pins count among the sinks of the core and fabric trees,
-measured through their gates. The trees of release-7 at SS, from the clock-tree report on its routed
-extraction (checks-12), are given below. The arrivals are late ones with the 5% OCV derate, in ps
-from the clock pin. Each controller's own flops (13 on each PLL clock) sit ahead of its gate, at 84.7
-to 85.6 ps on clk_core and 65.6 to 66.6 ps on clk_fab in every mode.
+measured through their gates. The trees of release-9 at SS, from the clock-tree report on its routed
+extraction (checks-13), are given below. The arrivals are late ones with the 5% OCV derate, in ps
+from the clock pin. Each controller's own flops (13 on each PLL clock) sit ahead of its gate, at 89.7
+to 90.1 ps on clk_core and 76.1 to 77.4 ps on clk_fab in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -69,81 +69,81 @@ to 85.6 ps on clk_core and 65.6 to 66.6 ps on clk_fab in every mode.
    * - func
      - core
      - clk_core
-     - 12,997
-     - 288.7
-     - 314.6
-     - 336.9
-     - 48.2
+     - 12,724
+     - 294.2
+     - 319.6
+     - 348.6
+     - 54.4
    * - func
      - fabric
      - clk_fab
      - 1,132
-     - 211.6
-     - 221.1
-     - 240.2
-     - 28.6
+     - 213.6
+     - 237.8
+     - 260.9
+     - 47.3
    * - func
      - cfg
      - clk_cfg
-     - 121
-     - 144.1
-     - 152.0
-     - 159.4
-     - 15.3
+     - 122
+     - 133.3
+     - 141.6
+     - 153.0
+     - 19.7
    * - shift
      - core
      - scan_clk
-     - 12,997
-     - 293.8
-     - 319.8
-     - 342.0
-     - 48.2
+     - 12,724
+     - 290.6
+     - 316.1
+     - 345.0
+     - 54.4
    * - shift
      - fabric
      - scan_clk
      - 1,132
-     - 281.9
-     - 291.4
-     - 310.5
-     - 28.6
+     - 265.2
+     - 289.4
+     - 312.5
+     - 47.3
    * - shift
      - cfg
      - scan_clk
-     - 121
-     - 242.1
-     - 250.0
-     - 257.4
-     - 15.3
+     - 122
+     - 222.8
+     - 231.0
+     - 242.4
+     - 19.7
    * - capture
      - core
      - clk_core
-     - 12,997
-     - 288.7
-     - 314.6
-     - 336.9
-     - 48.2
+     - 12,724
+     - 294.2
+     - 319.6
+     - 348.6
+     - 54.4
    * - capture
      - fabric
      - clk_fab
      - 1,132
-     - 211.6
-     - 221.1
-     - 240.2
-     - 28.6
+     - 213.6
+     - 237.8
+     - 260.9
+     - 47.3
    * - capture
      - cfg
      - scan_clk
-     - 121
-     - 242.1
-     - 250.0
-     - 257.4
-     - 15.3
+     - 122
+     - 222.8
+     - 231.0
+     - 242.4
+     - 19.7
 
-The core tree reaches 342.0 ps of the 350 ps allowed in shift, and 336.9 ps in func and capture.
+The core tree reaches 348.6 ps of the 350 ps allowed in func and capture, and 345.0 ps in shift.
 
-The report does not measure FF. There the Liberty models of release-7 give the latest clock-tree
+The report does not measure FF. There the Liberty models of release-9 give the latest clock-tree
 path (rising edge, with the derate and the models' 2 ps margin) of each clock pin. The models leave
-out the driving cell of the clock pin, which the report above counts, so at SS they read 4 to 36 ps
+out the driving cell of the clock pin, which the report above counts, so at SS they read 6 to 32 ps
 below its latest arrivals (22 ps on clk_core).
 
 .. list-table::
@@ -156,35 +156,35 @@ below its latest arrivals (22 ps on clk_core).
      - ``clk_cfg``
      - ``scan_clk``
    * - func, SS
-     - 314.6
-     - 226.9
-     - 155.6
+     - 326.6
+     - 247.7
+     - 147.5
      - not a clock
    * - func, FF
-     - 225.3
-     - 148.2
-     - 104.8
+     - 234.8
+     - 187.6
+     - 98.7
      - not a clock
    * - shift, SS
-     - 63.2
-     - 53.2
+     - 68.1
+     - 64.1
      - no sinks
-     - 309.5
+     - 315.8
    * - shift, FF
-     - 49.2
-     - 40.7
+     - 53.9
+     - 50.7
      - no sinks
-     - 220.2
+     - 224.1
    * - capture, SS
-     - 314.6
-     - 226.9
+     - 326.6
+     - 247.7
      - no sinks
-     - 221.8
+     - 210.4
    * - capture, FF
-     - 225.3
-     - 148.2
+     - 234.8
+     - 187.6
      - no sinks
-     - 140.5
+     - 132.9
 
 In shift the PLL clocks reach only the controllers' flops, and scan_clk carries every tree.
 
@@ -197,6 +197,15 @@ and each is synchronised in its own domain. Each domain can be reset alone at an
 outcome at the ports is given in the section Where requests meet of LEDUC-MRX interface. The registers
 have synchronous resets, so a reset must be held low with its clock running, for at least the time
 given in the section Clocks and resets of LEDUC-MRX interface.
+
+The RTL on main is one change ahead of the delivered database. From commit 96bb1d4 the register file
+takes no request for 40 clk_core cycles after a core reset, so a request that the register port saw
+acknowledged before the reset is never taken again, and LEDUC-MRX interface now describes that wait.
+Release 1.3 (929802a) was built before the change and has no wait. In its database a register write
+whose acknowledge reached the register port just before a core reset can be taken a second time
+after the release while ``cfg_req`` is still high, and a read taken again in that window can return
+a mix of two values (LEDUC-MRX design review, case B2). A release built from main carries the
+change.
 
 At power-up we expect the clocks to start with all three resets low, and the resets to be released in
 any order. After the release of ``rst_core_n`` the block clears every context in 256 clk_core cycles
@@ -268,19 +277,20 @@ chains of one domain are balanced.
    * - chains
      - domain
      - shift clock path
-   * - ``scan_in[13:0]`` to ``scan_out[13:0]``
+   * - ``scan_in[12:0]`` to ``scan_out[12:0]``
      - core
      - scan_clk through ``occ_core``
-   * - ``scan_in[14]`` to ``scan_out[14]``
-     - fabric
-     - scan_clk through ``occ_fab``
-   * - ``scan_in[15]`` to ``scan_out[15]``
+   * - ``scan_in[13]`` to ``scan_out[13]``
      - cfg
      - scan_clk through the cfg test mux
+   * - ``scan_in[15:14]`` to ``scan_out[15:14]``
+     - fabric
+     - scan_clk through ``occ_fab``
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The synchroniser and controller flops are not on
-any chain, and the SRAM enables are held off while ``scan_en`` is high. The number of flops on each
-chain is given in the run records, and the scan shift simulation checks every chain end to end.
+any chain, and the SRAM enables are held off while ``scan_en`` is high. In release-9 the scan shift
+simulation (checks-13) traces 975 or 976 flops on each core chain, 118 on the cfg chain and 552 and
+553 on the two fabric chains, 13,910 in all, and checks every chain end to end.
 
 
 Port budgets
@@ -465,14 +475,34 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
-from above. Sign-off run signoff-15 on release-7 gives 89.4 mW at the typical corner on the
-workload. The macros' part of it, 34.9 mW, is their Liberty views' figure plus the fixed 1.2 mW for each context macro and 1.5 mW for each FIFO macro (17.1 mW in all), an estimate (see below).
+from above. Sign-off run signoff-17 on release-9 gives 87.65 mW in func at the typical corner on the
+workload (``test=workload``), split by group as below. The macros' part, 35.49 mW, is their Liberty
+views' figure plus the fixed 1.2 mW for each context macro and 1.5 mW for each FIFO macro (17.1 mW in
+all), an estimate (see below). Leakage, 1.91 mW in all, is counted within the groups.
 
-Static IR drop in signoff-15, with ideal supplies on the 24 M7 pin shapes of each rail, is 13.57 mV
-on VDD (1.94%) and 8.24 mV on VSS (1.18%), both at clock tree buffers (``clkbuf_5_1_0_aligner.clk``
-on VDD, ``clkbuf_0_ddp_port.clk`` on VSS). The drop in the chip grid down to these pins adds to ours,
-so of a 3% budget per rail the block takes 1.94% on VDD and 1.18% on VSS. The chip grid from the bumps
-to the block's M7 pins must therefore stay within 1.06% (7.4 mV) on VDD and 1.82% (12.8 mV) on VSS.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - group
+     - mW
+   * - macros
+     - 35.49
+   * - sequential
+     - 22.78
+   * - combinational
+     - 17.69
+   * - clock network
+     - 11.69
+   * - total
+     - 87.65
+
+Static IR drop in signoff-17, with ideal supplies on the 23 M7 pin shapes of each rail, is 9.56 mV
+on VDD (1.37%) and 9.41 mV on VSS (1.34%). Both are at clk_fab clock buffers beside the first FIFO
+macro's read clock gate (``g_fifo_0__sram_read_clock_gate_u_icg_CLK_buffer`` at 210.762, 68.31 um on
+VDD, ``clkbuf_2_3_0_ddp_port.clk`` on VSS). The drop in the chip grid down to these pins adds to ours,
+so of a 3% budget per rail the block takes 1.37% on VDD and 1.34% on VSS. The chip grid from the bumps
+to the block's M7 pins must therefore stay within 1.63% (11.4 mV) on VDD and 1.66% (11.6 mV) on VSS.
 The block's own sign-off limit is the whole 3% at its pins, so a later run that drops more takes a
 larger share.
 
@@ -545,10 +575,11 @@ The second model of each pair therefore carries the earliest arrival. Read them 
 -max leduc_mrx_func_WC.lib`` and ``read_liberty -min leduc_mrx_func_WC_min.lib``, and likewise for the
 other modes and corners. Setup, hold and clock-tree arcs are the same in both.
 
-The figures below are from release-7, functional mode, in ps from the block's pins. An output arc is
-read at its load (4 fF on ``in_tready``) plus the model pin's own capacitance (8.99 fF), as OpenSTA
-reads it at the top. The models moved 3,837 to 4,528 tables each, by up to 117.9 ps (in the shift
-models at SS).
+The figures below are from release-9, functional mode, in ps from the block's pins. The flat ones
+are those of the views check in checks-13, which uses the same definition. An output arc is read at
+its load (4 fF on ``in_tready``) plus the model pin's own capacitance (12.05 fF), as OpenSTA reads it
+at the top. The models moved 3,907 to 4,528 tables each, by up to 159.2 ps (in the shift models at
+SS).
 
 .. list-table::
    :header-rows: 1
@@ -560,40 +591,40 @@ models at SS).
      - handed over
    * - ``in_tdata[0]`` setup, rising data
      - SS
-     - 14.8
-     - 16.8
+     - 27.8
+     - 29.8
    * - ``in_tdata[0]`` setup, rising data
      - FF
-     - -48.7
-     - -46.7
+     - -40.3
+     - -38.3
    * - ``in_tdata[0]`` hold, rising data
      - SS
-     - 81.5
-     - 83.5
+     - 70.1
+     - 72.1
    * - ``in_tdata[0]`` hold, rising data
      - FF
-     - 103.3
-     - 105.3
+     - 94.8
+     - 96.8
    * - ``in_tready`` latest clock to output
      - SS
-     - 465.4
-     - 467.4
+     - 462.9
+     - 464.9
    * - ``in_tready`` earliest clock to output (``_min``)
      - SS
-     - 391.4
-     - 389.4
+     - 392.6
+     - 390.6
    * - ``in_tready`` latest clock to output
      - FF
-     - 284.8
-     - 286.8
+     - 286.3
+     - 288.3
    * - ``in_tready`` earliest clock to output (``_min``)
      - FF
-     - 241.0
-     - 239.0
+     - 244.5
+     - 242.5
 
 ``make views-check`` times every boundary arc of every mode and corner flat again, in a session of its
 own for each, and compares all twelve models with it. It fails when an arc is optimistic by more than
-1 ps or when flat timing has an arc that a model lacks. In checks-12 each model has 2,190 to 2,264 arcs
+1 ps or when flat timing has an arc that a model lacks. In checks-13 each model has 2,190 to 2,264 arcs
 against flat timing and the least margin is +2.0 ps in every one. The 32 clock-to-output arcs of
 ``scan_out`` in the functional and capture ``_min`` models are not timed flat, because those modes
 bound ``scan_out`` by a maximum delay only. The check and the widening share the flat figures'
