@@ -348,8 +348,8 @@ scan_clk with the tester's 5 ns budget, the resets and ``scan_en`` included, and
 10 fF. In capture the ingress and DDP ports keep their functional budgets, and the register port runs
 on scan_clk with 5 ns. The scan ports have the tester's budget in shift only. In func and capture
 ``scan_en`` is 0, so ``scan_in`` and ``scan_out`` are bounded there as asynchronous pins (section Timing
-exceptions). Every output is driven by a flip-flop, and every input lands in a flip-flop, so
-the neighbours see no path through the block. The LEF gives the pins' layers and exact positions.
+exceptions). Every output is driven by a flip-flop, and every input lands in a flip-flop,
+``in_tvalid`` after a few gates, so the neighbours see no path through the block. The LEF gives the pins' layers and exact positions.
 
 
 Timing exceptions

@@ -12,7 +12,7 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 
 **Status: signed off (SIGNOFF PASS), release 1.3**, commit 929802a. Release 1.3 is release-9, one
 `make signoff` from a clean checkout with an empty build folder at the 14 threads that the Makefile pins
-(WALL_TIME, peak PEAK_MEM). No step ran by hand. Its sign-off run (signoff-17) reads **SIGNOFF PASS**
+(2 h 53 min, peak 42.4 GB). No step ran by hand. Its sign-off run (signoff-17) reads **SIGNOFF PASS**
 with 28 checks passing, the release bars (`signoff run --release`, signoff-18) read RELEASE_VERDICT,
 and every own check passes on the same database (checks-13). signoff/pending is empty.
 
@@ -48,16 +48,16 @@ passes the bench, coverage and mutants (bench-16) and has not been laid out.
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff-17, 929802a |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 (signoff-17, 929802a); on main 28 of 30, 20 of 20 (bench-16, 96bb1d4) | signoff-17, bench-16 |
 | controllers: two pulses per capture, no glitch | exactly two | two, no glitch, both domains, alone and in the final netlist with SDF at SS and FF | checks-13 on release-9 (929802a) |
-| macro clock gates in shift, capture and function | an edge at a macro pin exactly when its enable is high; no macro enable in shift | met at 18 macro clock pins | checks-13 on release-9 (929802a), `make gates` |
-| no control output unknown after reset | none | none (four-state Icarus) | checks-13 on release-9 (929802a) |
-| scan shift through every chain | every chain | 16 chains, pattern out as shifted in | checks-13 on release-9 (929802a), `make scan-shift` |
-| timing models against flat timing | not optimistic | every arc of the twelve models at least 2.0 ps pessimistic | checks-13 on release-9 (929802a), `make views-check` |
+| macro clock gates in shift, capture and function | an edge at a macro pin exactly when its enable is high; no macro enable in shift | met at 18 macro clock pins, 6 capture patterns of 976 shifts and 1,000 ns of function | checks-13 on release-9 (929802a), `make gates` |
+| no control output unknown after reset | none | none in 18,188 samples (four-state Icarus) | checks-13 on release-9 (929802a) |
+| scan shift through every chain | every chain | 16 chains, 1,952 shifts, pattern out as shifted in | checks-13 on release-9 (929802a), `make scan-shift` |
+| timing models against flat timing | not optimistic | every arc of the twelve models at least 2.0 ps pessimistic (2,190 to 2,264 arcs a model) | checks-13 on release-9 (929802a), `make views-check` |
 
 ## Releases
 
 | release | commit, run | verdict | power at TT, die, cell area, `make signoff` |
 |---|---|---|---|
-| 1.3 | 929802a, release-9 | signed off (signoff-17, signoff-18, checks-13) | 87.6 mW, 45,826 um2, 15,041 um2, WALL_TIME |
+| 1.3 | 929802a, release-9 | signed off (signoff-17, signoff-18, checks-13) | 87.6 mW, 45,826 um2, 15,041 um2, 2 h 53 min |
 | 1.2 | 0f2f4a9, release-7 | signed off (signoff-15, signoff-16, checks-12) | 89.4 mW, 49,229 um2, 16,706 um2, 2 h 28 min |
 | 1.1 | 4e6bef3, release-6 | signed off (signoff-13, signoff-14, checks-11) | 123.0 mW, 49,123 um2, 16,688 um2, 2 h 38 min |
 | 1.0 | 555bbc2, release-1 | not signed off: slew 338.6 ps against 320 ps at one pin (signoff-6), clk_core's insertion 350.6 ps against 350 ps (checks-6) | 123.0 mW, 49,123 um2, 5 h 25 min |
