@@ -142,7 +142,7 @@ section Open items: the argument, under the item's heading.
 - **The timing models' check** shares its definition of flat timing with the widening, and does not
   time the 32 `scan_out` arcs of the func and capture `_min` models flat (integration notes, section
   Hand-off views).
-- **CI time.** `make ci NUM_CORES=8` took 12 min 24 s in a clean clone (ci-4), under the aim of 20;
+- **CI time.** `make ci NUM_CORES=4` took 18 min 28 s in a clean clone (ci-6), under the aim of 20;
   CI passed in 1,473 s at the last landing.
 
 ## Layout of the repository
