@@ -10,8 +10,8 @@ edge. The port behaviour is specified in LEDUC-MRX interface, and the design in 
 The database handed over is release 1.3. It comes from run release-9, one ``make signoff`` from a
 clean checkout of commit 929802a with an empty build folder, and no ECO follows it. Its sign-off run
 (signoff-17) reads SIGNOFF PASS, and every check of our own passes on the same database (checks-13).
-Its release run (``signoff run --release``, signoff-18) had not finished when these notes were
-written, so no verdict of it is given here. Every figure below names the run that gave it.
+Its release run (``signoff run --release``, signoff-18) reads SIGNOFF PASS as well. Every figure below
+names the run that gave it.
 
 Clocks
 ======

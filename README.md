@@ -13,8 +13,9 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 **Status: signed off (SIGNOFF PASS), release 1.3**, commit 929802a. Release 1.3 is release-9, one
 `make signoff` from a clean checkout with an empty build folder at the 14 threads that the Makefile pins
 (2 h 53 min, peak 42.4 GB). No step ran by hand. Its sign-off run (signoff-17) reads **SIGNOFF PASS**
-with 28 checks passing, the release bars (`signoff run --release`, signoff-18) read RELEASE_VERDICT,
-and every own check passes on the same database (checks-13). signoff/pending is empty.
+with 28 checks passing, the release bars (`signoff run --release`, signoff-18) read SIGNOFF PASS with 29
+checks and the record check passing on all 21 figures, and every own check passes on the same
+database (checks-13). signoff/pending is empty.
 
 Release 1.3 holds the area reworks of area-1 and the repairs of the faults that verification of the
 interface found at dc02b75: context operations that overtook waiting segments, a stale register
