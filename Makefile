@@ -282,7 +282,8 @@ CHECKS := build/scripts
 XPROP_FRONTEND ?= slang
 
 .PHONY: occ occ-bad scan-shift scan-shift-bad gates gates-bad check-targets check-targets-bad \
-	check-crossings check-crossings-bad xprop xprop-bad metastability metastability-bad
+	check-crossings check-crossings-bad xprop xprop-bad metastability metastability-bad \
+	register-served register-served-bad
 
 # Scan shift through every chain of the netlist written from the database
 scan-shift: $(CHECK_DB)
@@ -358,6 +359,21 @@ metastability-bad:
 		tests/metastability/run.sh > $(CHECKS)/metastability_bad.log 2>&1; then \
 		echo "the synchroniser model run passed tests/cases/metastability_read_pointer_cleared.sed"; exit 1; fi
 	grep "^BENCH FAIL FAB_RESET_LOSS" $(CHECKS)/metastability_bad.log
+
+# register_served and register_cut with the same synchroniser model, and
+# register_served seen to fail on a register file that waits only 4 cycles
+# after a core reset
+register-served:
+	METASTABILITY_BUILD=$(CHECKS)/register_served TESTS="register_served register_cut" \
+		tests/metastability/run.sh
+
+register-served-bad:
+	@mkdir -p $(CHECKS)
+	@if METASTABILITY_BUILD=$(CHECKS)/register_served_bad SEEDS=1 TESTS=register_served \
+		CASE=tests/cases/register_wait_short.sed \
+		tests/metastability/run.sh > $(CHECKS)/register_served_bad.log 2>&1; then \
+		echo "register_served passed tests/cases/register_wait_short.sed"; exit 1; fi
+	grep "^BENCH FAIL" $(CHECKS)/register_served_bad.log
 
 # Netlist simulation of both clock controllers, and a controller whose pulse
 # gate is held open
@@ -460,7 +476,7 @@ FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/leduc_mrx
 SIGNOFF_JOBS ?= 10
 RELEASE_CORES := 14
-OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad metastability metastability-bad scan-shift scan-shift-bad \
+OWN_CHECKS := occ occ-bad occ-protocol-bad occ-final occ-final-bad xprop xprop-bad metastability metastability-bad register-served register-served-bad scan-shift scan-shift-bad \
 	gates gates-bad \
 	check-targets check-targets-bad check-crossings check-crossings-bad \
 	clock-tree clock-tree-bad check-floorplan check-floorplan-bad views-check views-check-bad \

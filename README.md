@@ -96,7 +96,7 @@ picture, and `rumur` (Debian package) for the Murphi models.
 | `make model` | the Murphi models of the cache messages and the pipeline (outside CI) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets, each macro gate within 10 um of its pin among them |
 | `make occ`, `occ-final`, `xprop`, `scan-shift`, `gates` | both clock controllers alone and in the final netlist with its SDF at SS and FF, four-state simulation after each reset, scan shift through every chain, macro clock gates on the netlist |
-| `make metastability` | the bench's exact FAB_RESET_LOSS test on a copy of the RTL whose synchronisers capture a changed bit a cycle late at random |
+| `make metastability`, `make register-served` | the bench's exact FAB_RESET_LOSS test, and its tests of a register request cut by a core reset, on a copy of the RTL whose synchronisers capture a changed bit a cycle late at random |
 | `make check-targets`, `check-crossings`, `clock-tree`, `views-check` | SLVT share and outline, Gray pointer paths and synchroniser stages, skew and insertion per domain and mode, every model arc against flat timing |
 | `make layout-picture`, `make pin-table` | the routed database at 1,000 pixels (runs/release9_final.png is its 128-colour copy); every pin's position into doc/pins.csv |
 
