@@ -2,16 +2,16 @@
 LEDUC-MRX integration notes
 ==============================
 
-LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 252.427 x 181.543 um as the LEF
+LEDUC-MRX is delivered as one flat hard block, ``leduc_mrx``, of 252.534 x 181.619 um as the LEF
 and the final DEF give it. One copy serves each 200 GbE port. Its west edge abuts the TCP receive
 engine and its east edge the DDP layer, and its register, test, clock and reset pins are on the south
 edge. The port behaviour is specified in LEDUC-MRX interface, and the design in LEDUC-MRX specification.
 
-The database handed over is release 1.3. It comes from run release-9, one ``make signoff`` from a
-clean checkout of commit 929802a with an empty build folder, and no ECO follows it. Its sign-off run
-(signoff-17) reads SIGNOFF PASS, and every check of our own passes on the same database (checks-13).
-Its release run (``signoff run --release``, signoff-18) reads SIGNOFF PASS as well. Every figure below
-names the run that gave it.
+The database handed over is release 1.4. It comes from run release-10, one ``make signoff`` from a
+clean checkout of commit 3604740 with an empty build folder, and no ECO follows it. Its sign-off run
+(signoff-19) reads SIGNOFF PASS with 28 checks, and every check of our own passes on the same
+database (checks-14). Its release run is ``signoff run --release`` on the same database (signoff-20).
+Every figure below names the run that gave it.
 
 Clocks
 ======
@@ -49,10 +49,10 @@ capture.
 
 Every SRAM clock pin is driven by a clock gate of its own (an SLVT ``ICGx4`` in the macro's wrapper),
 placed beside the pin. The 18 macro clock pins count among the sinks of the core and fabric trees,
-measured through their gates. The trees of release-9 at SS, from the clock-tree report on its routed
-extraction (checks-13), are given below. The arrivals are late ones with the 5% OCV derate, in ps
-from the clock pin. Each controller's own flops (13 on each PLL clock) sit ahead of its gate, at 89.7
-to 90.1 ps on clk_core and 76.1 to 77.4 ps on clk_fab in every mode.
+measured through their gates. The trees of release-10 at SS, from the clock-tree report on its
+routed extraction (checks-14), are given below. The arrivals are late ones with the 5% OCV derate, in
+ps from the clock pin. Each controller's own flops (13 on each PLL clock) sit ahead of its gate, at
+100.4 to 102.2 ps on clk_core and 70.7 to 72.0 ps on clk_fab in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -69,82 +69,82 @@ to 90.1 ps on clk_core and 76.1 to 77.4 ps on clk_fab in every mode.
    * - func
      - core
      - clk_core
-     - 12,724
-     - 294.2
-     - 319.6
-     - 348.6
-     - 54.4
+     - 12,730
+     - 304.8
+     - 326.8
+     - 345.5
+     - 40.7
    * - func
      - fabric
      - clk_fab
      - 1,132
-     - 213.6
-     - 237.8
-     - 260.9
-     - 47.3
+     - 212.3
+     - 228.2
+     - 237.4
+     - 25.1
    * - func
      - cfg
      - clk_cfg
      - 122
-     - 133.3
-     - 141.6
-     - 153.0
-     - 19.7
+     - 125.8
+     - 129.7
+     - 134.2
+     - 8.4
    * - shift
      - core
      - scan_clk
-     - 12,724
-     - 290.6
-     - 316.1
-     - 345.0
-     - 54.4
+     - 12,730
+     - 298.8
+     - 320.7
+     - 339.5
+     - 40.7
    * - shift
      - fabric
      - scan_clk
      - 1,132
-     - 265.2
-     - 289.4
-     - 312.5
-     - 47.3
+     - 266.8
+     - 282.8
+     - 291.9
+     - 25.1
    * - shift
      - cfg
      - scan_clk
      - 122
-     - 222.8
-     - 231.0
-     - 242.4
-     - 19.7
+     - 222.5
+     - 226.5
+     - 230.9
+     - 8.4
    * - capture
      - core
      - clk_core
-     - 12,724
-     - 294.2
-     - 319.6
-     - 348.6
-     - 54.4
+     - 12,730
+     - 304.8
+     - 326.8
+     - 345.5
+     - 40.7
    * - capture
      - fabric
      - clk_fab
      - 1,132
-     - 213.6
-     - 237.8
-     - 260.9
-     - 47.3
+     - 212.3
+     - 228.2
+     - 237.4
+     - 25.1
    * - capture
      - cfg
      - scan_clk
      - 122
-     - 222.8
-     - 231.0
-     - 242.4
-     - 19.7
+     - 222.5
+     - 226.5
+     - 230.9
+     - 8.4
 
-The core tree reaches 348.6 ps of the 350 ps allowed in func and capture, and 345.0 ps in shift.
+The core tree reaches 345.5 ps of the 350 ps allowed in func and capture, and 339.5 ps in shift.
 
-The report does not measure FF. There the Liberty models of release-9 give the latest clock-tree
+The report does not measure FF. There the Liberty models of release-10 give the latest clock-tree
 path (rising edge, with the derate and the models' 2 ps margin) of each clock pin. The models leave
-out the driving cell of the clock pin, which the report above counts, so at SS they read 6 to 32 ps
-below its latest arrivals (22 ps on clk_core).
+out the driving cell of the clock pin, which the report above counts, so at SS they read 10 to 38 ps
+below its latest arrivals (27 ps on clk_core).
 
 .. list-table::
    :header-rows: 1
@@ -156,35 +156,35 @@ below its latest arrivals (22 ps on clk_core).
      - ``clk_cfg``
      - ``scan_clk``
    * - func, SS
-     - 326.6
-     - 247.7
-     - 147.5
+     - 318.5
+     - 224.1
+     - 124.2
      - not a clock
    * - func, FF
-     - 234.8
-     - 187.6
-     - 98.7
+     - 221.4
+     - 159.8
+     - 81.6
      - not a clock
    * - shift, SS
-     - 68.1
-     - 64.1
+     - 75.1
+     - 58.7
      - no sinks
-     - 315.8
+     - 304.4
    * - shift, FF
-     - 53.9
-     - 50.7
+     - 60.2
+     - 46.0
      - no sinks
-     - 224.1
+     - 207.6
    * - capture, SS
-     - 326.6
-     - 247.7
+     - 318.5
+     - 224.1
      - no sinks
-     - 210.4
+     - 192.7
    * - capture, FF
-     - 234.8
-     - 187.6
+     - 221.4
+     - 159.8
      - no sinks
-     - 132.9
+     - 118.4
 
 In shift the PLL clocks reach only the controllers' flops, and scan_clk carries every tree.
 
@@ -198,14 +198,11 @@ outcome at the ports is given in the section Where requests meet of LEDUC-MRX in
 have synchronous resets, so a reset must be held low with its clock running, for at least the time
 given in the section Clocks and resets of LEDUC-MRX interface.
 
-The RTL on main is one change ahead of the delivered database. From commit 96bb1d4 the register file
-takes no request for 40 clk_core cycles after a core reset, so a request that the register port saw
-acknowledged before the reset is never taken again, and LEDUC-MRX interface now describes that wait.
-Release 1.3 (929802a) was built before the change and has no wait. In its database a register write
-whose acknowledge reached the register port just before a core reset can be taken a second time
-after the release while ``cfg_req`` is still high, and a read taken again in that window can return
-a mix of two values (LEDUC-MRX design review, case B2). A release built from main carries the
-change.
+The delivered database has the register file's wait after a core reset. For 40 clk_core cycles
+after the release of ``rst_core_n`` the register file takes no request, so a request that the
+register port saw acknowledged before the reset is not taken again (LEDUC-MRX interface, section
+Where requests meet, and LEDUC-MRX design review, case B2). Release 1.3 was built before this change
+and lacks the wait.
 
 At power-up we expect the clocks to start with all three resets low, and the resets to be released in
 any order. After the release of ``rst_core_n`` the block clears every context in 256 clk_core cycles
@@ -288,9 +285,9 @@ chains of one domain are balanced.
      - scan_clk through ``occ_fab``
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The synchroniser and controller flops are not on
-any chain, and the SRAM enables are held off while ``scan_en`` is high. In release-9 the scan shift
-simulation (checks-13) traces 975 or 976 flops on each core chain, 118 on the cfg chain and 552 and
-553 on the two fabric chains, 13,910 in all, and checks every chain end to end.
+any chain, and the SRAM enables are held off while ``scan_en`` is high. In release-10 the scan shift
+simulation (checks-14) traces 976 or 977 flops on each core chain, 118 on the cfg chain and 552 and
+553 on the two fabric chains, 13,916 in all, and checks every chain end to end.
 
 
 Port budgets
@@ -475,10 +472,10 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, on the block's M7 straps, and the chip grid connects to them
-from above. Sign-off run signoff-17 on release-9 gives 87.65 mW in func at the typical corner on the
-workload (``test=workload``), split by group as below. The macros' part, 35.49 mW, is their Liberty
-views' figure plus the fixed 1.2 mW for each context macro and 1.5 mW for each FIFO macro (17.1 mW in
-all), an estimate (see below). Leakage, 1.91 mW in all, is counted within the groups.
+from above. Sign-off run signoff-19 on release-10 gives 87.23 mW in func at the typical corner on
+the workload (``test=workload``), split by group as below. The macros' part, 35.52 mW, is their
+Liberty views' figure plus the fixed 1.2 mW for each context macro and 1.5 mW for each FIFO macro
+(17.1 mW in all), an estimate (see below). Leakage, 1.90 mW in all, is counted within the groups.
 
 .. list-table::
    :header-rows: 1
@@ -487,22 +484,23 @@ all), an estimate (see below). Leakage, 1.91 mW in all, is counted within the gr
    * - group
      - mW
    * - macros
-     - 35.49
+     - 35.52
    * - sequential
-     - 22.78
+     - 22.81
    * - combinational
-     - 17.69
+     - 17.52
    * - clock network
-     - 11.69
+     - 11.38
    * - total
-     - 87.65
+     - 87.23
 
-Static IR drop in signoff-17, with ideal supplies on the 23 M7 pin shapes of each rail, is 9.56 mV
-on VDD (1.37%) and 9.41 mV on VSS (1.34%). Both are at clk_fab clock buffers beside the first FIFO
-macro's read clock gate (``g_fifo_0__sram_read_clock_gate_u_icg_CLK_buffer`` at 210.762, 68.31 um on
-VDD, ``clkbuf_2_3_0_ddp_port.clk`` on VSS). The drop in the chip grid down to these pins adds to ours,
-so of a 3% budget per rail the block takes 1.37% on VDD and 1.34% on VSS. The chip grid from the bumps
-to the block's M7 pins must therefore stay within 1.63% (11.4 mV) on VDD and 1.66% (11.6 mV) on VSS.
+Static IR drop in signoff-19, with ideal supplies on the 23 M7 pin shapes of each rail, is 11.67 mV
+on VDD (1.67%) and 7.61 mV on VSS (1.09%). The worst VDD drop is at a clk_core leaf buffer
+(``clkbuf_leaf_141_aligner.clk`` at 46.71, 135.27 um), and the worst VSS drop at the clk_fab buffer
+of the second FIFO macro's read clock gate (``g_fifo_1__sram_read_clock_gate_u_icg_CLK_buffer`` at
+210.87, 82.08 um). The drop in the chip grid down to these pins adds to ours, so of a 3% budget per
+rail the block takes 1.67% on VDD and 1.09% on VSS. The chip grid from the bumps to the block's M7
+pins must therefore stay within 1.33% (9.3 mV) on VDD and 1.91% (13.4 mV) on VSS.
 The block's own sign-off limit is the whole 3% at its pins, so a later run that drops more takes a
 larger share.
 
@@ -575,10 +573,10 @@ The second model of each pair therefore carries the earliest arrival. Read them 
 -max leduc_mrx_func_WC.lib`` and ``read_liberty -min leduc_mrx_func_WC_min.lib``, and likewise for the
 other modes and corners. Setup, hold and clock-tree arcs are the same in both.
 
-The figures below are from release-9, functional mode, in ps from the block's pins. The flat ones
-are those of the views check in checks-13, which uses the same definition. An output arc is read at
-its load (4 fF on ``in_tready``) plus the model pin's own capacitance (12.05 fF), as OpenSTA reads it
-at the top. The models moved 3,907 to 4,528 tables each, by up to 159.2 ps (in the shift models at
+The figures below are from release-10, functional mode, in ps from the block's pins. The flat ones
+are those of the views check in checks-14, which uses the same definition. An output arc is read at
+its load (4 fF on ``in_tready``) plus the model pin's own capacitance (8.16 fF), as OpenSTA reads it
+at the top. The models moved 3,848 to 4,527 tables each, by up to 125.3 ps (in the shift models at
 SS).
 
 .. list-table::
@@ -591,40 +589,40 @@ SS).
      - handed over
    * - ``in_tdata[0]`` setup, rising data
      - SS
-     - 27.8
-     - 29.8
+     - -79.8
+     - -77.8
    * - ``in_tdata[0]`` setup, rising data
      - FF
-     - -40.3
-     - -38.3
+     - -82.3
+     - -80.3
    * - ``in_tdata[0]`` hold, rising data
      - SS
-     - 70.1
-     - 72.1
+     - 155.9
+     - 157.9
    * - ``in_tdata[0]`` hold, rising data
      - FF
-     - 94.8
-     - 96.8
+     - 124.9
+     - 126.9
    * - ``in_tready`` latest clock to output
      - SS
-     - 462.9
-     - 464.9
+     - 458.0
+     - 460.0
    * - ``in_tready`` earliest clock to output (``_min``)
      - SS
-     - 392.6
-     - 390.6
+     - 389.6
+     - 387.6
    * - ``in_tready`` latest clock to output
      - FF
-     - 286.3
-     - 288.3
+     - 282.8
+     - 284.8
    * - ``in_tready`` earliest clock to output (``_min``)
      - FF
-     - 244.5
-     - 242.5
+     - 242.3
+     - 240.3
 
 ``make views-check`` times every boundary arc of every mode and corner flat again, in a session of its
 own for each, and compares all twelve models with it. It fails when an arc is optimistic by more than
-1 ps or when flat timing has an arc that a model lacks. In checks-13 each model has 2,190 to 2,264 arcs
+1 ps or when flat timing has an arc that a model lacks. In checks-14 each model has 2,190 to 2,264 arcs
 against flat timing and the least margin is +2.0 ps in every one. The 32 clock-to-output arcs of
 ``scan_out`` in the functional and capture ``_min`` models are not timed flat, because those modes
 bound ``scan_out`` by a maximum delay only. The check and the widening share the flat figures'
