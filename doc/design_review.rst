@@ -549,7 +549,7 @@ operation marked in the ingress and timing with wires were judged from the RTL a
        time the cfg side has dropped the level of any request that it saw acknowledged (three
        clk_cfg periods of 10 ns, the 1 ns crossing bound and three core cycles, rounded up). The
        interface row says so. The wait also stops the core from reloading ``acknowledge_rdata``
-       while it is in reset. The change came after release-9's layout run.
+       while it is in reset. Release 1.4 (release-10) is the first layout with the change.
      - ``register_served`` in ``test=reset_core``: 480 cuts over 60 ns, 96 failing before the
        change and none after; late capture with 3 seeds passes
    * - B3

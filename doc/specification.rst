@@ -685,6 +685,8 @@ Release 1.2 gives 117,697 cells at synthesis and 125,415 placed in its final dat
 taps aside (release-7). Release 1.3 reworks the structures that were larger than their function
 needed (runs/README.rst, area-1) and gives 103,743 cells at synthesis, 12,910 um2 of standard cells
 against release 1.2's 14,507 (bench-13). Every rate, the latency and the port behaviour are as before.
+Release 1.4, which adds the register file's wait after a core reset, gives 103,820 cells at synthesis
+and 110,154 placed in its final database, fillers and taps aside (release-10).
 We report the size as the RTL gives it, with no logic added to reach the estimate and none cut to
 approach it.
 
@@ -811,7 +813,7 @@ rarely, because they hold state for stalls, misses and register accesses: the in
 bits), the cache's skid register (312), victim register (128), tags (40) and CRC groups (128, 0.7% of
 cycles), the register file's context data (128) and the cache entries (372, 9%). Their registers drew
 about 2.2 mW in release 1.1, so gating them would save about 2 to 3 mW with their share of the tree.
-They are not gated in release 1.2. A gate with its own subtree adds a cell and a few levels to a
+They are not gated in release 1.4 either. A gate with its own subtree adds a cell and a few levels to a
 clk_core tree whose latest register sat at 346.9 ps against the 350 ps limit, and the tree builder
 does not balance gated branches against the rest. Gating them needs one gate for each leaf cluster,
 hung on the tree as the macro gates are. The error counters (320 bits) have no enable and change in
