@@ -13,9 +13,9 @@ built with OpenROAD-flow-scripts and our own Tcl hooks. The specification is in
 **Status: signed off (SIGNOFF PASS), release 1.4**, commit 3604740. Release 1.4 is release-10, one
 `make signoff` from a clean checkout with an empty build folder at the 14 threads that the Makefile pins
 (2 h 34 min, exit status 0). No step ran by hand. Its sign-off run (signoff-19) reads **SIGNOFF PASS**
-with 28 checks passing, the release bars (`signoff run --release`, signoff-20) read SIGNOFF PASS with 29 checks and the record
-check passing on all 21 figures,
-and every own check passes on the same database (checks-14). signoff/pending is empty.
+with 28 checks passing, the release bars (`signoff run --release`, signoff-20) read SIGNOFF PASS with
+29 checks and the record check passing on all 21 figures, and every own check passes on the same
+database (checks-14). signoff/pending is empty.
 
 Release 1.4 holds the area reworks of area-1 and the repairs of the faults that verification of the
 interface found at dc02b75: context operations that overtook waiting segments, a stale register
