@@ -144,8 +144,9 @@ section Open items: the argument, under the item's heading.
 - **The timing models' check** shares its definition of flat timing with the widening, and does not
   time the 32 `scan_out` arcs of the func and capture `_min` models flat (integration notes, section
   Hand-off views).
-- **CI time.** `make ci NUM_CORES=4` took 18 min 28 s in a clean clone (ci-6), under the aim of 20;
-  CI passed in 899 s at the last landing (3604740).
+- **CI time.** `make ci NUM_CORES=4` took 13 min 58 s in a clean clone with nothing beside it (ci-7)
+  and 18 min 28 s beside a sign-off run (ci-6), under the aim of 20; CI passed in 899 s at the last
+  landing (3604740).
 
 ## Layout of the repository
 
